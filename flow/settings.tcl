@@ -1,0 +1,62 @@
+# PLATFORM
+set design ancona_lsq
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(FLOW_BUILD)
+set site asap7sc7p5t
+set threshold_flavours {L R SL}           ;# LEF tags; Liberty spells them LVT, RVT, SLVT
+set lib_corner SS
+set sram_masters {fakeregfile_32x46 fakeram_256x64}
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Small drive strengths crowd the pins. RVT is read only for the cells
+# that the netlist and constraints name (clock gates, port driver), and
+# flops stay LVT scan flops.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFF* DHL* DLL* SDFL* SDFH*_ASAP7_75t_SL}
+
+# FLOORPLAN
+set core_utilization 0.46
+set die_aspect 1.6                        ;# width over height
+set core_margin 2.16
+set frozen_core {}                        ;# {sites rows} once the outline is frozen
+
+# MACROS
+# Rows narrower than the tap rule allows get no taps, so every row piece
+# beside a macro is either absent or at least min_row_width long.
+set macro_halo {2.16 1.08}                ;# x y, rows cut around each macro
+set min_row_width 14.04
+set copy_column_gap 0.0                   ;# between the two banks of a column
+set predictor_orient R0
+
+# PINS
+set pin_layers_ew {M4 M6}
+set pin_layers_ns {M5 M7}
+set pin_corner_keepout 6.0
+set pin_order_west  {fwd0_ ld0_ ld1_ fwd1_}
+set pin_order_north {sta_ std_ disp_slot disp_row disp_valid disp_ready disp_resp_}
+set pin_order_east  {flush_ ret_ drain_}
+set pin_order_south {axi_aw axi_w axi_b axi_ar axi_r cfg_clk cfg_rst_n clk rst_n scan_}
+
+# POWER
+set supply_pin_layer M9
+set rail_width 0.018
+set straps {
+  M5 {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
+  M6 {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+  M7 {width 0.544 spacing 0.256 pitch 21.6 offset 2.000}
+  M8 {width 1.6   spacing 1.0   pitch 10.8 offset 2.000}
+  M9 {width 1.6   spacing 1.0   pitch 10.8 offset 2.000}
+}
+set macro_straps {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
+set cut_pitch_m6_m7 0.078                 ;# V6 spacing of the deck
+set cut_pitch_m8_m9 0.114
+
+# PLACEMENT
+set place_density 0.60
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# SCAN
+set scan_flop_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_clock_chains {clk 15 cfg_clk 1}  ;# clock and chain count, in chain order
+set scan_row_pitch 2.16                   ;# serpentine band height
