@@ -1,0 +1,127 @@
+Ancona-LSQ design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who had only the requirements and the plan. They worked concrete cases
+through it step by step and recomputed its budgets. Each fault below was shown
+with a failing case, and the plan was fixed before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 12 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A store address and a younger load to the same address transfer at one
+       edge. The load searches before the store is in the queue, and the
+       store's check samples the load queue before the load is executed, so
+       the load keeps stale data.
+     - serious, wrong data
+     - The store address is written into its entry from the pins at the
+       capture edge, and the check compares against the load queue as of that
+       edge.
+     - ``+test=forward``, ``+test=violation`` on both pipes, model
+       ``lsq_pipeline``
+   * - R2
+     - With the load compare split over two cycles, the load is marked
+       executed one edge late and the check misses it in the same way.
+     - serious, wrong data
+     - The load is marked executed at the end of its compare cycle. Until
+       its forwarding fields follow, the check treats every byte as taken from
+       the cache.
+     - model ``lsq_pipeline`` at the split the RTL uses, ``+test=violation``
+   * - R3
+     - The flush register holds a load while ``flush_ready`` is low. Every
+       older store has finished its check, so the reorder buffer retires the
+       load with stale data and the flush later names a reused tag.
+     - serious, wrong data
+     - A check finishes only when its match has left the flush port or merged
+       into an older flush, and no load at or past the flushed one may retire.
+     - ``+test=backpressure``
+   * - R4
+     - A wrong-path store never sends its address. Holding ``ret_ready`` low
+       for younger loads also blocks the squash on the same port, which is a
+       deadlock. Holding it only for the head load lets a load retire before
+       an older check ends.
+     - serious, deadlock or wrong data
+     - ``ret_ready`` falls only in reset. The block drives
+       ``ret_load_limit`` and the reorder buffer retires no load at or past
+       it.
+     - ``+test=squash``, model ``lsq_ports`` (deadlock)
+   * - R5
+     - A result for a load that a squash has just discarded still transfers
+       from its output flop. After a flush, a younger match enters the empty
+       register and is sent before the squash arrives.
+     - serious, recovery from a wrong tag
+     - Such results may transfer at the squash edge and the edge after it,
+       never later, and the neighbours drop them by tag. After a flush the
+       register takes only older matches until its squash.
+     - ``+test=squash``, model ``lsq_ports``
+   * - R6
+     - With every input registered, ``fwd0_ready`` reaches the output register
+       a cycle late, so a result is lost, sent twice, or the port runs at half
+       rate. Drain, flush and dispatch response have the same fault.
+     - serious, throughput or lost data
+     - Each output port's ready drives its register enable and skid pointer
+       directly, within the port budget.
+     - ``+test=backpressure``, ``+test=workload``, ``+test=random``
+       (seeds 1, 2)
+   * - R7
+     - A store and a dependent load of one store set dispatch in one group.
+       The lookup reads the table as it was before the group, so the load
+       never waits and is flushed on every iteration.
+     - serious, repeated flushes
+     - A load waits for the youngest older store slot of its set in the group
+       ahead of the table, and the table takes the youngest store slot of each
+       set.
+     - ``+test=predictor``
+   * - R8
+     - Store data is written to all twelve macros. A write to entry 5 also
+       writes word 5 of the upper bank, entry 37, in all three copies.
+     - serious, wrong data
+     - A write enables only the bank that holds the entry, six macros in all.
+     - ``+test=forward`` (entries 5 and 37, forwarded and drained)
+   * - R9
+     - ``rst_n`` is first sampled at an edge while a ready computed before it
+       is high. A load transfers into logic that is in reset and is lost. A
+       configuration reset loses an AXI write the same way.
+     - serious, missed requirement
+     - Each reset is registered once and resets its logic from the next edge.
+       The ready flops take the reset pin directly.
+     - ``+test=core_reset``, ``+test=cfg_reset`` (each reset alone in
+       mid-traffic, and an access in the first cycle after it)
+   * - R10
+     - The cell table did not add up, the store-set table and the drain
+       address select were undercounted, and no outline was given for 40 or
+       64 entries.
+     - moderate, area plan wrong
+     - The table was corrected to about 48,800 cells at 48 entries, with
+       outlines for 40, 48 and 64.
+     - the first synthesis count and the choice of ``LQ_DEPTH``
+   * - R11
+     - ``cfg_clk`` reaches its pin after ``clk`` by the divider's delay, which
+       the constraints did not model, so hold from ``clk`` to ``cfg_clk`` was
+       optimistic.
+     - moderate, silicon hold risk
+     - The integration notes allow 0 to 50 ps, and the SDC carries it as
+       source latency on ``cfg_clk``.
+     - sign-off hold at the fast corner in ``func``
+   * - R12
+     - Counters on ``cfg_clk`` see one-cycle ``clk`` events only at every
+       other edge and miss half of them.
+     - moderate, wrong counts
+     - The counters run on ``clk``, and the AXI side reads them as a stable
+       synchronous value.
+     - ``+test=axi`` (single-cycle events)
+
+The review also worked these cases through the plan and found them consistent:
+a store-data write against a forward read of the same entry, a drained entry
+against forward reads in flight, partial forwarding and replay on two stores,
+the 7-bit color compares at 40, 48 and 64 entries, full queues, the four
+sustained rates, shift mode with the clock gates on ``scan_en``, the derated
+macro timing, the port margins, pin density and the IR drop at the stated macro
+powers.

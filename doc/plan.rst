@@ -1,0 +1,674 @@
+Ancona-LSQ
+==========
+
+Ancona-LSQ is the load-store queue of the server core. It sits behind two load
+pipes and one store-address pipe, forwards store data to loads, checks every
+resolving store address against the younger loads that have already executed,
+drains retired stores to the L1 in program order and tells dispatch which loads
+must wait for a store. The core keeps total store order. The block is built in
+ASAP7 at 800 MHz with about 47,000 cells and 13 SRAM macros, and is placed and
+routed flat as one hard block.
+
+Design
+------
+
+The queue follows the model of a strongly ordered core with store-buffer
+coloring, partial forwarding and a late store-address check. Each load records,
+at dispatch, the store-queue tail as it stands at the load's slot (its color).
+The stores older than the load are exactly those between the store-queue head
+and that color. A load retires only when every older store has a resolved
+address and a finished check, which is the load-buffer retire condition in the answer on store-buffer
+coloring in "Can some of the load instructions be never globally visible due to
+store load forwarding?". The same document, in the answer that works through
+where load data comes from, describes a narrow store merged with cache bytes
+into a wider load. We forward in that way, and the cache supplies the lanes that
+no store covers. Stores leave the queue in program order only after they retire,
+as the opening of "how are barriers/fences and acquire, release semantics
+implemented microarchitecturally?" describes for store ordering. Fences are
+handled by the core and have no port here.
+
+The main operations are:
+
+* Two load lookups per cycle. Each load searches the store queue for the
+  youngest older store per byte lane. When every covered lane names one store
+  and that store's data has arrived, those lanes are forwarded from the pipe's
+  own copy of the store data. A load that needs bytes of two stores, or of a
+  store without data, is sent back as a replay.
+* One store-address check per cycle. The store address is written into the
+  store queue and compared against every load-queue entry. The oldest younger
+  load that took an overlapping byte from the cache or from an older store is
+  flushed.
+* One store-data write and one drain per cycle.
+* One dispatch group of up to four memory operations per cycle, with a
+  store-set lookup that returns, for each load, the store it must wait for.
+  Each flush trains the predictor.
+* Retire of up to two loads and two stores per cycle, and squash.
+
+Configuration and event counters sit behind an AXI4-Lite port on the slower
+``cfg_clk``.
+
+Sizing
+~~~~~~
+
+The sizing parameter is ``LQ_DEPTH`` (legal 40 to 64, default 48). The store
+queue stays at 48 entries because the store-data buffer is 48 entries deep.
+Queue indices carry a wrap bit, so an LQ or SQ index is 7 bits wide.
+
+Units
+-----
+
+The figures are plan estimates for ``LQ_DEPTH = 48``. The first synthesis
+replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 10 10
+
+   * - unit
+     - contents
+     - flops
+     - cells
+   * - ``lsq_store_queue``
+     - 48 entries in flops: address valid, ``addr[39:3]``, mask, data valid,
+       retired, check pending, predictor index, LQ boundary. Head, tail,
+       retire and drain pointers.
+     - 3,300
+     - 7,500
+   * - ``lsq_load_search`` (two)
+     - per load pipe: 48 address comparators with byte overlap and age mask,
+       youngest older store per lane, forward or replay decision
+     - 400
+     - 11,000
+   * - ``lsq_load_queue``
+     - ``LQ_DEPTH`` entries in flops: executed, ``addr[39:3]``, mask, color,
+       forwarded lanes, forwarding store index, ROB tag, predictor index
+     - 4,300
+     - 10,500
+   * - ``lsq_violation_check``
+     - store-address search of the load queue, oldest-match select, flush
+       register, ``ret_load_limit``
+     - 200
+     - 5,500
+   * - ``lsq_store_data`` (three)
+     - one store-data copy each: four 32x46 macros, write fan-out, bank mux
+     - 300
+     - 1,000
+   * - ``lsq_forward_result`` (two)
+     - byte merge, output register, five-entry skid buffer
+     - 1,000
+     - 2,000
+   * - ``lsq_drain``
+     - head store read, 45-bit 48:1 address and mask select, drain output
+     - 250
+     - 2,000
+   * - ``lsq_store_set``
+     - 256x64 predictor macro, 256 row valid flops, last-fetched-store table
+       (128 sets), training
+     - 1,500
+     - 6,500
+   * - ``lsq_dispatch``, ``lsq_retire``
+     - allocation, response buffer, retire, squash and pointer recovery
+     - 100
+     - 800
+   * - ``lsq_config``
+     - AXI4-Lite slave and control register on ``cfg_clk``, five event
+       counters on ``clk``
+     - 500
+     - 2,000
+   * - total
+     -
+     - 11,850
+     - 48,800
+
+Each load-queue entry costs about 330 cells and 55 um\ :sup:`2` (flops, write
+muxes and its violation comparator). Moving ``LQ_DEPTH`` to 40 saves about
+2,700 cells, and 64 adds about 5,300. The estimate at 48 entries lies above
+47,000, so the first synthesis may set ``LQ_DEPTH`` lower. The architects accept
+any depth from 40 to 64.
+
+SRAMs, clock gates and the cells of the two clock trees sit behind wrappers
+(``lsq_sram_2p_32x46``, ``lsq_sram_1p_256x64``, ``lsq_clock_gate``). Every
+reset is synchronous, because the ASAP7 scan flops have no asynchronous reset.
+
+Pipelines
+---------
+
+Edges are rising ``clk`` edges. A stage named by an edge is the state held by
+the flops after that edge. Latency is counted from the edge at which the request
+transfers to the first edge at which its result can transfer, with every ready
+high and no contention.
+
+Load forward
+~~~~~~~~~~~~
+
+One load per pipe per cycle, five edges. The compare and the select take a
+cycle each, which leaves a whole cycle for the 48 address comparators and puts
+the latency at its bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 80
+
+   * - edge
+     - work
+   * - E0
+     - load transfers into the pipe's port register near the west edge
+   * - E1
+     - hit vector of the compare against every SQ entry (older than the
+       load's color, address resolved, ``addr[39:3]`` equal, masks overlap).
+       The LQ entry is marked executed with address and mask.
+   * - E2
+     - youngest hit and forward or replay decision registered
+   * - E3
+     - the pipe's store-data copy samples the read address. The LQ entry
+       takes its forwarded lanes and forwarding store index, or is marked not
+       executed on a replay.
+   * - E4
+     - macro data (240 ps with derate), bank mux and byte merge into the
+       output register
+   * - E5
+     - first possible transfer on ``fwdN_``
+
+``fwdN_ready`` drives the output register enable and the skid read pointer
+directly. ``ldN_ready`` falls when six loads of the pipe are between transfer
+and leaving the output register. A load killed by a squash stays in the order
+as a gap for one cycle, which saves a compacting skid buffer of about 1,000
+cells per port. The pipe itself never stalls.
+
+Store-address check
+~~~~~~~~~~~~~~~~~~~
+
+One store address per cycle, four edges. The oldest-match select and the
+flush register update take a cycle each, which keeps margin in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 80
+
+   * - edge
+     - work
+   * - S0
+     - address and mask written into the SQ entry straight from the pins, and
+       into the port register. Loads compare against it from this edge.
+   * - S1
+     - match vector of the compare against every LQ entry as of S0 (executed,
+       younger than the store, ``addr[39:3]`` equal, an overlapping byte not
+       taken from this store or a younger one)
+   * - S2
+     - oldest match from the LQ head, with its ROB tag and predictor index
+   * - S3
+     - the flush register takes the match when it is empty or when the match
+       is older than its load
+   * - S4
+     - first possible transfer on ``flush_``
+
+The store-set unit sees the resolved store in the cycle after S0. Each flush
+transfer writes a one-entry training register, and ``flush_valid`` is held low
+while that register is full.
+
+Dispatch and predictor
+~~~~~~~~~~~~~~~~~~~~~~
+
+One group per cycle, five edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 80
+
+   * - edge
+     - work
+   * - D0
+     - group transfers into the dispatch port register
+   * - D1
+     - LQ and SQ entries allocated, store-set lookup accepted (the macro reads
+       the row)
+   * - D2
+     - row entries selected, same-set compare within the group
+   * - D3
+     - wait decision from the group and the last-fetched-store table
+   * - D4
+     - result in the response output register
+   * - D5
+     - first possible transfer on ``disp_resp_``
+
+The predictor holds 2,048 entries of 8 bits (valid and a 7-bit store-set ID),
+eight to a row of the 256x64 macro. Rows that were never written read as
+invalid through 256 row valid flops, so the macro needs no initialization.
+Training is a read-modify-write of the load's row and the store's row. It holds
+the macro for four cycles, and dispatch is held while it is pending or running.
+A flush always empties the front end, so this cost is hidden.
+
+Store data, retire and drain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Store data transfers at W0 into the north port register. At W0+1 the six
+macros of the entry's bank are written (two in each copy) and the entry's data
+valid flag is set. The register sits at the north centre and reaches all three
+copies within a full cycle.
+
+Retire transfers at R0 into the east port register. At R1 the LQ head and the
+SQ retire pointer advance, and a squash moves the tails back and kills every
+operation of a discarded entry. The drain reads the oldest retired store from
+its own copy. Its first transfer is at R4, and the SQ head advances at each
+drain handshake.
+
+Memories and the rebank
+-----------------------
+
+The current memory release withdraws the two-port 64x64 macro
+(``fakeregfile_64x64``) that the store-data buffer was planned on. The release
+set-up script removes it from the LEF, Liberty, GDS and Verilog lists of the
+platform copy that the flow uses, so synthesis, layout and sign-off cannot
+instance it. Each store-data copy now sits on 32-word by 46-bit two-port macros,
+two deep and two wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 8 44
+
+   * - use
+     - macro
+     - count
+     - arrangement
+   * - store-data copy for load pipe 0, load pipe 1 and the drain
+     - ``fakeregfile_32x46`` (1R1W, 6.080 x 16.800 um)
+     - 3 x 4
+     - entry positions 0 to 31 in the lower bank and 32 to 47 in the upper,
+       addressed by position bits 4 to 0. Lanes 0 to 3 with their four byte
+       valids in the left macro, lanes 4 to 7 in the right (36 of 46 bits
+       used).
+   * - store-set table, 2,048 x 8 bits
+     - ``fakeram_256x64`` (single port, 16.720 x 42.000 um)
+     - 1
+     - one row holds eight entries
+
+A write enables only the bank that holds the entry (position bit 5), which is
+six macros in all. A read enables the bank that holds the entry, and position
+bit 5 travels with the read to drive the bank mux. Writing all twelve would also overwrite the word of the
+other bank that shares the low address bits (entry 5 and entry 37). Each copy
+holds 48 x 72 = 3,456 bits in 5,888 bits of macro, and the upper bank uses only
+words 0 to 15.
+
+Both macro types have a single typical Liberty view. Sign-off applies a 10%
+derate to them, which takes the read clock-to-output from 218 ps to 240 ps and
+the address setup from 50 ps to 55 ps. Every figure that rests on them is an
+estimate. The shipped Verilog models OR a write into the old word, so the
+testbench uses its own models of both macros.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 1.25 ns
+     - every unit except the AXI4-Lite slave and the control register
+   * - ``cfg_clk``
+     - 2.5 ns
+     - AXI4-Lite slave and control register
+
+``cfg_clk`` is divided from the core clock outside the block and enters on its
+own pin. Its rising edges follow the ``clk`` rising edges by 0 to 50 ps at the
+pins, and the SDC carries this as source latency on ``cfg_clk``. Paths between
+the two clocks are timed as synchronous and no synchronizer is needed. The
+clock-to-configuration paths are the hold risk, because a ``cfg_clk`` edge can
+come 50 ps after the ``clk`` edge that launched the data. Each such path needs
+at least 50 ps plus the hold uncertainty and the register's hold time at the
+fast corner, and the flow repairs hold against this.
+
+The counters run on ``clk``, so no one-cycle event is lost, and the AXI side
+reads them straight from their flops. That is safe because every ``cfg_clk``
+edge coincides with a ``clk`` edge. ``forward_enable`` and ``predictor_enable``
+come from ``cfg_clk`` flops and are read by ``clk`` logic as ordinary
+synchronous signals.
+
+``rst_n`` (core) and ``cfg_rst_n`` (configuration) are active low and
+synchronous to their own clocks. Each is registered once, and the registered
+copy resets its domain from the next edge. The ready flops and the output
+valid flops take the pin directly, so no port accepts a transfer while the
+logic behind it is in reset. A reset of one domain leaves the other running.
+
+Modes, scan and clock gating
+----------------------------
+
+There are two modes, ``func`` and ``shift``. In ``shift`` both clocks run at
+10 ns and every port has a 5 ns external delay.
+
+The design is full scan with 16 chains. Chains 0 to 14 hold the ``clk`` flops
+and are balanced within 1%. Chain 15 holds the ``cfg_clk`` flops, so no chain
+mixes clocks. With the planned 11,850 flops and about 100 of them on
+``cfg_clk``, chains 0 to 14 hold about 784 flops each, which allows a spread of
+7 flops, and one shift load takes about 7.8 us at 100 MHz. Flops are swapped for
+scan flops after the floorplan and stitched by location after global placement.
+``scan_out`` is tied low in the RTL and is driven by the chains after
+stitching.
+
+Clock gates (``ICGx1``) sit on each group of LQ and SQ entry registers and on
+the registers of idle pipe stages. ``scan_en`` is their test enable, so every
+flop shifts in ``shift`` mode. The macro clock pins are joined to the register
+tree after clock tree synthesis so that they are not clocked early.
+
+Threshold voltages
+------------------
+
+Flops, the clock trees and most logic use LVT cells. SLVT cells go only on the
+paths that need them, at most 32% of all cells. The share is counted on the
+synthesized netlist and again after the last timing repair.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1, the long side east to west, sized for 46%
+starting utilization. Utilization counts the standard cells after synthesis,
+scan flops included, plus the macros, over the core area. The outline is fixed
+at RTL freeze from the measured synthesis area.
+
+The macro area is 12 x 6.080 x 16.800 = 1,225.7 um\ :sup:`2` for the store-data
+copies plus 16.720 x 42.000 = 702.2 um\ :sup:`2` for the predictor, 1,928.0
+um\ :sup:`2` in all. The core area is A = (cell area + 1,928.0) / 0.46, and the
+core is sqrt(1.6 A) wide and sqrt(A / 1.6) high. With the plan estimates of cell
+area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 24 18
+
+   * - ``LQ_DEPTH``
+     - cells (um\ :sup:`2`)
+     - core area (um\ :sup:`2`)
+     - core (um)
+     - macro share
+   * - 40
+     - 7,160
+     - 19,756
+     - 177.8 x 111.1
+     - 9.8%
+   * - 48
+     - 7,600
+     - 20,713
+     - 182.0 x 113.8
+     - 9.3%
+   * - 64
+     - 8,480
+     - 22,626
+     - 190.3 x 118.9
+     - 8.5%
+
+These are plan figures. The first synthesis gives the cell area, and the
+outline that freezes with the RTL is derived from it by the same formula,
+rounded up to the 0.054 um site and the 0.270 um row.
+
+::
+
+                      north: sta_, std_, disp_, disp_resp_
+       +------------------------------------------------------------+
+       | [pipe 0 copy]  search 0      store queue      [predictor]  |
+     w |  2 x 2 macros  ld0/fwd0 regs                  LFST         | e
+     e |                search 1      load queue       violation    | a
+     s | [pipe 1 copy]  ld1/fwd1 regs                  check, flush | s
+     t |                                              [drain copy]  | t
+       |                  config, AXI        retire, drain regs     |
+       +------------------------------------------------------------+
+                  south: axi_, scan_, clk, cfg_clk, resets
+
+* Each store-data copy is a 2 x 2 cluster. The left column is mirrored
+  (``MY``) and the right is not (``R0``), so the signal pins of all four macros
+  face a central channel that holds the copy's write buffers and bank mux.
+  Macros keep ``R0`` or ``MY`` only, because their pins are on M4. The channel
+  is about 5 um wide (plan figure), which makes a cluster about 17.2 x 33.6 um.
+* The two load-pipe copies are placed at the west edge, one above the other,
+  so that their data reaches the forward output registers over a short wire.
+  Together they take 67.2 um of the 114 um edge.
+* The drain copy is placed at the east edge near the drain pins.
+* The predictor macro is placed at the north edge near the dispatch pins.
+* The store-data port register sits at the north centre and feeds all three
+  copies within one cycle.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 56 12 20
+
+   * - edge
+     - interfaces
+     - pins
+     - layers
+   * - west
+     - ``ld0_``, ``ld1_``, ``fwd0_``, ``fwd1_``
+     - 278
+     - M4, M6
+   * - north
+     - ``sta_``, ``std_``, ``disp_``, ``disp_resp_``
+     - 262
+     - M5, M7
+   * - east
+     - ``ret_``, ``flush_``, ``drain_``
+     - 156
+     - M4, M6
+   * - south
+     - ``axi_``, ``scan_``, ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
+     - 143
+     - M5, M7
+
+There are 839 signal pins. On the west edge, 278 pins at four M4 tracks
+(0.192 um) take 53 um of the 114 um edge, so the pins of each interface are
+grouped opposite the unit that uses them. The supply pins are on M9.
+
+Power grid and IR drop
+----------------------
+
+* M1 rails along the standard-cell rows.
+* M5 and M6 straps over the whole core. M5 crosses every macro, at least two
+  straps of each net per macro, and connects to the macros' M4 supply stripes.
+* M8 and M9 straps, with the block's supply pins on M9.
+* Signals route on M1 to M7 only. M8 and M9 carry power.
+
+The static IR drop must stay within 3% of the supply on each rail, which is
+21 mV at the nominal 0.7 V. The block is one level, so the whole budget is its
+own. The macro load is 1.2 mW per 32x46 macro and 2.5 mW for the 256x64 macro,
+16.9 mW in all, or 24.1 mA at 0.7 V. One store-data cluster draws 6.9 mA and
+the predictor 3.6 mA, and these are the local peaks that the M5 straps over the
+macros must carry. The logic's power is taken from the activity of the
+workload run at sign-off. The drop is a plan target until the sign-off IR check
+reports it.
+
+Timing budgets
+--------------
+
+The clock is 1.25 ns with 40 ps setup uncertainty and 5% OCV. Hold is checked
+at the slow and fast corners with 8 ps uncertainty. External delays are taken
+against the mean clock arrival at the registers, with a driver of
+``BUFx2_ASAP7_75t_R`` and a load of 5 fF on every port.
+
+The time left inside the block for a port path is the period, minus the
+external delay, minus the setup uncertainty, minus 30 ps for the port
+register's clock offset from the mean and its clock derate, minus the register
+itself (about 30 ps setup on an input, 70 ps clock-to-output on an output, SS
+LVT scan flop). The 5% derate on the rest divides it by 1.05. Every input is
+captured in a port register before it fans out, except the ready of each output
+port and the ``sta_`` fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 14 14 22
+
+   * - interface
+     - external
+     - period less external
+     - input path
+     - output path
+     - heaviest path
+   * - ``ld*``, ``fwd*``
+     - 810 ps
+     - 440 ps
+     - 324 ps
+     - 286 ps
+     - ``fwdN_ready`` to about 84 enables, 270 ps
+   * - ``sta*``, ``std*``
+     - 560 ps
+     - 690 ps
+     - 562 ps
+     - 524 ps
+     - ``sta_`` into the SQ entry, 385 ps
+   * - ``drain*``
+     - 560 ps
+     - 690 ps
+     - 562 ps
+     - 524 ps
+     - ``drain_ready`` to about 110 enables
+   * - ``ret*``, ``flush*``
+     - 680 ps
+     - 570 ps
+     - 448 ps
+     - 410 ps
+     - ``flush_ready`` to the flush register
+   * - ``disp*``
+     - 625 ps
+     - 625 ps
+     - 500 ps
+     - 462 ps
+     - ``disp_valid`` into the ``disp_ready`` flop
+   * - ``axi*`` (``cfg_clk``)
+     - 1,250 ps
+     - 1,250 ps
+     - 1,095 ps
+     - 1,057 ps
+     - ready to the write and read holding registers
+   * - others (``rst_n``, ``cfg_rst_n``, ``scan_en``)
+     - 625 ps
+     - 625 ps
+     - 500 ps
+     - 462 ps
+     - ``rst_n`` to every ready and output valid flop
+
+The forward ports are the tightest. The ready path has about 54 ps left at the
+slow corner, and the forward outputs leave no room for logic between the output
+register and the pin. Inside the block the tightest stage is E3 to E4 (macro
+read, bank mux, byte merge), which has 1,250 - 40 - 240 - 30 = 940 ps, or
+895 ps after derate. The inputs have a minimum external delay of 0, so every
+input path must be longer than the port register's hold time plus its clock
+offset and 8 ps. The flow repairs this at the fast corner.
+
+The AXI4-Lite port has 1.25 ns of its 2.5 ns period, and ``cfg_clk`` arrives 0
+to 50 ps after ``clk``. ``clk`` to ``cfg_clk`` paths get a full ``clk`` period
+(the timer takes the ``cfg_clk`` edge that follows the launching ``clk`` edge
+by 1.25 ns), and ``cfg_clk`` to ``clk`` paths lose up to 50 ps of it.
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 16 16
+
+   * - path
+     - planned
+     - bound
+   * - load issue to forward result
+     - 5 edges
+     - 5 edges
+   * - store address to flush
+     - 4 edges
+     - 5 edges
+   * - dispatch to dispatch response
+     - 5 edges
+     -
+   * - retire to drain
+     - 4 edges
+     -
+
+The block sustains two load lookups, one store-address search, one store-data
+write and one drain every cycle. The forward latency sits at its bound, so any
+stage added to the forward path later must come out of another stage.
+
+Verification
+------------
+
+The testbench is self-checking and is written from the interface document by
+someone other than the RTL's author, against a Python reference model. It uses
+its own models of both macros. Its runs, all under 40 s together in Verilator,
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - what it exercises
+   * - ``+test=forward``
+     - full and partial forwarding, replays on two stores and on missing
+       data, same-edge store address and load on both pipes, entries 5 and 37
+   * - ``+test=violation``
+     - store-address checks against loads at every edge offset, oldest-match
+       select, the flush register
+   * - ``+test=predictor``
+     - waits from the table and from within a group, training, disable
+   * - ``+test=squash``
+     - squashes against every operation in flight, pending and sent flushes,
+       an unresolved wrong-path store
+   * - ``+test=backpressure``
+     - random ready on every output port, ``flush_ready`` low while retiring
+   * - ``+test=core_reset``
+     - core reset alone in mid-traffic, and an access in the first cycle
+       after it
+   * - ``+test=cfg_reset``
+     - configuration reset alone in mid-traffic, and an access in the first
+       cycle after it
+   * - ``+test=axi``
+     - every register, counters with single-cycle events, clears
+   * - ``+test=latency``
+     - the latency figures against their bounds
+   * - ``+test=workload``
+     - sustained traffic for the throughput figures and the power activity
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - random legal traffic on every port
+
+The bench prints the throughput as load lookups, store-address searches,
+store-data writes and drains per thousand cycles (at least 2,000, 1,000, 1,000
+and 1,000) and the largest latencies (at most 5 each).
+
+The ordering rules and the port protocol are model-checked in Murphi before the
+queue RTL is written, by ``make model`` outside CI. Model ``lsq_ports`` covers
+the messages at the ports, and model ``lsq_pipeline`` covers the pipeline
+cycle by cycle with two LQ and two SQ entries and two addresses. Each
+counterexample becomes a bench case.
+
+Sign-off adds coverage, mutants, gate-level runs, equivalence, timing in both
+modes at both corners, the power grid and IR drop, DRC and LVS. Our own scripts
+cover a scan shift simulation through every chain and a four-state simulation
+in which no control output is unknown after reset.
+
+Figures still to be measured
+----------------------------
+
+Every figure above that is not a requirement is a plan figure until a run gives
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - figure
+     - run that gives it
+   * - cells, cell area, flop count, ``LQ_DEPTH``, SLVT share
+     - the first synthesis
+   * - outline and utilization
+     - the floorplan after the first synthesis, fixed at RTL freeze
+   * - port budgets, slack, clock skew and port register offsets
+     - sign-off timing at the slow and fast corners, in ``func`` and
+       ``shift``
+   * - IR drop
+     - sign-off IR check with the workload activity
+   * - chain lengths
+     - scan stitching after global placement
+   * - latencies
+     - bench run ``+test=latency``
+   * - throughput
+     - bench run ``+test=workload``
