@@ -433,8 +433,10 @@ For a load slot with a valid entry:
   waits for the SQ index held there.
 * Otherwise it does not wait.
 
-A load slot with an invalid entry does not wait. When ``predictor_enable`` is 0
-no load waits, and ``disp_resp_wait_sq_index`` is zero for every slot that does
+A load slot with an invalid entry does not wait. A group takes
+``predictor_enable`` as it stands just before the third ``clk`` edge after
+the group transfers (D0+3), and a load takes ``forward_enable`` as it stands
+just before E2. When ``predictor_enable`` is 0 no load waits, and ``disp_resp_wait_sq_index`` is zero for every slot that does
 not wait.
 
 Each store slot with a valid entry that is the youngest store slot of its set in
@@ -607,8 +609,9 @@ squash point and drops them by tag.
 
 ``ret_load_limit`` is the oldest of these, and the LQ tail when there is none:
 
-* the first load younger than the oldest store whose address has not
-  transferred or whose check is not finished,
+* the first load younger than the oldest store in the SQ whose address has
+  not transferred or whose check is not finished (a store that has drained
+  no longer counts, and its pending match is held by the next item),
 * the load in the flush register, pending or sent.
 
 It is computed from the state after edge k and shown from edge k+1. It is 0 in
