@@ -1,0 +1,320 @@
+Protocol models
+===============
+
+The queue's ordering and replay rules are checked in two Murphi models before
+the queue RTL is written. Both run at two LQ and two SQ entries with 2-bit
+indices (wrap bit and entry), which is the smallest size at which a store
+meets two younger loads and a load meets two older stores. We run them with
+rumur outside CI::
+
+   make model
+
+The target generates a C verifier per model, compiles it with
+``-std=c11 -O2 -mcx16`` and runs it on two threads. It installs nothing and
+stops with a message when ``rumur`` is not on the path. Logs go to
+``build/model/``.
+
+Message model
+-------------
+
+``model/murphi/lsq_ports.m`` describes the block and its neighbours as atomic
+actions on the ports: dispatch and dispatch response, load issue on either
+pipe and the forward result, store address with its violation check, store
+data, flush, retire, squash and drain. A load search and a store check each
+happen in one step, and each output port holds one message. The reorder
+buffer marks a branch as mispredicted at dispatch. Every operation after it is
+on the wrong path, and a wrong-path store never sends its address. The
+reorder buffer retires no wrong-path operation and squashes at the branch
+whenever it likes.
+
+The neighbours check every message against their own state, so a message
+that a state does not expect stops the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - property
+     - how it is checked
+   * - data
+     - At issue, each lane the load reads is marked stale when a live older
+       store writes that lane and is younger than the store it forwarded from,
+       or when it came from the cache while such a store exists. A load that
+       retires must not be stale. Because the design never looks at data
+       values, this is the same check as comparing values with the youngest
+       older store or memory.
+   * - order
+     - The L1 counts drained stores and accepts only the next one in program
+       order. An invariant holds that every store older than a retired store
+       has retired.
+   * - ownership
+     - Every message names an index with its wrap bit, and the receiver
+       compares it with the index that the entry holds now. Results and
+       flushes for discarded entries must leave before the squash window
+       closes. No group is dispatched while it is open.
+   * - flush
+     - After a flush the next one must name an older load until the squash
+       arrives. A flushed load never passes ``ret_load_limit``.
+   * - deadlock
+     - Stuttering deadlock detection. ``ret_ready`` is high outside reset,
+       so the squash for a wrong-path store that never sends its address is
+       always taken (R4).
+
+Pipeline model
+--------------
+
+``model/murphi/lsq_pipeline.m`` advances every register of the plan's load and
+store pipelines at one clock edge rule, with the LQ, the SQ, the flush
+register, the store data valid bits and the data macro word of each entry as
+tables. The edge rule takes the inputs of that edge (load issue, store
+address, store data, retire or squash, ``flush_ready``) and computes every
+register from the values before the edge. Dispatch fires between edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - register
+     - loaded at
+     - contents
+   * - L0 port register
+     - issue edge E0
+     - load index
+   * - compare
+     - E1
+     - youngest older writer per lane, and the LQ entry is marked executed
+       with its forwarding fields cleared
+   * - select
+     - E2
+     - forward or replay, with the forwarding fields written to the LQ entry
+       (a replay clears executed)
+   * - macro data
+     - E3
+     - macro word read at this edge, before a write at the same edge
+   * - fwd outputs
+     - E4
+     - result transfers at E5
+   * - S0 port register
+     - ``sta_`` edge S
+     - SQ entry written at S and searched by loads from S
+   * - S1 match
+     - S+1
+     - LQ entries as of S that are executed, younger, and have an
+       overlapping lane not taken from this store or a younger one
+   * - flush register
+     - S+2
+     - older of the oldest match and the pending flush
+   * - std port register
+     - ``std_`` edge D
+     - macro word and data valid written at D+1
+   * - retire port register
+     - ``ret_`` edge R
+     - retire and squash applied at R+1
+   * - ``ret_load_limit``
+     - every edge
+     - computed from the registers before the edge
+
+Until the forwarding fields arrive the check treats every lane as taken from
+the cache. A store's check is pending while it sits in S0 or S1, and
+``ret_load_limit`` stops at the oldest load behind an unresolved or pending
+store and at the load in the flush register. Squash kills every stage that
+holds a discarded operation at the edge after the squash transfer.
+
+The data check uses the same stale marking as the message model. In addition,
+the macro word carries the index of the store that wrote it, and a forwarding
+load whose read returns another store's word is marked stale. The reorder
+buffer checks results, flushes and retires as in the message model. At every
+flush it also checks that each older stale load still has an unresolved or
+pending store ahead of it, which shows that the flush named the oldest
+offending load. Deadlock is checked by stuttering detection, which is sound
+here because the idle edge is always enabled and leaves the state unchanged.
+
+Keeping the state space small
+-----------------------------
+
+* Idle fields are undefined: free entries, empty pipeline registers, the
+  macro word of a free entry once no selected load reads it.
+* Byte lanes and addresses are scalarsets.
+* Every index is compared modulo four, so after each edge or head move both
+  queues are rotated to head 0, together with every index into them. This
+  removes up to 16 copies of each state.
+* Data values are replaced by the stale marking above.
+
+Without these cuts, and with a second load pipe, the pipeline model had
+explored 3.6 million states in 15 minutes with 1.7 million still queued.
+
+What the models leave out
+-------------------------
+
+Message model:
+
+* Loads read both lanes. Stores write one lane or both, at one of two
+  addresses.
+* One operation per dispatch group. The predictor is abstract: a load may be
+  told to wait for the youngest unresolved store. Training and its
+  ``disp_ready`` stall are not modelled.
+* Output ports are one deep, so skid buffers and their order are not checked.
+* No reset, no ``forward_enable``, no other cores.
+
+Pipeline model:
+
+* One load pipe. The second pipe only adds a second load marked executed at
+  the same edge.
+* One address. Stores write one lane and loads read both, so every store
+  overlaps every load of its word.
+* ``fwd_ready`` and ``drain_ready`` are held high, and only ``flush_ready``
+  varies.
+* The reorder buffer retires as much as it may at every edge. This covers
+  later retires because a load that has passed ``ret_load_limit`` stays
+  past it, which the model checks at every edge.
+* Squashes happen only at a flushed load and at the load of a pending flush.
+  A mispredicted branch at other points is left to the message model.
+* Dispatch takes effect between edges with no response latency, which lets
+  entries be reused sooner than the RTL can. No group is dispatched in the
+  cycle after a squash transfer. The predictor pipeline and
+  ``disp_resp_`` are not modelled.
+* No reset.
+
+Neither model checks liveness. Rumur's liveness pass ran at about 1,000
+states per second on these models, so it was dropped in favour of deadlock
+detection.
+
+Decisions
+---------
+
+These choices were needed to make the models pass. The specification should
+carry them.
+
+* At the edge that applies a squash, ``ret_load_limit`` takes the older of
+  its computed value and ``ret_squash_lq_index``. Without this the
+  registered limit names an index past the new LQ tail for one cycle, and a
+  load dispatched after the squash appears retirable. A pipeline run with
+  squashes at any load while the flush register was busy found this. The
+  final pipeline model squashes only at or after the limit, so it no longer
+  reaches the case.
+* ``disp_resp_wait_sq_index`` names a store by its full index. The reorder
+  buffer waits only while that index holds a store older than the load whose
+  address has not transferred. If it waits on the entry alone, a load whose
+  store drained before the response arrived waits for the entry's next store
+  and the model deadlocks.
+* The reorder buffer retires a store only after its ``sta_`` and ``std_``
+  transfers. Under this rule the unresolved-store term of
+  ``ret_load_limit`` never stops a retire, because in-order retire already
+  does. The term is kept for the pending check and costs little.
+* A squash transfer discards any group dispatched at the same edge. Results
+  and flushes for discarded entries transfer at the squash edge or the edge
+  after it, never later.
+* A replay clears ``executed`` when the forwarding fields are written, so no
+  check flags a load that holds no data. A check that sampled the load in the
+  cycle between may still flush it needlessly.
+* Store data valid is cleared when the entry is freed by drain or squash,
+  and set at the edge that writes the macros. A load whose select falls on
+  the edge after its store drained replays. A full run with the macros and
+  the valid bit written at the capture edge also passed, so either timing is
+  safe with the split L1.
+* The flush register holds ``ret_load_limit`` from the edge its load enters.
+  The plan's rule holds it from the store's position until the flush leaves
+  the port, which is stricter and equally safe.
+
+Results
+-------
+
+Both models pass (``make model``, two threads each, on a shared 15-core
+machine with a load average near 10):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 15
+
+   * - model
+     - states
+     - rules fired
+     - seconds
+   * - ``lsq_ports.m``
+     - 7,313,067
+     - 35,280,157
+     - 197
+   * - ``lsq_pipeline.m``
+     - 2,038,004
+     - 10,318,238
+     - 271
+
+The pipeline model is close to the five-minute limit on a loaded machine.
+
+To show that the checks catch the faults the design review found, we ran
+copies of the models with one rule broken each. These runs are not part of
+``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - change
+     - first failing check
+     - states
+   * - pipeline: SQ address searchable one edge after capture (R1)
+     - flush skips an older stale load
+     - 40,888
+   * - pipeline: executed marked with the forwarding fields (R2)
+     - load retires with stale data
+     - 63,689
+   * - pipeline: fields trusted before they arrive (R2)
+     - load retires with stale data
+     - 63,689
+   * - pipeline: flush register does not hold the limit (R3)
+     - load retires with stale data
+     - 64,502
+   * - pipeline: store check counted as finished after S0
+     - retire limit moves back
+     - 16,847
+   * - pipeline: register takes younger loads after a flush (R5)
+     - younger flush sent before the squash for an older one
+     - 81,052
+   * - pipeline: squash does not clear a pending flush (R5)
+     - flush for a discarded load after the squash window
+     - 65,500
+   * - pipeline: squash does not kill the fwd output stage (R5)
+     - forward result for a discarded load after the squash window
+     - 118,859
+   * - pipeline: oldest match picks the youngest load
+     - flush skips an older stale load
+     - 67,957
+   * - pipeline: check ignores lanes taken from an older store
+     - load retires with stale data
+     - 148,291
+   * - pipeline: forward without store data valid
+     - load retires with stale data
+     - 112,035
+   * - messages: ``ret_ready`` low while the oldest load waits on the
+       limit (R4)
+     - deadlock
+     - 3,014,554
+   * - messages: flush register does not hold the limit
+     - load retires with stale data
+     - 193,661
+   * - messages: register takes younger loads after a flush
+     - younger flush sent before the squash for an older one
+     - 313,115
+   * - messages: squash leaves results unmarked
+     - forward result that no load waits for
+     - 6,720
+   * - messages: check ignores lanes taken from an older store
+     - load retires with stale data
+     - 991,921
+   * - messages: wait held on the entry without the age check
+     - deadlock
+     - 2,784,215
+
+Three broken copies did not fail:
+
+* Clamping of the limit at a squash removed from the final pipeline model.
+  This ran 1.8 million states in 420 s without an error, since no squash in
+  that model lands before the limit.
+* The unresolved-store term removed from the limit in the message model.
+  This explored the full 7,313,067 states and passed, as the retire decision
+  above explains.
+* Dispatch allowed during the squash window in the message model. This ran
+  9.7 million states in 400 s without an error before it was stopped. With
+  one-deep output ports a discarded result blocks its pipe until it leaves, so
+  the model cannot produce the reuse that the window guards against. The
+  bench must cover this case.
