@@ -614,6 +614,11 @@ squash point and drops them by tag.
   no longer counts, and its pending match is held by the next item),
 * the load in the flush register, pending or sent.
 
+The limit shown just after R1 is still computed from the state before the
+squash, so it can name an index past the new LQ tail for that one cycle. A
+load allocated after the squash exists only from R2, when the limit already
+follows the new tail, so the reorder buffer needs no special case.
+
 It is computed from the state after edge k and shown from edge k+1. It is 0 in
 reset.
 
