@@ -2,7 +2,7 @@
 module ancona_lsq
   import lsq_pkg::*;
 #(
-  parameter int LQ_DEPTH = 48
+  parameter int LQ_DEPTH = 44
 ) (
   input  logic        clk,
   input  logic        cfg_clk,

@@ -1,6 +1,6 @@
 // AXI4-Lite registers for control and event counters.
 module lsq_config #(
-  parameter int LQ_DEPTH = 48
+  parameter int LQ_DEPTH = 44
 ) (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n_raw,

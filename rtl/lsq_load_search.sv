@@ -2,7 +2,7 @@
 module lsq_load_search
   import lsq_pkg::*;
 #(
-  parameter int LQ_DEPTH = 48
+  parameter int LQ_DEPTH = 44
 ) (
   input  logic                          clk,
   input  logic                          rst,
