@@ -56,19 +56,20 @@ module lsq_load_search
   logic                     compare_kill;
   logic                     compare_clk;
   logic [6:0]               compare_lq_index;
-  logic [6:0]               compare_boundary;
+  logic                     compare_boundary_wrap;
   logic [SQ_DEPTH-1:0]      compare_hit;
+  logic [SQ_DEPTH-1:0]      compare_hit_lower;        // hits below the boundary position
   logic [7:0]               compare_covered;          // load lanes that some older store writes
 
   logic [6:0]               boundary;
   logic [SQ_DEPTH-1:0]      hit;
+  logic [SQ_DEPTH-1:0]      hit_lower;
   logic [7:0]               covered;
 
   // DECISION STAGE
   logic                     decision_stage_alive;
   logic                     decision_kill;
   logic                     decision_clk;
-  logic [SQ_DEPTH-1:0]      hit_lower;
   logic [63:0]              youngest;
   logic [7:0]               youngest_mask;
   logic                     youngest_data_valid;
@@ -127,6 +128,7 @@ module lsq_load_search
              & sq_addr_valid[i]
              & (sq_addr[ADDRESS_WIDTH*i +: ADDRESS_WIDTH] == port_addr)
              & |(sq_mask[8*i +: 8] & port_mask);
+      hit_lower[i] = hit[i] & (6'(i) < boundary[5:0]);
       if (hit[i])
         covered = covered | sq_mask[8*i +: 8];
     end
@@ -142,8 +144,9 @@ module lsq_load_search
 
   always_ff @(posedge compare_clk) begin
     compare_lq_index <= port_lq_index;
-    compare_boundary <= boundary;
+    compare_boundary_wrap <= boundary[6];
     compare_hit <= hit;
+    compare_hit_lower <= hit_lower;
     compare_covered <= covered;
   end
 
@@ -162,11 +165,10 @@ module lsq_load_search
 
   // YOUNGEST OLDER STORE
   // Hits below the boundary's position are in its lap and younger than those at or above it.
+  // The split is registered in the compare stage, so the position compare stays out of this one.
   always_comb begin
-    for (int i = 0; i < SQ_DEPTH; i++)
-      hit_lower[i] = compare_hit[i] & (6'(i) < compare_boundary[5:0]);
-    if (|hit_lower)
-      youngest = last_set(64'(hit_lower));
+    if (|compare_hit_lower)
+      youngest = last_set(64'(compare_hit_lower));
     else
       youngest = last_set(64'(compare_hit));
     youngest_mask = '0;
@@ -177,7 +179,7 @@ module lsq_load_search
         youngest_data_valid = youngest_data_valid | sq_data_valid[i];
       end
     end
-    youngest_index = {compare_boundary[6] ~^ (|hit_lower), encode(youngest)};
+    youngest_index = {compare_boundary_wrap ~^ (|compare_hit_lower), encode(youngest)};
   end
 
   // FORWARD DECISION
