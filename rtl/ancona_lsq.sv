@@ -121,8 +121,6 @@ module ancona_lsq
   // LOAD QUEUE
   logic [6:0]                        lq_head;
   logic [6:0]                        lq_tail;
-  logic [6:0]                        lq_head_next;
-  logic [6:0]                        lq_tail_next;
   logic [LQ_DEPTH-1:0]               lq_valid;
   logic [LQ_DEPTH-1:0]               lq_executed;
   logic [LQ_DEPTH-1:0]               lq_forward_known;
@@ -139,8 +137,6 @@ module ancona_lsq
   logic [6:0]                        sq_head;
   logic [6:0]                        sq_retire_pointer;
   logic [6:0]                        sq_tail;
-  logic [6:0]                        sq_head_next;
-  logic [6:0]                        sq_tail_next;
   logic [SQ_DEPTH*ADDRESS_WIDTH-1:0] sq_addr;
   logic [SQ_DEPTH*8-1:0]             sq_mask;
   logic [SQ_DEPTH-1:0]               sq_addr_valid;
@@ -253,8 +249,6 @@ module ancona_lsq
     .forward_replay(decision_replay),
     .head(lq_head),
     .tail(lq_tail),
-    .head_next(lq_head_next),
-    .tail_next(lq_tail_next),
     .entry_valid(lq_valid),
     .entry_executed(lq_executed),
     .entry_forward_known(lq_forward_known),
@@ -300,8 +294,6 @@ module ancona_lsq
     .head(sq_head),
     .retire_pointer(sq_retire_pointer),
     .tail(sq_tail),
-    .head_next(sq_head_next),
-    .tail_next(sq_tail_next),
     .entry_addr(sq_addr),
     .entry_mask(sq_mask),
     .entry_addr_valid(sq_addr_valid),
@@ -547,12 +539,12 @@ module ancona_lsq
     .disp_resp_slot_index(disp_resp_slot_index),
     .disp_resp_wait(disp_resp_wait),
     .disp_resp_wait_sq_index(disp_resp_wait_sq_index),
+    .lq_head(lq_head),
     .lq_tail(lq_tail),
-    .lq_head_next(lq_head_next),
-    .lq_tail_next(lq_tail_next),
+    .sq_head(sq_head),
     .sq_tail(sq_tail),
-    .sq_head_next(sq_head_next),
-    .sq_tail_next(sq_tail_next),
+    .retire_loads(retire_loads),
+    .drain_done(drain_done),
     .alloc_load(alloc_load),
     .alloc_load_offset(alloc_load_offset),
     .alloc_load_count(alloc_load_count),

@@ -23,12 +23,12 @@ module lsq_dispatch
   output logic [3:0]  disp_resp_wait,
   output logic [27:0] disp_resp_wait_sq_index,
 
+  input  logic [6:0]  lq_head,
   input  logic [6:0]  lq_tail,
-  input  logic [6:0]  lq_head_next,
-  input  logic [6:0]  lq_tail_next,
+  input  logic [6:0]  sq_head,
   input  logic [6:0]  sq_tail,
-  input  logic [6:0]  sq_head_next,
-  input  logic [6:0]  sq_tail_next,
+  input  logic [1:0]  retire_loads,
+  input  logic        drain_done,
 
   output logic [3:0]  alloc_load,
   output logic [7:0]  alloc_load_offset,
@@ -110,6 +110,10 @@ module lsq_dispatch
   logic        training;                          // predictor macro taken by a training
   logic        training_next;
   logic        lookup_blocked;                    // lookup_ready seen low since the training began
+  logic [6:0]  lq_used;                           // live entries in the state after the last edge
+  logic [6:0]  sq_used;
+  logic [6:0]  lq_used_next;
+  logic [6:0]  sq_used_kept;                      // SQ entries after this edge, not counting a drain
   logic        lq_room;
   logic        sq_room;
 
@@ -299,10 +303,43 @@ module lsq_dispatch
     end
   end
 
+  // OCCUPANCY
+  // Retired loads and drained stores are always older than a squash point.
+  always_comb begin
+    if (kill_valid) begin
+      lq_used_next = occupancy(lq_head, kill_lq_index, LQ_SIZE) - {5'd0, retire_loads};
+      sq_used_kept = occupancy(sq_head, kill_sq_index, SQ_SIZE);
+    end
+    else begin
+      lq_used_next = lq_used + {4'd0, alloc_load_count} - {5'd0, retire_loads};
+      sq_used_kept = sq_used + {4'd0, alloc_store_count};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lq_used <= '0;
+      sq_used <= '0;
+    end
+    else begin
+      lq_used <= lq_used_next;
+      sq_used <= sq_used_kept - {6'd0, drain_done};
+    end
+  end
+
   // READY
   // A group that transfers now is allocated at the next edge, so it is counted as four of each.
-  assign lq_room = occupancy(lq_head_next, lq_tail_next, LQ_SIZE) <= (accept ? LQ_SIZE - 7'd8 : LQ_SIZE - 7'd4);
-  assign sq_room = occupancy(sq_head_next, sq_tail_next, SQ_SIZE) <= (accept ? SQ_SIZE - 7'd8 : SQ_SIZE - 7'd4);
+  // The transfer and the drain handshake come late and only pick one of the compares.
+  assign lq_room = accept ? (lq_used_next <= LQ_SIZE - 7'd8) : (lq_used_next <= LQ_SIZE - 7'd4);
+
+  always_comb begin
+    case ({accept, drain_done})
+      2'b00:   sq_room = (sq_used_kept <= SQ_SIZE - 7'd4);
+      2'b01:   sq_room = (sq_used_kept <= SQ_SIZE - 7'd3);
+      2'b10:   sq_room = (sq_used_kept <= SQ_SIZE - 7'd8);
+      default: sq_room = (sq_used_kept <= SQ_SIZE - 7'd7);
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     disp_ready <= rst_n & lq_room & sq_room & room_next & ~train_pending_next & ~training_next;

@@ -32,8 +32,6 @@ module lsq_load_queue
 
   output logic [6:0]                    head,
   output logic [6:0]                    tail,
-  output logic [6:0]                    head_next,
-  output logic [6:0]                    tail_next,
   output logic [LQ_DEPTH-1:0]           entry_valid,
   output logic [LQ_DEPTH-1:0]           entry_executed,
   output logic [LQ_DEPTH-1:0]           entry_forward_known,
@@ -48,6 +46,8 @@ module lsq_load_queue
 
   localparam logic [6:0] DEPTH = 7'(LQ_DEPTH);
 
+  logic [6:0]  head_next;
+  logic [6:0]  tail_next;
   logic [6:0]  alloc_end;
   logic [3:0]  lane_select [4];
   logic [7:0]  lane_rob_tag [4];

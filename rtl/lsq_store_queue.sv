@@ -40,8 +40,6 @@ module lsq_store_queue
   output logic [6:0]                    head,
   output logic [6:0]                    retire_pointer,       // oldest store not retired
   output logic [6:0]                    tail,
-  output logic [6:0]                    head_next,
-  output logic [6:0]                    tail_next,
   output logic [SQ_DEPTH*ADDRESS_WIDTH-1:0] entry_addr,
   output logic [SQ_DEPTH*8-1:0]         entry_mask,
   output logic [SQ_DEPTH-1:0]           entry_addr_valid,
@@ -56,6 +54,8 @@ module lsq_store_queue
 
   logic              std_accept;
   logic              std_clk;
+  logic [6:0]        head_next;
+  logic [6:0]        tail_next;
   logic [6:0]        alloc_end;
   logic [10:0]       lane_pred_index [4];
   logic [6:0]        lane_boundary [4];
