@@ -43,6 +43,8 @@ module lsq_output_buffer #(
   logic             push;
   logic             source_present;
   logic             source_alive;
+  logic             head_alive;
+  logic [WIDTH-1:0] head_payload;
 
   // HANDSHAKE
   assign load_out = ~out_valid | out_ready;
@@ -52,7 +54,7 @@ module lsq_output_buffer #(
   assign take_input = load_out & skid_empty & in_valid;
   assign push = in_valid & ~take_input;
   assign source_present = ~skid_empty | in_valid;
-  assign source_alive = skid_empty ? in_alive : skid_alive[read_pointer] & ~skid_kill[read_pointer];
+  assign source_alive = skid_empty ? in_alive : head_alive;
 
   // CREDIT
   assign count_next = count + {2'b0, accept} - {2'b0, leave};
@@ -111,6 +113,20 @@ module lsq_output_buffer #(
     end
   end
 
+  // SKID HEAD
+  // The pointer stays below SKID. Values past the last entry still read zero, so that every
+  // pointer value has a defined result.
+  always_comb begin
+    head_alive = 1'b0;
+    head_payload = '0;
+    for (int k = 0; k < SKID; k++) begin
+      if (read_pointer == 3'(k)) begin
+        head_alive = skid_alive[k] & ~skid_kill[k];
+        head_payload = skid_payload[k*WIDTH +: WIDTH];
+      end
+    end
+  end
+
   // OUTPUT REGISTER
   lsq_clock_gate out_gate (
     .clk(clk),
@@ -120,7 +136,7 @@ module lsq_output_buffer #(
   );
 
   always_ff @(posedge out_clk) begin
-    out_payload <= skid_empty ? in_payload : skid_payload[WIDTH*read_pointer +: WIDTH];
+    out_payload <= skid_empty ? in_payload : head_payload;
   end
 
   always_ff @(posedge clk) begin
