@@ -32,7 +32,8 @@ module lsq_retire
   logic [1:0] port_loads;
   logic [1:0] port_stores;
   logic       port_squash;
-  logic [6:0] limit_stores;
+  logic       held_before_tail;
+  logic       held_before_boundary;
   logic [6:0] limit;
 
   // PORT REGISTER
@@ -60,8 +61,17 @@ module lsq_retire
   assign squash_valid = port_valid & port_squash;
 
   // LOAD LIMIT
-  assign limit_stores = blocking_valid ? blocking_boundary : lq_tail;
-  assign limit = (held_valid && older(held_index, limit_stores)) ? held_index : limit_stores;
+  // The flush register's load is compared with both candidates in parallel, so only the selects
+  // follow the search for the oldest blocking store.
+  assign held_before_tail = held_valid & older(held_index, lq_tail);
+  assign held_before_boundary = held_valid & older(held_index, blocking_boundary);
+
+  always_comb begin
+    if (blocking_valid)
+      limit = held_before_boundary ? held_index : blocking_boundary;
+    else
+      limit = held_before_tail ? held_index : lq_tail;
+  end
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -54,6 +54,7 @@ module lsq_store_queue
 
   logic              std_accept;
   logic              std_clk;
+  logic [6:0]        head_advanced;
   logic [6:0]        head_next;
   logic [6:0]        tail_next;
   logic [6:0]        alloc_end;
@@ -61,6 +62,12 @@ module lsq_store_queue
   logic [6:0]        lane_boundary [4];
   logic [SQ_DEPTH-1:0] entry_check_pending;
   logic [SQ_DEPTH*7-1:0] entry_boundary;
+  logic                head_clk;
+  logic [SQ_DEPTH-1:0] entry_upper;                 // entry at or above the head position
+  logic [SQ_DEPTH-1:0] entry_below_tail;            // entry below the tail position
+  logic                same_lap;                    // head and tail wrap bits equal
+  logic [SQ_DEPTH-1:0] upper_drained;
+  logic [SQ_DEPTH-1:0] live;
   logic [SQ_DEPTH-1:0] blocking;
   logic [SQ_DEPTH-1:0] blocking_upper;
   logic [63:0]       blocking_pick;
@@ -97,7 +104,8 @@ module lsq_store_queue
 
   // POINTERS
   assign alloc_end = advance(tail, alloc_count, DEPTH);
-  assign head_next = advance(head, {2'b0, drain_done}, DEPTH);
+  assign head_advanced = advance(head, 3'd1, DEPTH);
+  assign head_next = drain_done ? head_advanced : head;
   assign tail_next = squash_valid ? squash_index : alloc_end;
 
   always_ff @(posedge clk) begin
@@ -110,6 +118,38 @@ module lsq_store_queue
       head <= head_next;
       retire_pointer <= advance(retire_pointer, {1'b0, retire_count}, DEPTH);
       tail <= tail_next;
+    end
+  end
+
+  // LIVE ENTRIES
+  // The head and tail positions are kept as registered thermometers, so the load limit starts
+  // from flops and not from the pointer compares. The head moves by one entry at most, so its
+  // mask only shifts, and the late drain handshake drives just the clock gate.
+  assign upper_drained = entry_upper[SQ_DEPTH-2] ? {entry_upper[SQ_DEPTH-2:0], 1'b0} : '1;
+
+  lsq_clock_gate head_gate (
+    .clk(clk),
+    .enable(drain_done | rst),
+    .scan_en(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (rst)
+      entry_upper <= '1;
+    else
+      entry_upper <= upper_drained;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_below_tail <= '0;
+      same_lap <= 1'b1;
+    end
+    else begin
+      for (int k = 0; k < SQ_DEPTH; k++)
+        entry_below_tail[k] <= 6'(k) < tail_next[5:0];
+      same_lap <= head_next[6] == tail_next[6];
     end
   end
 
@@ -198,8 +238,9 @@ module lsq_store_queue
           entry_data_valid[k] <= 1'b1;
       end
 
-      assign blocking[k] = in_range(6'(k), head, tail) & (~entry_addr_valid[k] | entry_check_pending[k]);
-      assign blocking_upper[k] = blocking[k] & (6'(k) >= head[5:0]);
+      assign live[k] = same_lap ? entry_upper[k] & entry_below_tail[k] : entry_upper[k] | entry_below_tail[k];
+      assign blocking[k] = live[k] & (~entry_addr_valid[k] | entry_check_pending[k]);
+      assign blocking_upper[k] = blocking[k] & entry_upper[k];
     end
   endgenerate
 
