@@ -149,6 +149,22 @@ module lsq_config #(
 
   assign clear_now = clear_request & ~clear_seen;
 
+  // Carry-select increment in bytes. Each upper byte takes its own +1 when every byte below it
+  // carries, so the carry does not ripple through all 32 bits.
+  function automatic logic [31:0] count_up(input logic [31:0] value, input logic [2:0] step);
+    logic [8:0]  low;
+    logic        carry;
+    logic [31:0] result;
+    low = {1'b0, value[7:0]} + {6'd0, step};
+    result[7:0] = low[7:0];
+    carry = low[8];
+    for (int section = 1; section < 4; section++) begin
+      result[8*section +: 8] = carry ? value[8*section +: 8] + 8'd1 : value[8*section +: 8];
+      carry = carry & (&value[8*section +: 8]);
+    end
+    return result;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_seen <= '0;
@@ -184,7 +200,7 @@ module lsq_config #(
         counter[index] <= {29'd0, increment[index]};
       end
       else begin
-        counter[index] <= counter[index] + {29'd0, increment[index]};
+        counter[index] <= count_up(counter[index], increment[index]);
       end
     end
   end
