@@ -263,7 +263,8 @@ module lsq_dispatch
 
   lsq_output_buffer #(
     .WIDTH(WIDTH),
-    .SKID(SKID)
+    .SKID(SKID),
+    .RESET_MASK(WIDTH'(4'hf) << 28)                   // wait bits
   ) buffer (
     .clk(clk),
     .rst(rst),

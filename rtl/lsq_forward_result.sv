@@ -100,7 +100,8 @@ module lsq_forward_result
 
   lsq_output_buffer #(
     .WIDTH(WIDTH),
-    .SKID(SKID)
+    .SKID(SKID),
+    .RESET_MASK(WIDTH'(9'h1ff))                       // mask and replay
   ) buffer (
     .clk(clk),
     .rst(rst),

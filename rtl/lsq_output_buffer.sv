@@ -1,7 +1,8 @@
 // Output register with a skid buffer for results that cannot be held upstream.
 module lsq_output_buffer #(
   parameter int WIDTH = 8,
-  parameter int SKID = 5                              // at most 6
+  parameter int SKID = 5,                             // at most 6
+  parameter logic [WIDTH-1:0] RESET_MASK = '0         // output bits cleared by the reset
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -128,15 +129,17 @@ module lsq_output_buffer #(
   end
 
   // OUTPUT REGISTER
+  // The reset opens the gate so that the control fields of the payload are known after reset.
+  // The other bits then take whatever the input holds, which is never shown as valid.
   lsq_clock_gate out_gate (
     .clk(clk),
-    .enable(load_out & source_present),
+    .enable((load_out & source_present) | rst),
     .scan_en(scan_en),
     .gated_clk(out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_payload <= skid_empty ? in_payload : head_payload;
+    out_payload <= (skid_empty ? in_payload : head_payload) & ~(RESET_MASK & {WIDTH{rst}});
   end
 
   always_ff @(posedge clk) begin

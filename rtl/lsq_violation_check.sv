@@ -230,16 +230,26 @@ module lsq_violation_check
   assign transfer = flush_valid & flush_ready;
   assign pending_next = take | (pending & held_alive & ~transfer);
 
+  // The reset opens the gate, so the flush port fields are known after reset.
   lsq_clock_gate held_gate (
     .clk(clk),
-    .enable(take),
+    .enable(take | rst),
     .scan_en(scan_en),
     .gated_clk(held_clk)
   );
 
   always_ff @(posedge held_clk) begin
-    flush_lq_index <= select_index;
-    flush_rob_tag <= select_rob_tag;
+    if (rst) begin
+      flush_lq_index <= '0;
+      flush_rob_tag <= '0;
+    end
+    else begin
+      flush_lq_index <= select_index;
+      flush_rob_tag <= select_rob_tag;
+    end
+  end
+
+  always_ff @(posedge held_clk) begin
     held_load_pred_index <= select_load_pred_index;
     held_store_pred_index <= select_store_pred_index;
     held_store <= select_store;
