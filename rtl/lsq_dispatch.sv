@@ -118,8 +118,8 @@ module lsq_dispatch
   logic        sq_room;
 
   // A group is discarded with its oldest slot
-  function automatic logic discarded(input logic [7:0] tag);
-    return kill_valid & ~older(tag[6:0], tag[7] ? kill_sq_index : kill_lq_index);
+  function automatic logic discarded(input logic [7:0] tag, input logic squash, input logic [6:0] lq_from, input logic [6:0] sq_from);
+    return squash & ~older(tag[6:0], tag[7] ? sq_from : lq_from);
   endfunction
 
   // PORT
@@ -249,17 +249,17 @@ module lsq_dispatch
         end
       end
 
-      assign stage_kill[i] = discarded(stage_tag[i]);
+      assign stage_kill[i] = discarded(stage_tag[i], kill_valid, kill_lq_index, kill_sq_index);
     end
   endgenerate
 
   // RESPONSE BUFFER
   always_comb begin
     for (int k = 0; k < SKID; k++)
-      skid_kill[k] = discarded(skid_payload[WIDTH*k + 60 +: 8]);
+      skid_kill[k] = discarded(skid_payload[WIDTH*k + 60 +: 8], kill_valid, kill_lq_index, kill_sq_index);
   end
 
-  assign out_kill = discarded(out_payload[60 +: 8]);
+  assign out_kill = discarded(out_payload[60 +: 8], kill_valid, kill_lq_index, kill_sq_index);
 
   lsq_output_buffer #(
     .WIDTH(WIDTH),
