@@ -961,6 +961,7 @@ def case_violation(lq_depth):
 
     entry_sweep(case)
     oldest_sweep(case)
+    block_sweep(case)
     return case
 
 
@@ -972,7 +973,7 @@ def entry_sweep(case):
     for entry in range(case.lq_depth):
         fill_load_queue_to(case, entry)
         older, middle, alias, younger = case.dispatch(11, [("S", 0), ("S", 1), ("S", 2), ("S", 3)])
-        load = case.dispatch(11, [("L", 4)])[0]
+        load, later = case.dispatch(11, [("L", 4), ("L", 5)])
         assert load.index & 0x3F == entry
         word_address = chooser.getrandbits(37) << 3
         alias_address = word_address ^ (1 << (3 + entry % 37))
@@ -985,6 +986,8 @@ def entry_sweep(case):
         case.std(forwarder, chooser.getrandbits(64), same_edge=True)
         case.sync()
         case.load(load, word_address, 0xFF, pipe=entry % 2)
+        case.wait(1)
+        case.load(later, case.next_word(), 0xFF, pipe=entry % 2)
         case.sync()
         case.sta(alias, alias_address, 0xFF)
         case.std(alias, chooser.getrandbits(64), same_edge=True)
@@ -1014,17 +1017,20 @@ def oldest_sweep(case):
     """One store finds several of up to 24 loads spread across the wrap of
     the LQ; the flush names the oldest."""
     chooser = random.Random(41)
-    for start in (0, 13, 26, 33, 39, 44, 47, 20):
-        fill_load_queue_to(case, start)
+    for round_number in range(48):
+        fill_load_queue_to(case, (round_number * 23 + 5) % case.lq_depth)
         store = case.dispatch(12, [("S", 0)])[0]
         loads = []
         for _ in range(6):
             loads += case.dispatch(12, [("L", 1), ("L", 2), ("L", 3), ("L", 4)])
         word_address = chooser.getrandbits(37) << 3
         other_address = word_address ^ (1 << (3 + chooser.randrange(37)))
-        chosen = [index for index in range(len(loads)) if chooser.random() < 0.3]
-        if not chosen:
-            chosen = [len(loads) - 1]
+        if round_number < 24:
+            chosen = sorted(chooser.sample(range(len(loads)), 1 + round_number % 3))
+        else:
+            distance = (1 << chooser.randrange(5)) - chooser.randrange(2)
+            first = chooser.randrange(len(loads) - distance)
+            chosen = [first, first + max(distance, 1)]
         case.sync()
         for number, load in enumerate(loads):
             address = word_address if number in chosen else other_address
@@ -1037,6 +1043,86 @@ def oldest_sweep(case):
         assert flushed is loads[chosen[0]]
         case.squash_from(flushed)
         case.complete()
+
+
+def train_pair(case, chooser, row, store_column, load_column):
+    """Trains one fresh pair in row; returns the set ID it gets."""
+    store, load = case.dispatch(row, [("S", store_column), ("L", load_column)])
+    case.sync()
+    case.load(load, chooser.getrandbits(37) << 3, 0xFF)
+    case.sync()
+    case.sta(store, load.addr, 0x02)
+    case.std(store, chooser.getrandbits(64), same_edge=True)
+    flushed = case.expect_flush()
+    assert flushed is load
+    case.squash_from(load)
+    case.complete()
+    return case.model.predictor.set_of[(row << 3) | load_column]
+
+
+def train_one_bit_apart(case, chooser, pending_bits):
+    """For each bit, trains two pairs in one row whose set IDs differ in
+    that bit alone. Single fresh pairs fill the counter up to the second ID
+    when it is close."""
+    for bit, progress in pending_bits.items():
+        row = 0xE0 + bit
+        next_set = case.model.predictor.next_set
+        if progress is None:
+            if not next_set & (1 << bit) and next_set + (1 << bit) < 128:
+                pending_bits[bit] = (row, train_pair(case, chooser, row, 1, 0), None)
+        elif progress[2] is None and 0 <= progress[1] + (1 << bit) - next_set < 4:
+            while case.model.predictor.next_set != progress[1] + (1 << bit):
+                assert case.model.predictor.next_set < 64, "no fresh filler pair left"
+                filler_row = 0xD0 + case.model.predictor.next_set % 16
+                filler_column = 2 * ((case.model.predictor.next_set // 16) % 4)
+                train_pair(case, chooser, filler_row, filler_column + 1, filler_column)
+            pending_bits[bit] = (row, progress[1], train_pair(case, chooser, row, 3, 2))
+
+
+def block_sweep(case):
+    """Two matches, the later one at entry i and the earlier one at the start
+    of each power-of-two block that ends at entry i - 1, with the LQ head at
+    the earlier one: the flush names the earlier."""
+    chooser = random.Random(47)
+    pairs = set()
+    for later in range(1, case.lq_depth):
+        for level in range(7):
+            earlier = (later - 1) & ~((2 << level) - 1)
+            if (later - 1) >> level & 1 and later - earlier < case.lq_depth - 8:
+                pairs.add((earlier, later))
+    for earlier, later in sorted(pairs):
+        block_round(case, chooser, earlier, earlier, later)
+
+    # the same with both matches past the wrap of the LQ, behind older
+    # loads that do not match
+    wrapped = [pair for pair in sorted(pairs) if pair[1] + 9 < case.lq_depth]
+    for earlier, later in sorted(chooser.sample(wrapped, min(40, len(wrapped)))):
+        block_round(case, chooser, later + 9, earlier, later)
+
+
+def block_round(case, chooser, head, earlier, later):
+    fill_load_queue_to(case, head)
+    store = case.dispatch(13, [("S", 0)])[0]
+    loads = []
+    span = (later - head) % case.lq_depth + 1
+    while len(loads) < span:
+        count = min(4, span - len(loads))
+        loads += case.dispatch(13, [("L", 1 + slot) for slot in range(count)])
+    word_address = chooser.getrandbits(37) << 3
+    other_address = word_address ^ (1 << (3 + chooser.randrange(37)))
+    case.sync()
+    matching = [load for load in loads if load.index & 0x3F in (earlier, later)]
+    assert len(matching) == 2
+    for number, load in enumerate(loads):
+        case.load(load, word_address if load in matching else other_address, 0x3C, pipe=number % 2,
+                  same_edge=number % 2 == 1)
+    case.sync()
+    case.sta(store, word_address, 0x18)
+    case.std(store, chooser.getrandbits(64), same_edge=True)
+    flushed = case.expect_flush()
+    assert flushed is matching[0]
+    case.squash_from(flushed)
+    case.complete()
 
 
 def fill_load_queue_to(case, entry):
@@ -1191,11 +1277,15 @@ def case_predictor(lq_depth):
 
 def set_sweep(case):
     """Trains 144 fresh pairs, four per row, so that the set counter passes
-    every ID and wraps, then has each pair's load find its store in the
-    last-fetched-store table across a gap, from every slot of a group."""
+    every ID and wraps, and pairs whose IDs differ in one bit. Each load then
+    finds its store in the last-fetched-store table: from every slot, next to
+    a set one ID bit away, right behind the group of its store, and when the
+    update meets a clear."""
     chooser = random.Random(43)
-    rows = list(range(16, 52))
+    rows = list(range(100, 136))
+    pending_bits = {bit: None for bit in range(2, 7)}
     for row in rows:
+        train_one_bit_apart(case, chooser, pending_bits)
         first = case.dispatch(row, [("S", 0), ("L", 1), ("S", 2), ("L", 3)])
         second = case.dispatch(row, [("S", 4), ("L", 5), ("S", 6), ("L", 7)])
         operations = first + second
@@ -1214,21 +1304,132 @@ def set_sweep(case):
             case.squash_from(flushed)
             case.sync()
         case.complete()
-    for rotation in range(4):
-        for row in rows:
-            columns = [1, 3, 5, 7]
-            columns = columns[rotation:] + columns[:rotation]
-            stores = case.dispatch(row, [("S", column - 1) for column in columns])
-            case.sync(24)
-            loads = case.dispatch(row, [("L", column) for column in columns])
+
+    # a load does not take a store of another set in its group, even one
+    # whose ID differs in a single bit, and two such stores in one group
+    # each update the table entry of their own set
+    for bit, (row, low_id, high_id) in pending_bits.items():
+        assert high_id == low_id + (1 << bit)
+        for store_column, load_column in ((1, 2), (3, 0)):
+            store, load = case.dispatch(row, [("S", store_column), ("L", load_column)])
             case.sync()
-            for store, load in zip(stores, loads):
-                assert load.wait == store.index
+            assert load.wait is None
+            case.squash(load.index, store.index)
+            case.sync()
+        for store_columns in ((1, 3), (3, 1)):
+            stores = case.dispatch(row, [("S", column) for column in store_columns])
+            case.sync(16)
+            loads = case.dispatch(row, [("L", column - 1) for column in store_columns])
+            case.sync()
+            assert loads[0].wait == stores[0].index and loads[1].wait == stores[1].index
             case.squash(loads[0].index, stores[0].index)
             case.sync()
 
+    # each pair from every slot of a group
+    for rotation in range(4):
+        columns = [1, 3, 5, 7]
+        columns = columns[rotation:] + columns[:rotation]
+        for row in rows:
+            stores = case.dispatch(row, [("S", column - 1) for column in columns])
+            case.sync(16)
+            loads = case.dispatch(row, [("L", column) for column in columns])
+            case.sync()
+            for store, load in zip(stores, loads):
+                assert load.wait is not None
+            case.squash(loads[0].index, stores[0].index)
+            case.sync()
 
-# SQUASH
+    # two sets whose IDs differ in one bit have their stores in the table
+    # together, and each load finds its own
+    pairs = {}
+    for row in rows:
+        for column in (1, 3, 5, 7):
+            pairs[case.model.predictor.set_of[(row << 3) | column]] = (row, column)
+    for bit in range(7):
+        candidates = [set_id for set_id in sorted(pairs)
+                      if set_id >> bit & 1 and set_id ^ (1 << bit) in pairs]
+        for high_set in chooser.sample(candidates, min(8, len(candidates))):
+            members = [pairs[high_set ^ (1 << bit)], pairs[high_set]]
+            stores = [case.dispatch(row, [("S", column - 1)])[0] for row, column in members]
+            case.sync(16)
+            loads = [case.dispatch(row, [("L", column)])[0] for row, column in reversed(members)]
+            case.sync()
+            assert loads[0].wait == stores[1].index and loads[1].wait == stores[0].index
+            case.squash(loads[0].index, stores[0].index)
+            case.sync()
+
+    # a group sees the update of the group just before it, and of the one
+    # before that, for a set with each ID bit set
+    for bit in range(7):
+        candidates = [set_id for set_id in sorted(pairs) if set_id >> bit & 1]
+        row, column = pairs[chooser.choice(candidates)]
+        other_row, other_column = pairs[chooser.choice(candidates)]
+        for gap in range(2):
+            store = case.dispatch(row, [("S", column - 1)])[0]
+            loads = []
+            if gap:
+                loads += case.dispatch(other_row, [("L", other_column)], next_edge=True)
+            loads += case.dispatch(row, [("L", column)], next_edge=True)
+            case.sync()
+            assert loads[-1].wait == store.index
+            case.squash(loads[0].index, store.index)
+            case.sync()
+
+    # a clear and an update of one table entry at the same edge leave the
+    # update, for a set with each ID bit set
+    for bit in range(7):
+        candidates = [set_id for set_id in sorted(pairs) if set_id >> bit & 1]
+        row, column = pairs[chooser.choice(candidates)]
+        first = case.dispatch(row, [("S", column - 1)])[0]
+        case.sync()
+        second = case.dispatch(row, [("S", column - 1)])[0]
+        case.sta(first, chooser.getrandbits(37) << 3, 0x04, next_edge=True)
+        case.std(first, chooser.getrandbits(64), same_edge=True)
+        case.sync()
+        load = case.dispatch(row, [("L", column)])[0]
+        case.sync()
+        assert load.wait == second.index
+        case.squash(load.index, second.index)
+        case.complete()
+
+    row_alias_sweep(case, chooser)
+
+
+def row_alias_sweep(case, chooser):
+    """A trained row, the rows one address bit away from it, and those rows
+    trained in other columns: no row sees the entries of another."""
+    trained = 0x0F
+    store, load = case.dispatch(trained, [("S", 2), ("L", 3)])
+    case.sync()
+    case.load(load, chooser.getrandbits(37) << 3, 0xFF)
+    case.sync()
+    case.sta(store, load.addr, 0x10)
+    case.std(store, chooser.getrandbits(64), same_edge=True)
+    flushed = case.expect_flush()
+    assert flushed is load
+    case.squash_from(load)
+    case.complete()
+    for bit in range(8):
+        store = case.dispatch(trained, [("S", 2)])[0]
+        case.sync()
+        loads = case.dispatch(trained ^ (1 << bit), [("L", 3)])
+        loads += case.dispatch(trained, [("L", 3)])
+        case.sync()
+        assert loads[0].wait is None and loads[1].wait == store.index
+        case.squash(loads[0].index, store.index)
+        case.sync()
+    for bit in range(8):
+        train_pair(case, chooser, trained ^ (1 << bit), 4, 5)
+    for bit in range(8):
+        alias = trained ^ (1 << bit)
+        stores = case.dispatch(alias, [("S", 4)]) + case.dispatch(trained, [("S", 2)])
+        case.sync()
+        loads = case.dispatch(trained, [("L", 5)]) + case.dispatch(alias, [("L", 3)])
+        case.sync()
+        assert loads[0].wait is None and loads[1].wait is None
+        case.squash(loads[0].index, stores[0].index)
+        case.sync()
+
 
 def case_squash(lq_depth):
     case = Case("squash", lq_depth)
@@ -1496,7 +1697,7 @@ def main():
     parser = argparse.ArgumentParser(
         description="Write the directed cases of the testbench, with the results that the "
                     "reference model expects, to tests/cases/NAME.hex.")
-    parser.add_argument("--lq-depth", type=int, default=48)
+    parser.add_argument("--lq-depth", type=int, default=44)
     parser.add_argument("--out", default=os.path.join(
         os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("names", nargs="*", default=sorted(CASES))

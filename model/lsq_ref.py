@@ -172,13 +172,13 @@ class Predictor:
 
 class LoadStoreQueue:
     """The ports of Ancona-LSQ at transaction level. Every operation names
-    the edge at which it transfers, and the model applies the edges of the
-    interface specification: the check at S0 and its flush register at S3,
+    the edge at which it transfers, and the model applies the edges that the
+    ports show: the check at S0 and its flush register at S3,
     the forwarding fields at E3, the table clears at X+1 and the lookup of a
     group two edges after it transfers. A caller that leaves a few edges
     between dependent operations gets the exact port results."""
 
-    def __init__(self, lq_depth=48):
+    def __init__(self, lq_depth):
         self.lq_depth = lq_depth
         self.control = 0x3
         self.core_reset()
