@@ -15,7 +15,8 @@ GATESYN ?= gatesyn
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/ancona_lsq.v
 SYNTH_THREADS := 4
-LQ_DEPTH ?= 48
+# The load-queue depth is the RTL's own default unless a sweep sets it.
+LQ_DEPTH ?= $(shell sed -n 's/^ *parameter int LQ_DEPTH *= *\([0-9]*\).*/\1/p' rtl/ancona_lsq.sv)
 RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 
 .PHONY: synth
