@@ -1,13 +1,16 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# REPAIR
-# The functional constraints hold scan_en at 0, which keeps its net out of
-# the limits repair. It is freed for that step alone, so that the enable
-# gets a buffer tree like every other wide net.
+# PORT BUFFERS
+# Every port that switches meets a buffer alone, as the sign-off's
+# electrical rules ask. scan_en is freed from its case analysis for this,
+# since a constant input gets no buffer.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+buffer_ports
 set_case_analysis 0 [get_ports scan_en]
+
+# REPAIR
+repair_limits
 repair_timing -setup
 
 # LEGAL PLACEMENT

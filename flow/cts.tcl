@@ -1,0 +1,181 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+set report $build_dir/reports/5_cts
+file mkdir $report
+
+# MEMORY CLOCK PINS
+# The tree builder would give the memories a tree of their own, clocked
+# well ahead of the registers. Their clock pins are taken off the clock
+# for the build and joined to the register tree afterwards.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[llength [get_property $pin clocks]]} {
+      lappend memory_clocks [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $memory_clocks] memory clock pins set aside"
+
+# TREES
+# Buffers only, so that every net of a tree has the polarity of its root.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -no_inverters -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew
+report_cts -out_file $report/tree.rpt
+
+# MEMORY CLOCK PINS ON THE TREE
+# A memory clock pin loads its net as much as twenty registers, so each
+# memory gets a buffer of its own by its pins. The buffer hangs on the
+# net that feeds the nearest leaf buffer of the register tree grown from
+# the memory's old net, so it stands at the level of the leaves.
+set register_clocks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set register_clocks [get_full_name $pin] 1
+}
+
+proc tree_leaves {root} {
+  global register_clocks
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[dict exists $register_clocks [$inst getName]/[[$iterm getMTerm] getName]]} {
+        incr registers
+      } elseif {![$master isBlock] && [get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
+        foreach term [$inst getITerms] {
+          if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            lappend nets [$term getNet]
+          }
+        }
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$registers && $driver ne "NULL"} {
+      lappend leaves [list [$driver getInst] {*}[[$driver getInst] getLocation]]
+    }
+  }
+  return $leaves
+}
+
+set memory_pins {}
+foreach entry $memory_clocks {
+  lassign $entry iterm root
+  dict lappend memory_pins [list [$iterm getInst] $root] $iterm
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set leaves_of {}
+dict for {key iterms} $memory_pins {
+  lassign $key memory root
+  if {![dict exists $leaves_of $root]} {
+    dict set leaves_of $root [tree_leaves $root]
+  }
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $iterms]}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $iterms]}]
+  }
+  set nearest {}
+  foreach leaf [dict get $leaves_of $root] {
+    lassign $leaf buffer leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq {} || $distance < $nearest_distance} {
+      set nearest $buffer
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq {}} {
+    error "cts: no register tree under [$root getName] for [$memory getName]"
+  }
+  set feed {}
+  foreach term [$nearest getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      set feed [$term getNet]
+    }
+  }
+  set pins {}
+  foreach iterm $iterms {
+    $iterm connect $feed
+    lappend pins [$memory getName]/[[$iterm getMTerm] getName]
+  }
+  insert_buffer -buffer_cell $memory_clock_buffer -load_pins $pins -buffer_name memory_clock \
+    -net_name memory_clock -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  puts "cts: [$memory getName] clocked from [$feed getName], beside [$nearest getName]"
+}
+
+# TREES OF EQUAL INSERTION
+# Paths cross between the clocks as synchronous paths, so every tree is
+# made as late as the latest. A tree that ends early gets buffers at its
+# root while each brings it nearer, and the last one is taken out again
+# if it overshoots by more than the gap it closed.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set slow_corner [lindex [dict keys $timing_corners] 0]
+set root_buffer [lindex $clock_buffers 0]
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+set latest 0.0
+foreach clock $clocks {
+  set latest [expr {max($latest, [mean_clock_arrival $clock $slow_corner])}]
+}
+foreach clock $clocks {
+  set root [[$block findBTerm [get_name [get_property [get_clocks $clock] sources]]] getNet]
+  set arrival [mean_clock_arrival $clock $slow_corner]
+  while {$latest - $arrival > 0.0} {
+    set buffer [$block findInst [get_name [insert_buffer -buffer_cell $root_buffer -net [$root getName] \
+      -buffer_name ${clock}_delay]]]
+    estimate_parasitics -placement
+    set later [mean_clock_arrival $clock $slow_corner]
+    if {$later - $latest < $latest - $arrival} {
+      set arrival $later
+      continue
+    }
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm connect $root
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    break
+  }
+  puts [format "cts: %s mean register arrival %.1f ps at %s" $clock $arrival $slow_corner]
+}
+
+# CONSTRAINTS BEHIND THE TREE
+# Port budgets count from the registers' mean clock arrival, which the
+# constraints look up only once the tree is flagged as built.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 5_cts_tree
+
+# REPAIR
+repair_all
+detailed_placement
+check_placement -verbose
+save_stage 5_cts
+
+estimate_parasitics -placement
+report_stage 5_cts

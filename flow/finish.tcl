@@ -1,0 +1,23 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+set final $build_dir/final
+file mkdir $final $build_dir/reports/final
+
+# LAYOUT AND NETLIST
+# The netlist leaves out the fill and tap cells, which have no signal pins.
+write_db $final/$design.odb
+write_def $final/$design.def
+write_verilog -remove_cells [concat $fill_cells $tap_master] $final/$design.v
+write_abstract_lef -bloat_occupied_layers $final/$design.lef
+
+# ROUTER CHECK
+drt::check_drc -output_file $build_dir/reports/final/drc.rpt
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $final/$design.spef
+foreach corner [dict keys $timing_corners] {
+  read_spef -corner $corner $final/$design.spef
+}
+report_stage final $build_dir/reports/final/drc.rpt
