@@ -4,7 +4,8 @@ set platform_dir $::env(PLATFORM_DIR)
 set build_dir $::env(FLOW_BUILD)
 set site asap7sc7p5t
 set threshold_flavours {L R SL}           ;# LEF tags; Liberty spells them LVT, RVT, SLVT
-set lib_corner SS
+set timing_corners {ss SS ff FF}          ;# corner and Liberty tag, the slow one first
+set lib_releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 set sram_masters {fakeregfile_32x46 fakeram_256x64}
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -18,7 +19,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFF* DHL* DLL* SDFL* 
 set core_utilization 0.46
 set die_aspect 1.6                        ;# width over height
 set core_margin 2.16
-set frozen_core {}                        ;# {sites rows} once the outline is frozen
+set frozen_core {3474 428}                ;# sites, rows: frozen at RTL freeze (LQ_DEPTH 44)
 
 # MACROS
 # Rows narrower than the tap rule allows get no taps, so every row piece
@@ -60,3 +61,15 @@ set clock_layers M4-M7
 set scan_flop_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_clock_chains {clk 15 cfg_clk 1}  ;# clock and chain count, in chain order
 set scan_row_pitch 2.16                   ;# serpentine band height
+
+# CLOCK TREE AND REPAIR
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set memory_clock_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40                     ;# ps
+set clock_max_slew 60                     ;# ps
+set setup_margin 10                       ;# ps
+set hold_margin 8                         ;# ps
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ROUTING AND FILL
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
