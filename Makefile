@@ -10,10 +10,34 @@ CI_TARGETS :=
 -include model/model.mk
 -include tb/bench.mk
 -include tools/sim.mk
+-include tools/scan.mk
 
 .PHONY: all ci FORCE
-all: place
+all: final views
 
 ci: $(CI_TARGETS)
 
 FORCE:
+
+# SIGN-OFF
+# CI holds the sources and the placed design to the specification's limits;
+# make signoff rebuilds the whole layout and runs every check.
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/ancona_lsq.toml
+SIGNOFF_CORES ?= 6
+
+.PHONY: signoff-ci eqcheck-placed own-checks signoff
+CI_TARGETS += signoff-ci eqcheck-placed early
+
+signoff-ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+
+eqcheck-placed: $(FLOW_BUILD)/3_gplace.v
+	$(MAKE) eqcheck EQ_NETLIST=$(FLOW_BUILD)/3_gplace.v EQ_SCAN=1 EQ_WORK=$(FLOW_BUILD)/eqcheck
+
+own-checks: check-withdrawn check-withdrawn-layout scan-shift scan-shift-bad check-vt check-vt-bad \
+    check-clocks check-clocks-bad xcheck
+
+signoff: all own-checks
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

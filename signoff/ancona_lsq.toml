@@ -2,10 +2,13 @@ include = "signoff/ancona_lsq.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/synth/ancona_lsq.v"
-def = "build/flow/final/ancona_lsq.def"
-gds = "build/flow/final/ancona_lsq.gds"
+def = "$layout/ancona_lsq.def"
+gds = "$layout/ancona_lsq.gds"
 
 # MODES
 
