@@ -1,23 +1,26 @@
 # LAYOUT TOOL
 
 LAYPNR ?= laypnr
-LAYOUT_THREADS ?= 6
-LAYOUT_CPUS ?= 9-14
+LAYOUT_THREADS ?= 8
+LAYOUT_CPUS ?= 7-14
 LAYOUT_RUN = taskset -c $(LAYOUT_CPUS) $(LAYPNR) -threads $(LAYOUT_THREADS) -exit
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+GDS_RUN = klayout -zz -r scripts/stream_gds.py
 
 RELEASE_PLATFORM ?= build/platform/asap7
 SYNTH_NETLIST ?= build/synth/ancona_lsq.v
 FLOW_BUILD ?= build/flow
+FINAL = $(FLOW_BUILD)/final
 FLOW_SDC ?= constraints/ancona_lsq_func.sdc
-FLOW_ENV = PLATFORM_DIR=$(RELEASE_PLATFORM) FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC)
-FLOW_COMMON = flow/settings.tcl flow/setup.tcl $(FLOW_SDC) $(RELEASE_RECORD)
+FLOW_HOOKS = tools/layout_hooks.tcl
+FLOW_ENV = PLATFORM_DIR=$(RELEASE_PLATFORM) FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(FLOW_HOOKS)
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl $(FLOW_HOOKS) $(FLOW_SDC) $(RELEASE_RECORD)
 
 # STAGE INPUTS
 # A stage reruns when the content of its inputs changes, not their dates:
 # its .sum file is rewritten only then, and the stage depends on it alone.
 define stage_sum
-	@mkdir -p $(FLOW_BUILD)/logs
+	@mkdir -p $(FLOW_BUILD)/logs $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -39,6 +42,18 @@ $(FLOW_BUILD)/3_gplace.sum: $(FLOW_BUILD)/2_pdn.odb $(FLOW_COMMON) flow/global_p
 $(FLOW_BUILD)/4_place.sum: $(FLOW_BUILD)/3_gplace.odb $(FLOW_COMMON) flow/place.tcl FORCE
 	$(stage_sum)
 
+$(FLOW_BUILD)/5_cts.sum: $(FLOW_BUILD)/4_place.odb $(FLOW_COMMON) flow/reports.tcl flow/cts.tcl FORCE
+	$(stage_sum)
+
+$(FLOW_BUILD)/6_route.sum: $(FLOW_BUILD)/5_cts.odb $(FLOW_COMMON) flow/reports.tcl flow/route.tcl FORCE
+	$(stage_sum)
+
+$(FLOW_BUILD)/7_eco.sum: $(FLOW_BUILD)/6_route.odb $(FLOW_BUILD)/6_route.spef $(FLOW_COMMON) flow/reports.tcl flow/eco.tcl FORCE
+	$(stage_sum)
+
+$(FINAL)/ancona_lsq.sum: $(FLOW_BUILD)/7_eco.odb $(FLOW_COMMON) flow/reports.tcl flow/finish.tcl FORCE
+	$(stage_sum)
+
 # STAGES
 
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.sum
@@ -53,21 +68,70 @@ $(FLOW_BUILD)/3_gplace.odb: $(FLOW_BUILD)/3_gplace.sum
 $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_place.sum
 	$(call run_stage,FLOW_INPUT=$(FLOW_BUILD)/3_gplace.odb,flow/place.tcl)
 
+# From the clock tree on, the constraints count the port budgets from the
+# registers' mean clock arrival (FLOW_CLOCKED).
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.sum
+	$(call run_stage,FLOW_INPUT=$(FLOW_BUILD)/4_place.odb,flow/cts.tcl)
+
+$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.sum
+	$(call run_stage,FLOW_CLOCKED=1 FLOW_INPUT=$(FLOW_BUILD)/5_cts.odb,flow/route.tcl)
+
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_eco.sum
+	$(call run_stage,FLOW_CLOCKED=1 FLOW_INPUT=$(FLOW_BUILD)/6_route.odb FLOW_SPEF=$(FLOW_BUILD)/6_route.spef,flow/eco.tcl)
+
+$(FINAL)/ancona_lsq.odb: $(FINAL)/ancona_lsq.sum
+	$(call run_stage,FLOW_CLOCKED=1 FLOW_INPUT=$(FLOW_BUILD)/7_eco.odb,flow/finish.tcl)
+
 $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
 $(FLOW_BUILD)/%.v: $(FLOW_BUILD)/%.odb ;
+$(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb ;
+$(FLOW_BUILD)/%.lef: $(FLOW_BUILD)/%.odb ;
+
+# The memories have no layout in the platform, so their cells stay empty.
+$(FINAL)/ancona_lsq.gds: $(FINAL)/ancona_lsq.def scripts/stream_gds.py
+	$(GDS_RUN) -rd def_file=$< -rd gds_file=$@ -rd platform=$(RELEASE_PLATFORM) -rd 'allow_empty=fake.*' \
+	    > $(FLOW_BUILD)/logs/$(notdir $@).log 2>&1 || { tail -5 $(FLOW_BUILD)/logs/$(notdir $@).log; exit 1; }
 
 $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.def scripts/picture.tcl
 	PLATFORM_DIR=$(RELEASE_PLATFORM) PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) scripts/picture.tcl \
 	    > $(FLOW_BUILD)/logs/$(notdir $@).log 2>&1
 
-.PHONY: floorplan pdn gplace place clean-flow
+.PHONY: floorplan pdn gplace place cts route eco final clean-flow
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb
 gplace: $(FLOW_BUILD)/3_gplace.odb
 place: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/4_place.png
+cts: $(FLOW_BUILD)/5_cts.odb
+route: $(FLOW_BUILD)/6_route.odb $(FLOW_BUILD)/6_route.png
+eco: $(FLOW_BUILD)/7_eco.odb
+final: $(FINAL)/ancona_lsq.gds $(FINAL)/ancona_lsq.png
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# HAND-OFF VIEWS
+# The timing views are written from constraints without driving cells, whose
+# delay would otherwise be counted into every arc of the clock port.
+VIEWS ?= build/views
+VIEW_INPUT = FLOW_CLOCKED=1 FLOW_INPUT=$(FINAL)/ancona_lsq.odb FLOW_SPEF=$(FINAL)/ancona_lsq.spef
+VIEW_FILES = $(addprefix $(VIEWS)/ancona_lsq,.gds .lef .v .spef _ss.lib _ff.lib _func.sdc _shift.sdc)
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(VIEWS)/ancona_lsq.%: $(FINAL)/ancona_lsq.%
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/timing_func.sdc: $(FLOW_SDC)
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/ancona_lsq_%.lib: $(FINAL)/ancona_lsq.odb $(VIEWS)/timing_func.sdc flow/views.tcl
+	$(call run_stage,$(VIEW_INPUT) FLOW_CORNER=$* FLOW_SDC=$(VIEWS)/timing_func.sdc VIEW_LIBERTY=$@,flow/views.tcl)
+
+$(VIEWS)/ancona_lsq_%.sdc: $(FINAL)/ancona_lsq.odb constraints/ancona_lsq_%.sdc flow/views.tcl
+	$(call run_stage,$(VIEW_INPUT) FLOW_CORNER=ss FLOW_SDC=constraints/ancona_lsq_$*.sdc VIEW_SDC=$@,flow/views.tcl)
 
 # CHECKS
 
@@ -90,3 +154,22 @@ check-floorplan: $(FLOW_BUILD)/1_floorplan.def $(FLOW_BUILD)/3_gplace.def
 check-floorplan-bad:
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(RELEASE_PLATFORM) \
 	    --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def; test $$? -eq 1
+
+# LAYOUT SIGN-OFF
+# The layout checks of the sign-off command, on the final DEF and GDS that
+# its configuration names. The decks run on their own, since they take
+# most of the time.
+LAYOUT_CHECKS = placement,macros,grid,routing,antenna,slack,clocks,electrical
+
+.PHONY: signoff-layout signoff-decks
+signoff-layout: $(FINAL)/ancona_lsq.def $(FINAL)/ancona_lsq.gds
+	signoff run signoff/ancona_lsq.toml --only $(LAYOUT_CHECKS) --out $(FLOW_BUILD)/signoff_layout -j 4
+
+signoff-decks: $(FINAL)/ancona_lsq.def $(FINAL)/ancona_lsq.gds
+	signoff run signoff/ancona_lsq.toml --only drc,lvs --out $(FLOW_BUILD)/signoff_decks -j 4
+
+# The withdrawn macro must not come back through the layout either. CI
+# checks the netlist alone, since it stops at global placement.
+.PHONY: check-withdrawn-layout
+check-withdrawn-layout: $(FINAL)/ancona_lsq.def $(FINAL)/ancona_lsq.gds $(FINAL)/ancona_lsq.v
+	python3 scripts/check_withdrawn.py $^
