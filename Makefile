@@ -15,7 +15,6 @@ CI_TARGETS :=
 .PHONY: all ci FORCE
 all: final views
 
-ci: $(CI_TARGETS)
 
 FORCE:
 
@@ -41,3 +40,6 @@ own-checks: check-withdrawn check-withdrawn-layout scan-shift scan-shift-bad che
 
 signoff: all own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+# CI runs every target that the includes and the sections above added.
+ci: $(CI_TARGETS)
