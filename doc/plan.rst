@@ -403,6 +403,12 @@ These are plan figures. The first synthesis gives the cell area, and the
 outline that freezes with the RTL is derived from it by the same formula,
 rounded up to the 0.054 um site and the 0.270 um row.
 
+The RTL was frozen at ``LQ_DEPTH`` 44, the depth nearest 47,000 cells (47,354
+cells and 8,888.9 um\ :sup:`2` with the macros in synthesis). The standard
+cells with scan-flop area take 8,047.1 um\ :sup:`2`, so the frozen core is
+3474 sites by 428 rows, 187.596 x 115.560 um (21,678.6 um\ :sup:`2`, 46.0%),
+inside a die of 191.916 x 119.880 um (1.601:1) with a 2.16 um margin.
+
 ::
 
                       north: sta_, std_, disp_, disp_resp_

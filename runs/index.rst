@@ -1,0 +1,37 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. WNS and hold are
+the worst setup slack at SS and the worst hold slack at FF, from the flow's
+reports or, where marked, from the sign-off command. Overflow is the global
+router's after repair. Area is the standard-cell area without fill and taps.
+
+==== ================================ ========= ========== ======== ======== ========== ===== ===================
+run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hold ps    DRC   area um2 (cells)
+==== ================================ ========= ========== ======== ======== ========== ===== ===================
+01   synthesis depth sweep            40 to 64  synthesis  -18.6 *  -149 *   n/a        n/a   8,804 at 44 (46,857)
+02   first placement                  48        placement  +76.7    0        n/a        n/a   10,487 incl. macros
+03   first routed pass                48        GDS        +63.3 s  0        +9.2 s     0     9,030 (59,867)
+04   RTL timing fixes                 44        synthesis  +13.2 *  0 *      n/a        n/a   8,889 (47,354)
+05   freeze layout, full sign-off     44        GDS        +62.0 s  0        +4.4 s     0     8,827 (56,330)
+06   power grid above the memories    44        GDS        see 06   see 06   see 06     see   see 06
+==== ================================ ========= ========== ======== ======== ========== ===== ===================
+
+``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
+``s`` from the sign-off command (extracted parasitics, propagated clocks,
+5% OCV, 10% on the macros). Global routing ended with no overflow in runs 03,
+05 and 06. DRC is the router's count and the sign-off deck's, which agreed.
+
+Records
+-------
+
+* `01_depth_sweep.rst`: the depth nearest 47,000 cells is 44.
+* `02_placement_lq48.rst`: the floorplan and the first placed timing.
+* `03_first_routed_lq48.rst`: clock trees, routing, ECO and the first
+  sign-off groups; unlisted ports and unbuffered inputs.
+* `04_rtl_timing_fixes.rst`: the paths read at depth 44 and the RTL fixes.
+* `05_freeze_lq44.rst`: the frozen RTL and outline through the whole sign-off
+  run; static IR drop at the memories over the limit.
+* `06_power_grid.rst`: the grid change for the IR drop and its result.
+
+The picture ``ancona_lsq.png`` is the routed block of run 06.
