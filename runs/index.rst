@@ -14,7 +14,7 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 03   first routed pass                48        GDS        +63.3 s  0        +9.2 s     0     9,030 (59,867)
 04   RTL timing fixes                 44        synthesis  +13.2 *  0 *      n/a        n/a   8,889 (47,354)
 05   freeze layout, full sign-off     44        GDS        +62.0 s  0        +4.4 s     0     8,827 (56,330)
-06   power grid above the memories    44        GDS        see 06   see 06   see 06     see   see 06
+06   power grid above the memories    44        GDS        +51.4 s  0        +3.5 s     0     8,829 (56,469)
 ==== ================================ ========= ========== ======== ======== ========== ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
