@@ -1,10 +1,10 @@
 Ancona-LSQ design review
 ========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and who had only the requirements and the plan. They worked concrete cases
-through it step by step and recomputed its budgets. Each fault below was shown
-with a failing case, and the plan was fixed before the RTL was written.
+The plan was reviewed before any design work, against the requirements and
+the plan alone. Concrete cases were worked through it step by step and its
+budgets recomputed. Each fault below was shown with a failing case, and the
+plan was fixed before the RTL was written.
 
 .. list-table::
    :header-rows: 1

@@ -44,14 +44,17 @@ Load pipes and the return mux
   issued again.
 * A load told to wait at dispatch is held only while the SQ index it waits
   for holds a store older than the load whose address has not transferred on
-  ``sta_``. If the address went before the response, the load need not wait.
+  ``sta_``. If the address went before the response or at the edge at which
+  the response transfers, the load need not wait. The index can name a store
+  that has drained, and its entry can hold a younger store by then.
 
 Store pipes
 -----------
 
 * Each store sends one address and one data transfer, only for a live SQ
   entry, in either order.
-* A store retires only after both have transferred.
+* A store retires at the edge of the later of the two transfers at the
+  earliest.
 
 Reorder buffer
 --------------
@@ -79,7 +82,9 @@ squash edge (R0) and the edge after it (R1), never later. The return mux, the re
 buffer and dispatch drop these by LQ index or ROB tag.
 
 * A dispatch group that transfers at the squash edge is discarded and gets no
-  response.
+  response. Groups from the edge after it are allocated and answered, so
+  dispatch sends only groups of the new path once the squash has
+  transferred.
 * A group that is only partly discarded is answered as usual. The reorder
   buffer ignores its slots past the squash point and drops them by tag.
 * After a squash, no port sends an operation for a discarded entry.

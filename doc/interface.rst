@@ -451,6 +451,14 @@ makes it valid. The last-fetched-store table changes at these points:
 * A squash clears every entry. Groups that transferred at or before the squash
   edge write nothing.
 
+The table forgets a store when its address transfers, but a group looks it up
+only up to D0+1. A store whose address transfers later, or that has drained
+since, can still be named in the response. The reorder buffer therefore holds
+the load only while the named index holds a store older than the load whose
+address had not transferred at the edge at which the response transfers (see
+the integration notes). An address that transfers at that same edge counts as
+transferred.
+
 Training runs once for every flush transfer, on the ID table entries of the
 flushed load and of the store whose check found it. Both entries end up valid
 with the same ID.
@@ -571,8 +579,11 @@ holds one load, pending (with ``flush_valid`` high) or sent.
    * - sent, match not older
      - merged, no flush
 
-A sent flush stays in the register until a squash discards its load. Each flush
-transfer writes a one-entry training request, and ``flush_valid`` stays low
+A sent flush stays in the register until a squash discards its load. A squash
+that discards the held load empties the register at R1, whether the flush is
+still pending, transfers at R0 or R1, or was sent before. From R1 the register
+takes any match again, so a load allocated on the new path is flushed like any
+other. Each flush transfer writes a one-entry training request, and ``flush_valid`` stays low
 while that request is waiting. ``sta_ready`` is low only in reset, and a check
 runs for every store address whatever the state of the flush port.
 
@@ -600,8 +611,11 @@ and a squash in one transfer both apply.
 
 A result of a discarded entry (forward result, flush or dispatch response) can
 still transfer at R0 and R1, never later. A killed result leaves the output
-buffer without a transfer. A group that transfers at R0 is discarded and gets
-no response. A group that is allocated but not yet answered
+buffer without a transfer. A group that transfers at R0 is discarded, allocates
+nothing and gets no response, whatever it holds. A group that transfers at R1
+or later is allocated from the restored tails and answered, so the front end
+must send no group of the discarded path after R0. A group that is allocated
+but not yet answered
 is discarded when its oldest valid slot is discarded (with no valid slot, when
 the LQ tail at its allocation is discarded). A group that is only partly
 discarded is answered as usual. The reorder buffer ignores its slots past the
@@ -613,6 +627,11 @@ squash point and drops them by tag.
   not transferred or whose check is not finished (a store that has drained
   no longer counts, and its pending match is held by the next item),
 * the load in the flush register, pending or sent.
+
+A store retires at S0 at the earliest (integration notes), so it drains at
+S0+4 at the earliest. Its match is in the flush register from S3, and the
+second item holds the flushed load from then until the squash that discards
+it, whether or not the store is still in the SQ.
 
 The limit shown just after R1 is still computed from the state before the
 squash, so it can name an index past the new LQ tail for that one cycle. A
