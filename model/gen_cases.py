@@ -29,9 +29,18 @@ OP_AXI_READ = 0x0F
 OP_HEADER = 0x10
 OP_MARK = 0x11
 OP_EXPECT_HELD = 0x12
+OP_WATCH_LIMIT = 0x13
+OP_RESPONSES = 0x14
+OP_EXPECT_GATE = 0x15
 
 FLAG_SAME_EDGE = 0x01
 FLAG_NEXT_EDGE = 0x04
+FLAG_AT_EDGE = 0x08
+FLAG_GATED = 0x10
+
+RESPONSES_START = 0
+RESPONSES_NEXT = 1
+RESPONSES_END = 2
 
 PORT_FWD0 = 0
 PORT_FWD1 = 1
@@ -62,6 +71,7 @@ class Operation:
         self.column = column
         self.index = None
         self.color = None
+        self.group_edge = None
         self.done = False            # load: a result that is not a replay
         self.addr_sent = False
         self.data_sent = False
@@ -85,6 +95,7 @@ class Case:
         self.program = []
         self.lookups = []            # (record, group, operations) before the lookup
         self.drain_ready = True
+        self.mark_edge = 0
         self.spare_word = 0
         self.emit(OP_HEADER, 0, [lq_depth])
 
@@ -139,6 +150,7 @@ class Case:
     def ready(self, port, mode, percent=50):
         if port == PORT_DRAIN:
             self.drain_ready = mode == READY_HIGH
+            self.model.set_drain_ready(self.drain_ready, self.edge)
         if port == PORT_FLUSH:
             self.model.set_flush_ready(mode == READY_HIGH, self.edge)
         self.emit(OP_READY, 0, [port | (mode << 8) | (percent << 16)])
@@ -162,6 +174,7 @@ class Case:
             rob_field |= operation.rob_tag << (8 * slot)
             index_field |= slot_index[slot] << (7 * slot)
             operation.index = slot_index[slot]
+            operation.group_edge = self.edge
             if not operation.is_store:
                 operation.color = self.model.loads[self.model.lq_seq(operation.index)].color
             self.program.append(operation)
@@ -171,17 +184,23 @@ class Case:
         self.lookups.append((values, group, operations))
         return operations
 
-    def load(self, operation, addr, mask, pipe=0, same_edge=False, next_edge=False):
+    def load(self, operation, addr, mask, pipe=0, same_edge=False, next_edge=False, gated=False):
+        """A gated load is issued only when the wait rule of the integration
+        notes lets it go, so the player holds it behind its dispatch response
+        and the store that response names."""
         flags = self.step(same_edge, next_edge)
         result = self.model.load_search(operation.index, addr, mask, self.edge)
         operation.done = not result.replay
         operation.addr = addr
         operation.mask = mask
-        self.emit(OP_LOAD, flags, [
-            pipe | (operation.index << 8) | (mask << 16),
-            addr & 0xFFFFFFFF, addr >> 32,
-            result.mask | (int(result.replay) << 8),
-            result.data & 0xFFFFFFFF, result.data >> 32])
+        fields = [pipe | (operation.index << 8) | (mask << 16),
+                  addr & 0xFFFFFFFF, addr >> 32,
+                  result.mask | (int(result.replay) << 8),
+                  result.data & 0xFFFFFFFF, result.data >> 32]
+        if gated:
+            flags |= FLAG_GATED
+            fields.append(operation.color_index())
+        self.emit(OP_LOAD, flags, fields)
         return result
 
     def sta(self, operation, addr, mask, same_edge=False, next_edge=False):
@@ -211,26 +230,32 @@ class Case:
         self.emit(OP_SYNC, 0, [cycles])
         self.idle(cycles)
         if self.drain_ready:
+            self.model.drain_retired()
             self.take_drains()
 
-    def take_drains(self):
-        while True:
-            drained = self.model.drain()
-            if drained is None:
-                break
-            addr, data, mask = drained
-            self.emit(OP_EXPECT_DRAIN, 0, [0, addr & 0xFFFFFFFF, addr >> 32, mask,
-                                           data & 0xFFFFFFFF, data >> 32])
+    def take_drains(self, at_edge=False):
+        """Expects the drains so far in order, at their model edges counted
+        from the mark when at_edge is set."""
+        for edge, addr, data, mask in self.model.take_drains():
+            offset = edge - self.mark_edge if at_edge else 0
+            self.emit(OP_EXPECT_DRAIN, FLAG_AT_EDGE if at_edge else 0,
+                      [offset, addr & 0xFFFFFFFF, addr >> 32, mask, data & 0xFFFFFFFF, data >> 32])
 
-    def expect_flush(self):
-        """The next flush transfer; returns the flushed operation."""
+    def expect_flush(self, at_edge=False):
+        """The next flush transfer; returns the flushed operation, which a
+        squash may already have discarded."""
         self.idle(8)
         flushed = self.model.take_flush(self.edge)
         assert flushed is not None, "the model sends no flush"
-        rob_tag, lq_index = flushed
-        self.emit(OP_EXPECT_FLUSH, 0, [lq_index | (rob_tag << 8)])
-        for operation in self.live():
-            if not operation.is_store and operation.index == lq_index:
+        edge, rob_tag, lq_index = flushed
+        if at_edge:
+            self.emit(OP_EXPECT_FLUSH, FLAG_AT_EDGE, [lq_index | (rob_tag << 8), edge - self.mark_edge])
+        else:
+            self.emit(OP_EXPECT_FLUSH, 0, [lq_index | (rob_tag << 8)])
+        loads = [operation for operation in self.program
+                 if not operation.is_store and not operation.retired and operation.rob_tag == rob_tag]
+        for operation in reversed(loads):
+            if operation.index == lq_index:
                 return operation
         raise AssertionError("flush of an unknown load")
 
@@ -243,7 +268,51 @@ class Case:
         self.emit(OP_EXPECT_LIMIT, 0, [self.model.load_limit()])
 
     def mark(self):
+        """Edges of later expectations count from here."""
+        self.mark_edge = self.edge
         self.emit(OP_MARK, 0, [])
+
+    def watch_limit(self, bound, first=0):
+        """From mark + first on, ret_load_limit must stay at or before the
+        load bound on every edge, until watch_end."""
+        base = self.model.lq_index(self.model.lq_head)
+        self.emit(OP_WATCH_LIMIT, 0, [bound.index | (base << 8) | (1 << 16), first])
+
+    def watch_end(self):
+        self.emit(OP_WATCH_LIMIT, 0, [0])
+
+    def responses_start(self):
+        """Dispatch responses from here on are expected one by one."""
+        self.emit(OP_RESPONSES, 0, [RESPONSES_START])
+
+    def expect_response(self, operations, response_edge=None):
+        """The next dispatch response is that of the group of operations,
+        with the indices and waits of the model. The model moves on to the
+        response edge, D0 + 5 unless given."""
+        group_edge = operations[0].group_edge
+        if response_edge is None:
+            response_edge = group_edge + 5
+        self.idle(max(0, response_edge - self.edge))
+        slot_valid = load_mask = index_field = wait_field = wait_index_field = 0
+        for slot, operation in enumerate(operations):
+            assert operation.group_edge == group_edge, "operations of two groups"
+            slot_valid |= 1 << slot
+            index_field |= operation.index << (7 * slot)
+            if not operation.is_store:
+                load_mask |= 1 << slot
+                if operation.wait is not None:
+                    wait_field |= 1 << slot
+                    wait_index_field |= operation.wait << (7 * slot)
+        self.emit(OP_RESPONSES, 0, [RESPONSES_NEXT | (slot_valid << 4) | (load_mask << 8),
+                                    index_field, wait_field, wait_index_field])
+
+    def responses_end(self):
+        """No response beyond those expected has transferred."""
+        self.emit(OP_RESPONSES, 0, [RESPONSES_END])
+
+    def expect_gate(self, load, held):
+        """Whether the wait rule holds the load now."""
+        self.emit(OP_EXPECT_GATE, 0, [load.index | (int(held) << 8) | (load.color_index() << 16)])
 
     def expect_held(self):
         self.emit(OP_EXPECT_HELD, 0, [16])
@@ -261,7 +330,7 @@ class Case:
         return [operation for operation in self.program
                 if not operation.squashed and not operation.retired]
 
-    def retire(self, loads, stores):
+    def retire(self, loads, stores, same_edge=False):
         """Retires the oldest loads and stores; they must be done."""
         step_loads = [operation for operation in self.live() if not operation.is_store][:loads]
         step_stores = [operation for operation in self.live() if operation.is_store][:stores]
@@ -269,13 +338,13 @@ class Case:
             assert operation.done, "retire of a load without data"
         for operation in step_stores:
             assert operation.addr_sent and operation.data_sent, "retire of an unfinished store"
-        self.step(False)
+        flags = self.step(same_edge)
         self.model.retire(loads, stores, self.edge)
         first = step_loads[0].index if step_loads else 0
         last = step_loads[-1].index if step_loads else 0
         for operation in step_loads + step_stores:
             operation.retired = True
-        self.emit(OP_RETIRE, 0, [loads | (stores << 4),
+        self.emit(OP_RETIRE, flags, [loads | (stores << 4),
                                  last | (first << 8) | (int(bool(step_loads)) << 16)])
 
     def retire_all(self):
@@ -296,8 +365,8 @@ class Case:
             assert loads or stores, "the oldest operation cannot retire"
             self.retire(loads, stores)
 
-    def squash(self, lq_index, sq_index):
-        self.step(False)
+    def squash(self, lq_index, sq_index, same_edge=False):
+        flags = self.step(same_edge)
         for operation in self.live():
             if operation.is_store:
                 first = self.model.sq_seq(sq_index)
@@ -308,7 +377,7 @@ class Case:
             if discard:
                 operation.squashed = True
         self.model.squash(lq_index, sq_index, self.edge)
-        self.emit(OP_SQUASH, 0, [lq_index | (sq_index << 8)])
+        self.emit(OP_SQUASH, flags, [lq_index | (sq_index << 8)])
 
     def retire_and_squash(self, loads, lq_index, sq_index):
         """One transfer that retires the oldest loads and squashes."""
@@ -330,9 +399,9 @@ class Case:
         self.emit(OP_SQUASH, 0, [lq_index | (sq_index << 8), loads,
                                  last | (first << 8) | (int(bool(step_loads)) << 16)])
 
-    def squash_from(self, operation):
+    def squash_from(self, operation, same_edge=False):
         """Squash from a load: the load and every younger operation."""
-        self.squash(operation.index, operation.color_index())
+        self.squash(operation.index, operation.color_index(), same_edge)
 
     def tails(self):
         return (lsq_ref.index_of(self.model.lq_tail, self.lq_depth),

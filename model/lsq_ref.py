@@ -52,6 +52,7 @@ class Store:
         self.data_edge = None
         self.data = 0
         self.retired = False
+        self.retire_edge = None
 
 
 class Load:
@@ -174,8 +175,9 @@ class LoadStoreQueue:
     """The ports of Ancona-LSQ at transaction level. Every operation names
     the edge at which it transfers, and the model applies the edges that the
     ports show: the check at S0 and its flush register at S3,
-    the forwarding fields at E3, the table clears at X+1 and the lookup of a
-    group two edges after it transfers. A caller that leaves a few edges
+    the forwarding fields at E3, the table clears at X+1, the lookup of a
+    group two edges after it transfers, the squash of the flush register at
+    R1 and the drain of a store at R4. A caller that leaves a few edges
     between dependent operations gets the exact port results."""
 
     def __init__(self, lq_depth):
@@ -201,8 +203,14 @@ class LoadStoreQueue:
         self.flush_state = FLUSH_EMPTY
         self.flush_load = None
         self.flush_store = None
+        self.flush_rob_tag = 0
+        self.flush_preds = (0, 0)  # load and store predictor indices
         self.flush_ready = True
-        self.flushes = []         # (rob_tag, lq_index) in transfer order
+        self.flush_kills = []     # (R1, first discarded load seq)
+        self.flushes = []         # (edge, rob_tag, lq_index) in transfer order
+        self.drain_ready = True
+        self.drains = []          # (edge, addr[39:3], data, mask) in drain order
+        self.last_dispatch = None  # (edge, loads, stores) of the last group
         self.counters = [0] * 5
 
     def config_reset(self):
@@ -222,7 +230,16 @@ class LoadStoreQueue:
         """Applies every event due at or before edge."""
         for now in range(self.edge + 1, edge + 1):
             if self.flush_ready and self.flush_state == FLUSH_PENDING:
-                self.transfer_flush()
+                self.transfer_flush(now)
+
+            # A flush for a discarded load can still transfer at R1, so the
+            # squash empties the register only after that edge's transfer.
+            for kill_edge, lq_first in list(self.flush_kills):
+                if kill_edge == now:
+                    self.flush_kills.remove((kill_edge, lq_first))
+                    if self.flush_state != FLUSH_EMPTY and self.flush_load >= lq_first:
+                        self.flush_state = FLUSH_EMPTY
+            self.drain_due(now)
             for clear_edge, seq in list(self.clears):
                 if clear_edge == now:
                     self.predictor.clear_store(seq)
@@ -241,6 +258,10 @@ class LoadStoreQueue:
     def set_flush_ready(self, ready, edge):
         self.advance(edge)
         self.flush_ready = ready
+
+    def set_drain_ready(self, ready, edge):
+        self.advance(edge)
+        self.drain_ready = ready
 
     # INDICES
 
@@ -268,7 +289,13 @@ class LoadStoreQueue:
         slot indices."""
         self.advance(edge)
         lq_free, sq_free = self.free_entries()
-        assert lq_free >= 8 and sq_free >= 8, "dispatch into a full queue"
+        if self.last_dispatch is not None and self.last_dispatch[0] == edge - 1:
+            # the group of the edge before counts as four of each until allocated
+            lq_free += self.last_dispatch[1] - 4
+            sq_free += self.last_dispatch[2] - 4
+        assert lq_free >= 4 and sq_free >= 4, "dispatch into a full queue"
+        self.last_dispatch = (edge, sum(1 for slot in slots if not slot[0]),
+                              sum(1 for slot in slots if slot[0]))
         entries = []
         slot_index = []
         for is_store, column, rob_tag in slots:
@@ -359,25 +386,26 @@ class LoadStoreQueue:
         return [self.lq_index(load.seq) for load in found]
 
     def take_match(self, load_seq, store_seq):
-        if load_seq not in self.loads or store_seq not in self.stores:
+        if load_seq not in self.loads or store_seq >= self.sq_tail:
             return
         if self.flush_state != FLUSH_EMPTY and load_seq >= self.flush_load:
             return
+        load = self.loads[load_seq]
         self.flush_state = FLUSH_PENDING
         self.flush_load = load_seq
         self.flush_store = store_seq
+        self.flush_rob_tag = load.rob_tag
+        self.flush_preds = (load.pred_index, self.stores[store_seq].pred_index)
 
-    def transfer_flush(self):
-        load = self.loads[self.flush_load]
-        store = self.stores[self.flush_store]
+    def transfer_flush(self, edge):
         self.flush_state = FLUSH_SENT
-        self.flushes.append((load.rob_tag, self.lq_index(load.seq)))
+        self.flushes.append((edge, self.flush_rob_tag, self.lq_index(self.flush_load)))
         self.counters[COUNTER_VIOLATIONS] += 1
         self.counters[COUNTER_TRAININGS] += 1
-        self.predictor.train(load.pred_index, store.pred_index)
+        self.predictor.train(*self.flush_preds)
 
     def take_flush(self, edge):
-        """The next flush transfer, as (rob_tag, lq_index), or None."""
+        """The next flush transfer, as (edge, rob_tag, lq_index), or None."""
         self.advance(edge)
         if not self.flushes:
             return None
@@ -401,7 +429,7 @@ class LoadStoreQueue:
         limit = self.lq_tail
         blocking = [seq for seq in range(self.sq_retire, self.sq_tail)
                     if self.stores[seq].addr_edge is None]
-        if self.flush_state == FLUSH_PENDING:
+        if self.flush_state == FLUSH_PENDING and self.flush_store >= self.sq_head:
             blocking.append(self.flush_store)
         if blocking:
             first = min(blocking)
@@ -423,6 +451,7 @@ class LoadStoreQueue:
         for _ in range(stores):
             assert self.sq_retire < self.sq_tail, "retire of an empty SQ"
             self.stores[self.sq_retire].retired = True
+            self.stores[self.sq_retire].retire_edge = edge
             self.sq_retire += 1
 
     def squash(self, lq_index, sq_index, edge):
@@ -436,21 +465,37 @@ class LoadStoreQueue:
             del self.stores[seq]
         self.lq_tail = min(self.lq_tail, lq_first)
         self.sq_tail = min(self.sq_tail, sq_first)
-        if self.flush_state != FLUSH_EMPTY and self.flush_load >= lq_first:
-            self.flush_state = FLUSH_EMPTY
+        self.flush_kills.append((edge + 1, lq_first))
         self.matches = [match for match in self.matches
                         if match[1] < lq_first and match[2] < sq_first]
         self.predictor.clear_all()
         for group in self.groups:
             group.writes = False
 
-    def drain(self):
-        """The next drain transfer, as (addr[39:3], data, mask), or None."""
-        if self.sq_head >= self.sq_retire:
-            return None
+    def drain_due(self, edge):
+        """Drains the oldest retired store at its R4 or later, one per edge."""
+        if not self.drain_ready or self.sq_head >= self.sq_retire:
+            return
+        if self.stores[self.sq_head].retire_edge + 4 > edge:
+            return
+        self.drain_head(edge)
+
+    def drain_head(self, edge):
         store = self.stores.pop(self.sq_head)
         self.sq_head += 1
-        return store.addr, store.data, store.mask
+        self.drains.append((edge, store.addr, store.data, store.mask))
+
+    def drain_retired(self):
+        """Drains every retired store still waiting, for a caller that has
+        let results settle and no longer needs the drain edges."""
+        while self.drain_ready and self.sq_head < self.sq_retire:
+            self.drain_head(self.edge)
+
+    def take_drains(self):
+        """The drain transfers so far, as (edge, addr[39:3], data, mask)."""
+        drained = self.drains
+        self.drains = []
+        return drained
 
     # CONFIGURATION REGISTERS
 
