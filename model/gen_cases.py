@@ -1031,7 +1031,86 @@ def case_violation(lq_depth):
     entry_sweep(case)
     oldest_sweep(case)
     block_sweep(case)
+    drain_before_check(case)
     return case
+
+
+def drain_before_check(case):
+    """The oldest store, at SQ entry 5, finds a younger load while the flush
+    port is held, then retires and drains. Once the store has left the SQ
+    only the flush register holds ret_load_limit at the load. Edges count
+    from the store address."""
+    a = word(0x0035000000, 1)
+    b = word(0x0035000000, 2)
+    c = word(0x0035000000, 3)
+    variants = [("plain", 2), ("plain", 0), ("older match", 2), ("merge", 2), ("late squash", 2)]
+    for variant, retire_edge in variants:
+        fill_store_queue_to(case, 5)
+        case.ready(PORT_FLUSH, READY_HIGH if variant == "late squash" else READY_LOW)
+        second = None
+        if variant == "older match":
+            store, second, other, load = case.dispatch(14, [("S", 0), ("S", 1), ("L", 2), ("L", 3)])
+            bound = other
+        elif variant == "merge":
+            store, second, load, other = case.dispatch(14, [("S", 0), ("S", 1), ("L", 2), ("L", 3)])
+            bound = load
+        else:
+            store, other, load = case.dispatch(14, [("S", 0), ("L", 2), ("L", 3)])
+            bound = load
+        assert store.index & 0x3F == 5 and case.model.sq_head == case.model.sq_seq(store.index)
+        case.sync()
+        case.load(other, b if variant == "older match" else c, 0xFF, pipe=0)
+        case.load(load, a, 0xFF, pipe=1, same_edge=True)
+        case.sync()
+        case.expect_limit()
+
+        # address and data at edge 0, retire at edge 0 or 2, drain at R4
+        case.watch_limit(bound)
+        case.sta(store, a, 0x0F)
+        case.std(store, 0x0000000055555555, same_edge=True)
+        if retire_edge == 0:
+            case.retire(0, 1, same_edge=True)
+            case.mark()
+        else:
+            case.mark()
+            case.wait(retire_edge - 1)
+            case.retire(0, 1)
+
+        if variant == "late squash":
+            # the flush leaves at S4 and the squash follows 20 edges later
+            flushed = case.expect_flush(at_edge=True)
+            assert flushed is load
+            case.wait(8)
+            case.take_drains(at_edge=True)
+            case.expect_limit()
+            case.wait(12)
+            case.expect_limit()
+            case.squash_from(load)
+            case.watch_end()
+            case.complete()
+            continue
+
+        # the drain at R4, then at edge 8 a second check: an older load
+        # replaces the pending flush, or a younger one merges into it
+        case.wait((7 if second else 9) - case.edge + case.mark_edge)
+        case.take_drains(at_edge=True)
+        assert case.model.sq_head == case.model.sq_retire
+        case.expect_limit()
+        if second is not None:
+            case.sta(second, b if variant == "older match" else c, 0x81)
+            case.std(second, 0x8100000000000081, same_edge=True)
+            case.wait(4)
+            case.expect_limit()
+
+        # the flush port opens at edge 10, or at 13 after a second check
+        case.ready(PORT_FLUSH, READY_HIGH)
+        flushed = case.expect_flush(at_edge=True)
+        assert flushed is bound
+        case.expect_limit()
+        case.expect_no_flush(4)
+        case.squash_from(flushed)
+        case.watch_end()
+        case.complete()
 
 
 def entry_sweep(case):
