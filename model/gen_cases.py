@@ -365,8 +365,8 @@ class Case:
             assert loads or stores, "the oldest operation cannot retire"
             self.retire(loads, stores)
 
-    def squash(self, lq_index, sq_index, same_edge=False):
-        flags = self.step(same_edge)
+    def squash(self, lq_index, sq_index, same_edge=False, next_edge=False):
+        flags = self.step(same_edge, next_edge)
         for operation in self.live():
             if operation.is_store:
                 first = self.model.sq_seq(sq_index)
@@ -1709,7 +1709,81 @@ def case_squash(lq_depth):
     case.sync()
     case.expect_limit()
     case.complete()
+
+    squash_covers_flush(case)
     return case
+
+
+def squash_covers_flush(case):
+    """A flush for LQ 20 waits on the port when a squash from LQ 18 covers
+    it. It leaves at R0, at R1 or not at all, and in each case the register
+    is empty after R1: a new load at LQ 22 that an older store then finds
+    is flushed, and the limit moves past 20. The older store is one that
+    the squash kept, or one on the new path ahead of the load."""
+    a = word(0x0069000000, 1)
+    c = word(0x0069000000, 3)
+    for transfer in ("R0", "R1", None):
+        for kept in (True, False):
+            fill_load_queue_to(case, 18)
+            case.ready(PORT_FLUSH, READY_LOW)
+            older = None
+            if kept:
+                older, flusher = case.dispatch(15, [("S", 0), ("S", 1)])
+            else:
+                flusher = case.dispatch(15, [("S", 1)])[0]
+            loads = case.dispatch(15, [("L", 2), ("L", 3), ("L", 4), ("L", 5)])
+            assert [load.index & 0x3F for load in loads] == [18, 19, 20, 21]
+            case.sync()
+            for number, load in enumerate(loads):
+                address = a if number == 2 else case.next_word()
+                case.load(load, address, 0xFF, pipe=number % 2, same_edge=number % 2 == 1)
+            case.sync()
+            case.sta(flusher, a, 0x10)
+            case.std(flusher, 0x0000001000000000, same_edge=True)
+            case.sync()
+            case.expect_limit()
+
+            # squash from LQ 18 at edge 0 with the flush for LQ 20 pending
+            if transfer == "R0":
+                case.ready(PORT_FLUSH, READY_HIGH)
+            case.squash(loads[0].index, case.tails()[1])
+            case.mark()
+            if transfer == "R1":
+                case.ready(PORT_FLUSH, READY_HIGH)
+            if transfer:
+                flushed = case.expect_flush(at_edge=True)
+                assert flushed is loads[2] and case.model.flushes == []
+            case.wait(2)
+            case.ready(PORT_FLUSH, READY_HIGH)
+            case.expect_no_flush(6)
+            case.expect_limit()
+
+            # refill from LQ 18; the load at LQ 22 reads the cache early
+            if kept:
+                refill = case.dispatch(16, [("L", 2), ("L", 3), ("L", 4), ("L", 5)])
+                refill += case.dispatch(16, [("L", 6)])
+                checker = older
+            else:
+                refill = case.dispatch(16, [("L", 2), ("L", 3), ("S", 1), ("L", 4)])
+                checker = refill.pop(2)
+                refill += case.dispatch(16, [("L", 5), ("L", 6)])
+            target = refill[-1]
+            assert [load.index & 0x3F for load in refill] == [18, 19, 20, 21, 22]
+            case.sync()
+            for number, load in enumerate(refill):
+                address = c if load is target else case.next_word()
+                case.load(load, address, 0xFF, pipe=number % 2, same_edge=number % 2 == 1)
+            case.sync()
+            case.expect_limit()
+            case.sta(checker, c, 0x01)
+            case.std(checker, 0x00000000000000C3, same_edge=True)
+            flushed = case.expect_flush()
+            assert flushed is target
+            case.wait(1)
+            case.expect_limit()
+            assert case.model.load_limit() == target.index
+            case.squash_from(target)
+            case.complete()
 
 
 # REGISTERS AND COUNTERS
