@@ -1711,6 +1711,7 @@ def case_squash(lq_depth):
     case.complete()
 
     squash_covers_flush(case)
+    dispatch_at_squash(case)
     return case
 
 
@@ -1784,6 +1785,42 @@ def squash_covers_flush(case):
             assert case.model.load_limit() == target.index
             case.squash_from(target)
             case.complete()
+
+
+def dispatch_at_squash(case):
+    """Groups around a squash from SQ 10 at edge 0. A group that transfers
+    at edge 0 gets no response and no entries, and one from edge -1 is
+    discarded with its entries. Groups from edges 1 and 2 are allocated from
+    SQ 10 and answered, and their stores drain."""
+    for edges in ((-1, 1), (0, 1), (-1, 0, 1, 2), (0, 2)):
+        fill_store_queue_to(case, 10)
+        wrong = case.dispatch(17, [("S", 0), ("L", 1)])
+        assert wrong[0].index & 0x3F == 10
+        case.sync()
+        case.responses_start()
+        discarded = []
+        if -1 in edges:
+            discarded += case.dispatch(17, [("S", 2), ("L", 3)])
+        if 0 in edges:
+            discarded += case.dispatch(17, [("S", 2), ("L", 3)], next_edge=-1 in edges)
+        case.squash(wrong[1].index, wrong[0].index, same_edge=0 in edges, next_edge=-1 in edges)
+        assert case.tails() == (wrong[1].index, wrong[0].index)
+        assert all(operation.squashed for operation in discarded)
+        answered = []
+        if 1 in edges:
+            answered.append(case.dispatch(17, [("S", 4), ("L", 5)], next_edge=True))
+        if 2 in edges:
+            if 1 not in edges:
+                case.wait(1)
+            answered.append(case.dispatch(17, [("S", 6), ("L", 7)], next_edge=1 in edges))
+        store, load = answered[0]
+        assert store.index == wrong[0].index and load.index == wrong[1].index
+        for group in answered:
+            case.expect_response(group)
+        case.sync()
+        case.responses_end()
+        case.expect_limit()
+        case.complete()
 
 
 # REGISTERS AND COUNTERS
