@@ -1712,6 +1712,7 @@ def case_squash(lq_depth):
 
     squash_covers_flush(case)
     dispatch_at_squash(case)
+    redispatch_after_squash(case)
     return case
 
 
@@ -1820,6 +1821,45 @@ def dispatch_at_squash(case):
         case.sync()
         case.responses_end()
         case.expect_limit()
+        case.complete()
+
+
+def redispatch_after_squash(case):
+    """A flush for the younger of two loads waits on the port when the
+    reorder buffer squashes at the older one and dispatches again at R1 or
+    R2. The new group's store has no address, so from R2 on the limit must
+    not pass the new load. The value shown after R1 may still come from the
+    flush register."""
+    a = word(0x0069000000, 5)
+    for gap in (0, 1):
+        case.ready(PORT_FLUSH, READY_LOW)
+        older, flusher, younger = case.dispatch(18, [("L", 0), ("S", 1), ("L", 2)])
+        case.sync()
+        case.load(older, case.next_word(), 0xFF, pipe=0)
+        case.load(younger, a, 0xFF, pipe=1, same_edge=True)
+        case.sync()
+        case.sta(flusher, a, 0x01)
+        case.std(flusher, 0x00000000000000A5, same_edge=True)
+        case.sync()
+        case.expect_limit()
+        assert case.model.load_limit() == younger.index
+
+        case.squash_from(older)
+        case.mark()
+        if gap:
+            case.wait(gap)
+        store, load = case.dispatch(18, [("S", 3), ("L", 4)], next_edge=not gap)
+        assert load.index == older.index
+        case.watch_limit(load, first=2)
+        case.wait(1)
+        case.load(load, case.next_word(), 0xFF, pipe=0)
+        case.sync()
+        case.expect_limit()
+        case.ready(PORT_FLUSH, READY_HIGH)
+        case.expect_no_flush(4)
+        case.sta(store, case.next_word(), 0xFF)
+        case.std(store, 0x5A5A5A5A5A5A5A5A, same_edge=True)
+        case.watch_end()
         case.complete()
 
 
