@@ -1420,7 +1420,140 @@ def case_predictor(lq_depth):
     case.axi_read(0x020)
 
     set_sweep(case)
+    stale_waits(case)
     return case
+
+
+def stale_waits(case):
+    """The last-fetched-store entry of set 7 names a store at SQ 5 that has
+    since resolved and drained or been squashed, or whose address transfers
+    near a load group's lookup, or whose entry a younger store has taken.
+    Each response carries exactly the wait that the specification gives, and
+    loads that the player holds by the wait rule of the integration notes
+    are released."""
+    row, store_column, load_column = 100, 6, 7
+    predictor = case.model.predictor
+    assert predictor.set_of[(row << 3) | store_column] == 7 == predictor.set_of[(row << 3) | load_column]
+
+    # the store resolves, retires and drains before a load of its set
+    fill_store_queue_to(case, 5)
+    case.responses_start()
+    store = case.dispatch(row, [("S", store_column)])[0]
+    assert store.index & 0x3F == 5
+    case.expect_response([store])
+    probe = case.dispatch(row, [("L", load_column)])[0]
+    case.expect_response([probe])
+    assert probe.wait == store.index
+    case.sta(store, case.next_word(), 0xFF)
+    case.std(store, 0x0707070707070707, same_edge=True)
+    case.sync()
+    case.retire(0, 1)
+    case.sync()
+    assert case.model.sq_head == case.model.sq_tail
+    load = case.dispatch(row, [("L", load_column)])[0]
+    case.expect_response([load])
+    assert load.wait is None
+    case.sync()
+    case.responses_end()
+    case.complete()
+
+    # the store is squashed, and a store of no set takes SQ 5 again
+    fill_store_queue_to(case, 5)
+    case.responses_start()
+    store = case.dispatch(row, [("S", store_column)])[0]
+    case.expect_response([store])
+    probe = case.dispatch(row, [("L", load_column)])[0]
+    case.expect_response([probe])
+    assert probe.wait == store.index
+    case.squash(probe.index, store.index)
+    case.sync()
+    other = case.dispatch(9, [("S", 0)])[0]
+    assert other.index == store.index
+    load = case.dispatch(row, [("L", load_column)])[0]
+    case.expect_response([other])
+    case.expect_response([load])
+    assert load.wait is None
+    case.sync()
+    case.responses_end()
+    case.complete()
+
+    # the store address at X around the group's D0, with the response at
+    # D0 + 5 or held to D0 + 10; the wait names the store from X = D0 + 2
+    for response, offsets in ((5, (-1, 0, 1, 2, 3, 4, 5, 6, 8)), (10, (2, 7, 9, 10, 12))):
+        for offset in offsets:
+            store = case.dispatch(row, [("S", store_column)])[0]
+            case.sync()
+            case.responses_start()
+            if response > 5:
+                case.ready(PORT_DISP_RESP, READY_LOW)
+            address = case.next_word()
+            if offset < 0:
+                case.sta(store, address, 0xFF)
+                load = case.dispatch(row, [("L", load_column)], next_edge=True)[0]
+            else:
+                load = case.dispatch(row, [("L", load_column)])[0]
+                if offset == 0:
+                    case.sta(store, address, 0xFF, same_edge=True)
+                elif offset == 1:
+                    case.sta(store, address, 0xFF, next_edge=True)
+                elif offset <= min(response, 9):
+                    case.wait(offset - 1)
+                    case.sta(store, address, 0xFF)
+            first = load.group_edge
+            if response > 5:
+                assert first + 9 >= case.edge
+                case.wait(first + 9 - case.edge)
+                case.ready(PORT_DISP_RESP, READY_HIGH)
+                if offset == response:
+                    case.sta(store, address, 0xFF)
+            case.expect_response([load], first + response)
+            assert load.wait == (store.index if offset >= 2 else None)
+            case.expect_gate(load, held=offset > response)
+            if offset > response:
+                case.wait(offset - response - 1)
+                case.sta(store, address, 0xFF)
+            case.load(load, case.next_word(), 0xFF, gated=True)
+            case.sync()
+            case.responses_end()
+            case.complete()
+
+    # loads told to wait for the store at SQ 0 get their responses only
+    # after it has drained and a younger store has taken SQ 0 in the next
+    # lap; the younger store resolves only after the loads retire
+    fill_store_queue_to(case, 0)
+    store = case.dispatch(row, [("S", store_column)])[0]
+    older = []
+    while len(older) < 43:
+        older += case.dispatch(9, [("S", slot) for slot in range(min(4, 43 - len(older)))])
+    case.sync()
+    case.responses_start()
+    case.ready(PORT_DISP_RESP, READY_LOW)
+    loads = case.dispatch(row, [("L", load_column), ("L", load_column)])
+    case.wait(3)
+    for number, resolving in enumerate([store] + older):
+        case.sta(resolving, case.next_word(), 0xFF)
+        case.std(resolving, 0x0100000000000000 * number + resolving.rob_tag, same_edge=True)
+    for _ in range(22):
+        case.retire(0, 2)
+    case.wait(32)
+    case.take_drains()
+    assert case.model.sq_head == case.model.sq_tail
+    younger = case.dispatch(9, [("S", slot) for slot in range(4)])
+    taker = case.dispatch(row, [("S", store_column)])[0]
+    assert store.index & 0x3F == 0 and taker.index == store.index ^ 0x40
+    case.ready(PORT_DISP_RESP, READY_HIGH)
+    case.expect_response(loads, case.edge + 1)
+    case.expect_response(younger)
+    case.expect_response([taker])
+    assert loads[0].wait == loads[1].wait == store.index
+    case.expect_gate(loads[0], held=False)
+    case.load(loads[0], case.next_word(), 0xFF, pipe=0, gated=True)
+    case.load(loads[1], case.next_word(), 0xFF, pipe=1, same_edge=True, gated=True)
+    case.sync()
+    case.retire(2, 0)
+    case.sync()
+    case.responses_end()
+    case.complete()
 
 
 def set_sweep(case):
