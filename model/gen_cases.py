@@ -1077,7 +1077,7 @@ def drain_before_check(case):
             case.retire(0, 1)
 
         if variant == "late squash":
-            # the flush leaves at S4 and the squash follows 20 edges later
+            # the flush leaves at S4 and the squash comes 21 edges later
             flushed = case.expect_flush(at_edge=True)
             assert flushed is load
             case.wait(8)
@@ -1425,10 +1425,10 @@ def case_predictor(lq_depth):
 
 
 def stale_waits(case):
-    """The last-fetched-store entry of set 7 names a store at SQ 5 that has
-    since resolved and drained or been squashed, or whose address transfers
-    near a load group's lookup, or whose entry a younger store has taken.
-    Each response carries exactly the wait that the specification gives, and
+    """The last-fetched-store entry of set 7 names a store that has since
+    resolved and drained or been squashed, or whose address transfers near a
+    load group's lookup, or whose entry a younger store has taken. Each
+    response carries exactly the wait that the specification gives, and
     loads that the player holds by the wait rule of the integration notes
     are released."""
     row, store_column, load_column = 100, 6, 7
