@@ -29,9 +29,18 @@ OP_AXI_READ = 0x0F
 OP_HEADER = 0x10
 OP_MARK = 0x11
 OP_EXPECT_HELD = 0x12
+OP_WATCH_LIMIT = 0x13
+OP_RESPONSES = 0x14
+OP_EXPECT_GATE = 0x15
 
 FLAG_SAME_EDGE = 0x01
 FLAG_NEXT_EDGE = 0x04
+FLAG_AT_EDGE = 0x08
+FLAG_GATED = 0x10
+
+RESPONSES_START = 0
+RESPONSES_NEXT = 1
+RESPONSES_END = 2
 
 PORT_FWD0 = 0
 PORT_FWD1 = 1
@@ -62,6 +71,7 @@ class Operation:
         self.column = column
         self.index = None
         self.color = None
+        self.group_edge = None
         self.done = False            # load: a result that is not a replay
         self.addr_sent = False
         self.data_sent = False
@@ -85,6 +95,7 @@ class Case:
         self.program = []
         self.lookups = []            # (record, group, operations) before the lookup
         self.drain_ready = True
+        self.mark_edge = 0
         self.spare_word = 0
         self.emit(OP_HEADER, 0, [lq_depth])
 
@@ -139,6 +150,7 @@ class Case:
     def ready(self, port, mode, percent=50):
         if port == PORT_DRAIN:
             self.drain_ready = mode == READY_HIGH
+            self.model.set_drain_ready(self.drain_ready, self.edge)
         if port == PORT_FLUSH:
             self.model.set_flush_ready(mode == READY_HIGH, self.edge)
         self.emit(OP_READY, 0, [port | (mode << 8) | (percent << 16)])
@@ -162,6 +174,7 @@ class Case:
             rob_field |= operation.rob_tag << (8 * slot)
             index_field |= slot_index[slot] << (7 * slot)
             operation.index = slot_index[slot]
+            operation.group_edge = self.edge
             if not operation.is_store:
                 operation.color = self.model.loads[self.model.lq_seq(operation.index)].color
             self.program.append(operation)
@@ -171,17 +184,23 @@ class Case:
         self.lookups.append((values, group, operations))
         return operations
 
-    def load(self, operation, addr, mask, pipe=0, same_edge=False, next_edge=False):
+    def load(self, operation, addr, mask, pipe=0, same_edge=False, next_edge=False, gated=False):
+        """A gated load is issued only when the wait rule of the integration
+        notes lets it go, so the player holds it behind its dispatch response
+        and the store that response names."""
         flags = self.step(same_edge, next_edge)
         result = self.model.load_search(operation.index, addr, mask, self.edge)
         operation.done = not result.replay
         operation.addr = addr
         operation.mask = mask
-        self.emit(OP_LOAD, flags, [
-            pipe | (operation.index << 8) | (mask << 16),
-            addr & 0xFFFFFFFF, addr >> 32,
-            result.mask | (int(result.replay) << 8),
-            result.data & 0xFFFFFFFF, result.data >> 32])
+        fields = [pipe | (operation.index << 8) | (mask << 16),
+                  addr & 0xFFFFFFFF, addr >> 32,
+                  result.mask | (int(result.replay) << 8),
+                  result.data & 0xFFFFFFFF, result.data >> 32]
+        if gated:
+            flags |= FLAG_GATED
+            fields.append(operation.color_index())
+        self.emit(OP_LOAD, flags, fields)
         return result
 
     def sta(self, operation, addr, mask, same_edge=False, next_edge=False):
@@ -211,26 +230,32 @@ class Case:
         self.emit(OP_SYNC, 0, [cycles])
         self.idle(cycles)
         if self.drain_ready:
+            self.model.drain_retired()
             self.take_drains()
 
-    def take_drains(self):
-        while True:
-            drained = self.model.drain()
-            if drained is None:
-                break
-            addr, data, mask = drained
-            self.emit(OP_EXPECT_DRAIN, 0, [0, addr & 0xFFFFFFFF, addr >> 32, mask,
-                                           data & 0xFFFFFFFF, data >> 32])
+    def take_drains(self, at_edge=False):
+        """Expects the drains so far in order, at their model edges counted
+        from the mark when at_edge is set."""
+        for edge, addr, data, mask in self.model.take_drains():
+            offset = edge - self.mark_edge if at_edge else 0
+            self.emit(OP_EXPECT_DRAIN, FLAG_AT_EDGE if at_edge else 0,
+                      [offset, addr & 0xFFFFFFFF, addr >> 32, mask, data & 0xFFFFFFFF, data >> 32])
 
-    def expect_flush(self):
-        """The next flush transfer; returns the flushed operation."""
+    def expect_flush(self, at_edge=False):
+        """The next flush transfer; returns the flushed operation, which a
+        squash may already have discarded."""
         self.idle(8)
         flushed = self.model.take_flush(self.edge)
         assert flushed is not None, "the model sends no flush"
-        rob_tag, lq_index = flushed
-        self.emit(OP_EXPECT_FLUSH, 0, [lq_index | (rob_tag << 8)])
-        for operation in self.live():
-            if not operation.is_store and operation.index == lq_index:
+        edge, rob_tag, lq_index = flushed
+        if at_edge:
+            self.emit(OP_EXPECT_FLUSH, FLAG_AT_EDGE, [lq_index | (rob_tag << 8), edge - self.mark_edge])
+        else:
+            self.emit(OP_EXPECT_FLUSH, 0, [lq_index | (rob_tag << 8)])
+        loads = [operation for operation in self.program
+                 if not operation.is_store and not operation.retired and operation.rob_tag == rob_tag]
+        for operation in reversed(loads):
+            if operation.index == lq_index:
                 return operation
         raise AssertionError("flush of an unknown load")
 
@@ -243,7 +268,51 @@ class Case:
         self.emit(OP_EXPECT_LIMIT, 0, [self.model.load_limit()])
 
     def mark(self):
+        """Edges of later expectations count from here."""
+        self.mark_edge = self.edge
         self.emit(OP_MARK, 0, [])
+
+    def watch_limit(self, bound, first=0):
+        """From mark + first on, ret_load_limit must stay at or before the
+        load bound on every edge, until watch_end."""
+        base = self.model.lq_index(self.model.lq_head)
+        self.emit(OP_WATCH_LIMIT, 0, [bound.index | (base << 8) | (1 << 16), first])
+
+    def watch_end(self):
+        self.emit(OP_WATCH_LIMIT, 0, [0])
+
+    def responses_start(self):
+        """Dispatch responses from here on are expected one by one."""
+        self.emit(OP_RESPONSES, 0, [RESPONSES_START])
+
+    def expect_response(self, operations, response_edge=None):
+        """The next dispatch response is that of the group of operations,
+        with the indices and waits of the model. The model moves on to the
+        response edge, D0 + 5 unless given."""
+        group_edge = operations[0].group_edge
+        if response_edge is None:
+            response_edge = group_edge + 5
+        self.idle(max(0, response_edge - self.edge))
+        slot_valid = load_mask = index_field = wait_field = wait_index_field = 0
+        for slot, operation in enumerate(operations):
+            assert operation.group_edge == group_edge, "operations of two groups"
+            slot_valid |= 1 << slot
+            index_field |= operation.index << (7 * slot)
+            if not operation.is_store:
+                load_mask |= 1 << slot
+                if operation.wait is not None:
+                    wait_field |= 1 << slot
+                    wait_index_field |= operation.wait << (7 * slot)
+        self.emit(OP_RESPONSES, 0, [RESPONSES_NEXT | (slot_valid << 4) | (load_mask << 8),
+                                    index_field, wait_field, wait_index_field])
+
+    def responses_end(self):
+        """No response beyond those expected has transferred."""
+        self.emit(OP_RESPONSES, 0, [RESPONSES_END])
+
+    def expect_gate(self, load, held):
+        """Whether the wait rule holds the load now."""
+        self.emit(OP_EXPECT_GATE, 0, [load.index | (int(held) << 8) | (load.color_index() << 16)])
 
     def expect_held(self):
         self.emit(OP_EXPECT_HELD, 0, [16])
@@ -261,7 +330,7 @@ class Case:
         return [operation for operation in self.program
                 if not operation.squashed and not operation.retired]
 
-    def retire(self, loads, stores):
+    def retire(self, loads, stores, same_edge=False):
         """Retires the oldest loads and stores; they must be done."""
         step_loads = [operation for operation in self.live() if not operation.is_store][:loads]
         step_stores = [operation for operation in self.live() if operation.is_store][:stores]
@@ -269,13 +338,13 @@ class Case:
             assert operation.done, "retire of a load without data"
         for operation in step_stores:
             assert operation.addr_sent and operation.data_sent, "retire of an unfinished store"
-        self.step(False)
+        flags = self.step(same_edge)
         self.model.retire(loads, stores, self.edge)
         first = step_loads[0].index if step_loads else 0
         last = step_loads[-1].index if step_loads else 0
         for operation in step_loads + step_stores:
             operation.retired = True
-        self.emit(OP_RETIRE, 0, [loads | (stores << 4),
+        self.emit(OP_RETIRE, flags, [loads | (stores << 4),
                                  last | (first << 8) | (int(bool(step_loads)) << 16)])
 
     def retire_all(self):
@@ -296,8 +365,8 @@ class Case:
             assert loads or stores, "the oldest operation cannot retire"
             self.retire(loads, stores)
 
-    def squash(self, lq_index, sq_index):
-        self.step(False)
+    def squash(self, lq_index, sq_index, same_edge=False, next_edge=False):
+        flags = self.step(same_edge, next_edge)
         for operation in self.live():
             if operation.is_store:
                 first = self.model.sq_seq(sq_index)
@@ -308,7 +377,7 @@ class Case:
             if discard:
                 operation.squashed = True
         self.model.squash(lq_index, sq_index, self.edge)
-        self.emit(OP_SQUASH, 0, [lq_index | (sq_index << 8)])
+        self.emit(OP_SQUASH, flags, [lq_index | (sq_index << 8)])
 
     def retire_and_squash(self, loads, lq_index, sq_index):
         """One transfer that retires the oldest loads and squashes."""
@@ -330,9 +399,9 @@ class Case:
         self.emit(OP_SQUASH, 0, [lq_index | (sq_index << 8), loads,
                                  last | (first << 8) | (int(bool(step_loads)) << 16)])
 
-    def squash_from(self, operation):
+    def squash_from(self, operation, same_edge=False):
         """Squash from a load: the load and every younger operation."""
-        self.squash(operation.index, operation.color_index())
+        self.squash(operation.index, operation.color_index(), same_edge)
 
     def tails(self):
         return (lsq_ref.index_of(self.model.lq_tail, self.lq_depth),
@@ -962,7 +1031,86 @@ def case_violation(lq_depth):
     entry_sweep(case)
     oldest_sweep(case)
     block_sweep(case)
+    drain_before_check(case)
     return case
+
+
+def drain_before_check(case):
+    """The oldest store, at SQ entry 5, finds a younger load while the flush
+    port is held, then retires and drains. Once the store has left the SQ
+    only the flush register holds ret_load_limit at the load. Edges count
+    from the store address."""
+    a = word(0x0035000000, 1)
+    b = word(0x0035000000, 2)
+    c = word(0x0035000000, 3)
+    variants = [("plain", 2), ("plain", 0), ("older match", 2), ("merge", 2), ("late squash", 2)]
+    for variant, retire_edge in variants:
+        fill_store_queue_to(case, 5)
+        case.ready(PORT_FLUSH, READY_HIGH if variant == "late squash" else READY_LOW)
+        second = None
+        if variant == "older match":
+            store, second, other, load = case.dispatch(14, [("S", 0), ("S", 1), ("L", 2), ("L", 3)])
+            bound = other
+        elif variant == "merge":
+            store, second, load, other = case.dispatch(14, [("S", 0), ("S", 1), ("L", 2), ("L", 3)])
+            bound = load
+        else:
+            store, other, load = case.dispatch(14, [("S", 0), ("L", 2), ("L", 3)])
+            bound = load
+        assert store.index & 0x3F == 5 and case.model.sq_head == case.model.sq_seq(store.index)
+        case.sync()
+        case.load(other, b if variant == "older match" else c, 0xFF, pipe=0)
+        case.load(load, a, 0xFF, pipe=1, same_edge=True)
+        case.sync()
+        case.expect_limit()
+
+        # address and data at edge 0, retire at edge 0 or 2, drain at R4
+        case.watch_limit(bound)
+        case.sta(store, a, 0x0F)
+        case.std(store, 0x0000000055555555, same_edge=True)
+        if retire_edge == 0:
+            case.retire(0, 1, same_edge=True)
+            case.mark()
+        else:
+            case.mark()
+            case.wait(retire_edge - 1)
+            case.retire(0, 1)
+
+        if variant == "late squash":
+            # the flush leaves at S4 and the squash comes 21 edges later
+            flushed = case.expect_flush(at_edge=True)
+            assert flushed is load
+            case.wait(8)
+            case.take_drains(at_edge=True)
+            case.expect_limit()
+            case.wait(12)
+            case.expect_limit()
+            case.squash_from(load)
+            case.watch_end()
+            case.complete()
+            continue
+
+        # the drain at R4, then at edge 8 a second check: an older load
+        # replaces the pending flush, or a younger one merges into it
+        case.wait((7 if second else 9) - case.edge + case.mark_edge)
+        case.take_drains(at_edge=True)
+        assert case.model.sq_head == case.model.sq_retire
+        case.expect_limit()
+        if second is not None:
+            case.sta(second, b if variant == "older match" else c, 0x81)
+            case.std(second, 0x8100000000000081, same_edge=True)
+            case.wait(4)
+            case.expect_limit()
+
+        # the flush port opens at edge 10, or at 13 after a second check
+        case.ready(PORT_FLUSH, READY_HIGH)
+        flushed = case.expect_flush(at_edge=True)
+        assert flushed is bound
+        case.expect_limit()
+        case.expect_no_flush(4)
+        case.squash_from(flushed)
+        case.watch_end()
+        case.complete()
 
 
 def entry_sweep(case):
@@ -1272,7 +1420,140 @@ def case_predictor(lq_depth):
     case.axi_read(0x020)
 
     set_sweep(case)
+    stale_waits(case)
     return case
+
+
+def stale_waits(case):
+    """The last-fetched-store entry of set 7 names a store that has since
+    resolved and drained or been squashed, or whose address transfers near a
+    load group's lookup, or whose entry a younger store has taken. Each
+    response carries exactly the wait that the specification gives, and
+    loads that the player holds by the wait rule of the integration notes
+    are released."""
+    row, store_column, load_column = 100, 6, 7
+    predictor = case.model.predictor
+    assert predictor.set_of[(row << 3) | store_column] == 7 == predictor.set_of[(row << 3) | load_column]
+
+    # the store resolves, retires and drains before a load of its set
+    fill_store_queue_to(case, 5)
+    case.responses_start()
+    store = case.dispatch(row, [("S", store_column)])[0]
+    assert store.index & 0x3F == 5
+    case.expect_response([store])
+    probe = case.dispatch(row, [("L", load_column)])[0]
+    case.expect_response([probe])
+    assert probe.wait == store.index
+    case.sta(store, case.next_word(), 0xFF)
+    case.std(store, 0x0707070707070707, same_edge=True)
+    case.sync()
+    case.retire(0, 1)
+    case.sync()
+    assert case.model.sq_head == case.model.sq_tail
+    load = case.dispatch(row, [("L", load_column)])[0]
+    case.expect_response([load])
+    assert load.wait is None
+    case.sync()
+    case.responses_end()
+    case.complete()
+
+    # the store is squashed, and a store of no set takes SQ 5 again
+    fill_store_queue_to(case, 5)
+    case.responses_start()
+    store = case.dispatch(row, [("S", store_column)])[0]
+    case.expect_response([store])
+    probe = case.dispatch(row, [("L", load_column)])[0]
+    case.expect_response([probe])
+    assert probe.wait == store.index
+    case.squash(probe.index, store.index)
+    case.sync()
+    other = case.dispatch(9, [("S", 0)])[0]
+    assert other.index == store.index
+    load = case.dispatch(row, [("L", load_column)])[0]
+    case.expect_response([other])
+    case.expect_response([load])
+    assert load.wait is None
+    case.sync()
+    case.responses_end()
+    case.complete()
+
+    # the store address at X around the group's D0, with the response at
+    # D0 + 5 or held to D0 + 10; the wait names the store from X = D0 + 2
+    for response, offsets in ((5, (-1, 0, 1, 2, 3, 4, 5, 6, 8)), (10, (2, 7, 9, 10, 12))):
+        for offset in offsets:
+            store = case.dispatch(row, [("S", store_column)])[0]
+            case.sync()
+            case.responses_start()
+            if response > 5:
+                case.ready(PORT_DISP_RESP, READY_LOW)
+            address = case.next_word()
+            if offset < 0:
+                case.sta(store, address, 0xFF)
+                load = case.dispatch(row, [("L", load_column)], next_edge=True)[0]
+            else:
+                load = case.dispatch(row, [("L", load_column)])[0]
+                if offset == 0:
+                    case.sta(store, address, 0xFF, same_edge=True)
+                elif offset == 1:
+                    case.sta(store, address, 0xFF, next_edge=True)
+                elif offset <= min(response, 9):
+                    case.wait(offset - 1)
+                    case.sta(store, address, 0xFF)
+            first = load.group_edge
+            if response > 5:
+                assert first + 9 >= case.edge
+                case.wait(first + 9 - case.edge)
+                case.ready(PORT_DISP_RESP, READY_HIGH)
+                if offset == response:
+                    case.sta(store, address, 0xFF)
+            case.expect_response([load], first + response)
+            assert load.wait == (store.index if offset >= 2 else None)
+            case.expect_gate(load, held=offset > response)
+            if offset > response:
+                case.wait(offset - response - 1)
+                case.sta(store, address, 0xFF)
+            case.load(load, case.next_word(), 0xFF, gated=True)
+            case.sync()
+            case.responses_end()
+            case.complete()
+
+    # loads told to wait for the store at SQ 0 get their responses only
+    # after it has drained and a younger store has taken SQ 0 in the next
+    # lap; the younger store resolves only after the loads retire
+    fill_store_queue_to(case, 0)
+    store = case.dispatch(row, [("S", store_column)])[0]
+    older = []
+    while len(older) < 43:
+        older += case.dispatch(9, [("S", slot) for slot in range(min(4, 43 - len(older)))])
+    case.sync()
+    case.responses_start()
+    case.ready(PORT_DISP_RESP, READY_LOW)
+    loads = case.dispatch(row, [("L", load_column), ("L", load_column)])
+    case.wait(3)
+    for number, resolving in enumerate([store] + older):
+        case.sta(resolving, case.next_word(), 0xFF)
+        case.std(resolving, 0x0100000000000000 * number + resolving.rob_tag, same_edge=True)
+    for _ in range(22):
+        case.retire(0, 2)
+    case.wait(32)
+    case.take_drains()
+    assert case.model.sq_head == case.model.sq_tail
+    younger = case.dispatch(9, [("S", slot) for slot in range(4)])
+    taker = case.dispatch(row, [("S", store_column)])[0]
+    assert store.index & 0x3F == 0 and taker.index == store.index ^ 0x40
+    case.ready(PORT_DISP_RESP, READY_HIGH)
+    case.expect_response(loads, case.edge + 1)
+    case.expect_response(younger)
+    case.expect_response([taker])
+    assert loads[0].wait == loads[1].wait == store.index
+    case.expect_gate(loads[0], held=False)
+    case.load(loads[0], case.next_word(), 0xFF, pipe=0, gated=True)
+    case.load(loads[1], case.next_word(), 0xFF, pipe=1, same_edge=True, gated=True)
+    case.sync()
+    case.retire(2, 0)
+    case.sync()
+    case.responses_end()
+    case.complete()
 
 
 def set_sweep(case):
@@ -1561,7 +1842,158 @@ def case_squash(lq_depth):
     case.sync()
     case.expect_limit()
     case.complete()
+
+    squash_covers_flush(case)
+    dispatch_at_squash(case)
+    redispatch_after_squash(case)
     return case
+
+
+def squash_covers_flush(case):
+    """A flush for LQ 20 waits on the port when a squash from LQ 18 covers
+    it. It leaves at R0, at R1 or not at all, and in each case the register
+    is empty after R1: a new load at LQ 22 that an older store then finds
+    is flushed, and the limit moves past 20. The older store is one that
+    the squash kept, or one on the new path ahead of the load."""
+    a = word(0x0069000000, 1)
+    c = word(0x0069000000, 3)
+    for transfer in ("R0", "R1", None):
+        for kept in (True, False):
+            fill_load_queue_to(case, 18)
+            case.ready(PORT_FLUSH, READY_LOW)
+            older = None
+            if kept:
+                older, flusher = case.dispatch(15, [("S", 0), ("S", 1)])
+            else:
+                flusher = case.dispatch(15, [("S", 1)])[0]
+            loads = case.dispatch(15, [("L", 2), ("L", 3), ("L", 4), ("L", 5)])
+            assert [load.index & 0x3F for load in loads] == [18, 19, 20, 21]
+            case.sync()
+            for number, load in enumerate(loads):
+                address = a if number == 2 else case.next_word()
+                case.load(load, address, 0xFF, pipe=number % 2, same_edge=number % 2 == 1)
+            case.sync()
+            case.sta(flusher, a, 0x10)
+            case.std(flusher, 0x0000001000000000, same_edge=True)
+            case.sync()
+            case.expect_limit()
+
+            # squash from LQ 18 at edge 0 with the flush for LQ 20 pending
+            if transfer == "R0":
+                case.ready(PORT_FLUSH, READY_HIGH)
+            case.squash(loads[0].index, case.tails()[1])
+            case.mark()
+            if transfer == "R1":
+                case.ready(PORT_FLUSH, READY_HIGH)
+            if transfer:
+                flushed = case.expect_flush(at_edge=True)
+                assert flushed is loads[2] and case.model.flushes == []
+            case.wait(2)
+            case.ready(PORT_FLUSH, READY_HIGH)
+            case.expect_no_flush(6)
+            case.expect_limit()
+
+            # refill from LQ 18; the load at LQ 22 reads the cache early
+            if kept:
+                refill = case.dispatch(16, [("L", 2), ("L", 3), ("L", 4), ("L", 5)])
+                refill += case.dispatch(16, [("L", 6)])
+                checker = older
+            else:
+                refill = case.dispatch(16, [("L", 2), ("L", 3), ("S", 1), ("L", 4)])
+                checker = refill.pop(2)
+                refill += case.dispatch(16, [("L", 5), ("L", 6)])
+            target = refill[-1]
+            assert [load.index & 0x3F for load in refill] == [18, 19, 20, 21, 22]
+            case.sync()
+            for number, load in enumerate(refill):
+                address = c if load is target else case.next_word()
+                case.load(load, address, 0xFF, pipe=number % 2, same_edge=number % 2 == 1)
+            case.sync()
+            case.expect_limit()
+            case.sta(checker, c, 0x01)
+            case.std(checker, 0x00000000000000C3, same_edge=True)
+            flushed = case.expect_flush()
+            assert flushed is target
+            case.wait(1)
+            case.expect_limit()
+            assert case.model.load_limit() == target.index
+            case.squash_from(target)
+            case.complete()
+
+
+def dispatch_at_squash(case):
+    """Groups around a squash from SQ 10 at edge 0. A group that transfers
+    at edge 0 gets no response and no entries, and one from edge -1 is
+    discarded with its entries. Groups from edges 1 and 2 are allocated from
+    SQ 10 and answered, and their stores drain."""
+    for edges in ((-1, 1), (0, 1), (-1, 0, 1, 2), (0, 2)):
+        fill_store_queue_to(case, 10)
+        wrong = case.dispatch(17, [("S", 0), ("L", 1)])
+        assert wrong[0].index & 0x3F == 10
+        case.sync()
+        case.responses_start()
+        discarded = []
+        if -1 in edges:
+            discarded += case.dispatch(17, [("S", 2), ("L", 3)])
+        if 0 in edges:
+            discarded += case.dispatch(17, [("S", 2), ("L", 3)], next_edge=-1 in edges)
+        case.squash(wrong[1].index, wrong[0].index, same_edge=0 in edges, next_edge=-1 in edges)
+        assert case.tails() == (wrong[1].index, wrong[0].index)
+        assert all(operation.squashed for operation in discarded)
+        answered = []
+        if 1 in edges:
+            answered.append(case.dispatch(17, [("S", 4), ("L", 5)], next_edge=True))
+        if 2 in edges:
+            if 1 not in edges:
+                case.wait(1)
+            answered.append(case.dispatch(17, [("S", 6), ("L", 7)], next_edge=1 in edges))
+        store, load = answered[0]
+        assert store.index == wrong[0].index and load.index == wrong[1].index
+        for group in answered:
+            case.expect_response(group)
+        case.sync()
+        case.responses_end()
+        case.expect_limit()
+        case.complete()
+
+
+def redispatch_after_squash(case):
+    """A flush for the younger of two loads waits on the port when the
+    reorder buffer squashes at the older one and dispatches again at R1 or
+    R2. The new group's store has no address, so from R2 on the limit must
+    not pass the new load. The value shown after R1 may still come from the
+    flush register."""
+    a = word(0x0069000000, 5)
+    for gap in (0, 1):
+        case.ready(PORT_FLUSH, READY_LOW)
+        older, flusher, younger = case.dispatch(18, [("L", 0), ("S", 1), ("L", 2)])
+        case.sync()
+        case.load(older, case.next_word(), 0xFF, pipe=0)
+        case.load(younger, a, 0xFF, pipe=1, same_edge=True)
+        case.sync()
+        case.sta(flusher, a, 0x01)
+        case.std(flusher, 0x00000000000000A5, same_edge=True)
+        case.sync()
+        case.expect_limit()
+        assert case.model.load_limit() == younger.index
+
+        case.squash_from(older)
+        case.mark()
+        if gap:
+            case.wait(gap)
+        store, load = case.dispatch(18, [("S", 3), ("L", 4)], next_edge=not gap)
+        assert load.index == older.index
+        case.watch_limit(load, first=2)
+        case.wait(1)
+        case.load(load, case.next_word(), 0xFF, pipe=0)
+        case.sync()
+        case.expect_limit()
+        case.ready(PORT_FLUSH, READY_HIGH)
+        case.expect_no_flush(4)
+        case.sta(store, case.next_word(), 0xFF)
+        case.std(store, 0x5A5A5A5A5A5A5A5A, same_edge=True)
+        case.watch_end()
+        case.complete()
 
 
 # REGISTERS AND COUNTERS
