@@ -6,6 +6,12 @@ the plan alone. Concrete cases were worked through it step by step and its
 budgets recomputed. Each fault below was shown with a failing case, and the
 plan was fixed before the RTL was written.
 
+R13 to R16 come from a second reading of the plan, after the RTL freeze. The
+design at the freeze already behaved as their fixes say, and the tests named
+were added and pass on it. Each test fails on a copy of the RTL with that one
+mechanism broken. The specification now states the rules of R14 to R16 in
+full.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 12 30 20
@@ -117,6 +123,45 @@ plan was fixed before the RTL was written.
      - The counters run on ``clk``, and the AXI side reads them as a stable
        synchronous value.
      - ``+test=axi`` (single-cycle events)
+   * - R13
+     - A store's address matches a younger load that read the cache while
+       ``flush_ready`` stays low. The store retires and drains, its entry
+       and its check-pending bit go, and the limit moves past the load,
+       which retires with stale data.
+     - serious, wrong data
+     - The limit also holds the load in the flush register, pending or sent,
+       until its squash. A store retires at its address edge at the
+       earliest, so it drains at S0+4, after its match reached the register
+       at S3.
+     - ``drain_before_check`` in ``+test=violation``
+   * - R14
+     - A squash discards the load of a pending flush, and the flush still
+       transfers at the edge after it. The register then keeps filtering
+       for a load that no squash will come for, and a load of the new path
+       that read stale data is never flushed.
+     - serious, wrong data
+     - A squash that discards the held load empties the register at R1,
+       whatever the flush did at R0 and R1.
+     - ``squash_covers_flush`` in ``+test=squash``
+   * - R15
+     - The last-fetched-store table keeps a store after it resolved, drained
+       or was squashed, so a load waits for an address that has already gone,
+       and the core stops.
+     - serious, deadlock
+     - An address transfer clears the store's entries and a squash clears the
+       table. A store that resolves between the lookup and the response can
+       still be named, and the core then counts every address transfer up to
+       the response edge.
+     - ``stale_waits`` in ``+test=predictor``
+   * - R16
+     - A dispatch group transfers at the squash edge. Allocated from the
+       restored tail, its store is one the core regards as discarded, so it
+       never sends an address and the SQ stops.
+     - serious, deadlock
+     - A group that transfers at the squash edge is discarded without an
+       entry or a response. Groups from the edge after it are allocated and
+       answered, and dispatch sends only the new path from then on.
+     - ``dispatch_at_squash`` in ``+test=squash``
 
 The review also worked these cases through the plan and found them consistent:
 a store-data write against a forward read of the same entry, a drained entry
