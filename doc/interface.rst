@@ -587,8 +587,10 @@ other. Each flush transfer writes a one-entry training request, and ``flush_vali
 while that request is waiting. ``sta_ready`` is low only in reset, and a check
 runs for every store address whatever the state of the flush port.
 
-A store's check is finished when it found no match, or its match merged or was
-dropped, or its flush transferred, or a squash discarded the flushed load.
+A store's check finishes at S3 when it found no match, or its match merged or
+was dropped. Otherwise it finishes at the edge at which its flush transfers, at
+the S3 edge of an older match that replaces its pending flush, or at R1 of a
+squash that discards the flushed load.
 
 Store data
 ~~~~~~~~~~
