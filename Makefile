@@ -25,6 +25,7 @@ FORCE:
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/ancona_lsq.toml
 SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-ci eqcheck-placed own-checks signoff
 CI_TARGETS += signoff-ci eqcheck-placed early
@@ -39,7 +40,7 @@ own-checks: check-withdrawn check-withdrawn-layout scan-shift scan-shift-bad che
     check-clocks check-clocks-bad xcheck
 
 signoff: all own-checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # CI runs every target that the includes and the sections above added.
 ci: $(CI_TARGETS)
