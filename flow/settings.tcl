@@ -71,7 +71,7 @@ set memory_clock_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40                     ;# ps
 set clock_max_slew 60                     ;# ps
 set setup_margin 10                       ;# ps
-set hold_margin 8                         ;# ps
+set hold_margin 16                        ;# ps
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING AND FILL
