@@ -23,11 +23,13 @@ SCAN_MACROS = tb/macros/fakeregfile_32x46.v tb/macros/fakeram_256x64.v
 SCAN_TIMEOUT ?= 900
 SCAN_SIM = timeout $(SCAN_TIMEOUT) poppy sim -nospecify -timescale 1ns/1ps --top scan_shift_tb --seed 1
 
-$(SCAN_DIR)/cells/models.f: $(SCAN_KIT_MODELS)
-	@test -n "$^" || { echo "scan: no cell models in $(RELEASE_PLATFORM)"; exit 1; }
+# The platform copy is made in the same run, so the models are listed when
+# the recipe runs, not when make reads this file.
+$(SCAN_DIR)/cells/models.f: $(RELEASE_RECORD)
+	@test -n "$(SCAN_KIT_MODELS)" || { echo "scan: no cell models in $(RELEASE_PLATFORM)"; exit 1; }
 	mkdir -p $(@D)
 	rm -f $(@D)/*.v $@
-	for model in $^; do \
+	for model in $(SCAN_KIT_MODELS); do \
 	  for flavour in L:LVT R:RVT SL:SLVT; do \
 	    copy=$(@D)/$$(basename $$model | sed "s/_RVT_/_$${flavour#*:}_/"); \
 	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$${flavour%:*}/g" $$model > $$copy; \
