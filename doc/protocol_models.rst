@@ -316,5 +316,16 @@ Three broken copies did not fail:
 * Dispatch allowed during the squash window in the message model. This ran
   9.7 million states in 400 s without an error before it was stopped. With
   one-deep output ports a discarded result blocks its pipe until it leaves, so
-  the model cannot produce the reuse that the window guards against. The
-  bench must cover this case.
+  the model cannot produce the reuse that the window guards against.
+
+The bench now carries these cases as directed tests. ``redispatch_after_squash``
+(``+test=squash``) dispatches at R1 and R2 after a squash that drops a pending
+flush, ``stale_waits`` (``+test=predictor``) holds responses that name a store
+which drains and whose entry is taken by a younger store, and
+``dispatch_at_squash`` (``+test=squash``) dispatches at the edges around a
+squash. Each fails on a copy of the RTL with its mechanism broken.
+
+The specification did not take the clamp of the first decision above. The
+limit may name the pre-squash index for the one edge after R1, because a load
+allocated after the squash exists only from R2, and ``redispatch_after_squash``
+checks the limit from R2 on. The models were not changed to match.
