@@ -37,7 +37,7 @@ eqcheck-placed: $(FLOW_BUILD)/3_gplace.v
 	$(MAKE) eqcheck EQ_NETLIST=$(FLOW_BUILD)/3_gplace.v EQ_SCAN=1 EQ_WORK=$(FLOW_BUILD)/eqcheck
 
 own-checks: check-withdrawn check-withdrawn-layout scan-shift scan-shift-bad check-vt check-vt-bad \
-    check-clocks check-clocks-bad xcheck
+    check-clocks check-clocks-bad xcheck xcheck-bad
 
 signoff: all own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
