@@ -15,12 +15,13 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 04   RTL timing fixes                 44        synthesis  +13.2 *  0 *      n/a        n/a   8,889 (47,354)
 05   freeze layout, full sign-off     44        GDS        +62.0 s  0        +4.4 s     0     8,827 (56,330)
 06   power grid above the memories    44        GDS        +51.4 s  0        +3.5 s     0     8,829 (56,469)
+07   hold margin, release run         44        GDS        +66.2 s  0        +10.9 s    0     9,084 (60,330)
 ==== ================================ ========= ========== ======== ======== ========== ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
 ``s`` from the sign-off command (extracted parasitics, propagated clocks,
 5% OCV, 10% on the macros). Global routing ended with no overflow in runs 03,
-05 and 06. DRC is the router's count and the sign-off deck's, which agreed.
+05, 06 and 07. DRC is the router's count and the sign-off deck's, which agreed.
 
 Records
 -------
@@ -33,5 +34,7 @@ Records
 * `05_freeze_lq44.rst`: the frozen RTL and outline through the whole sign-off
   run; static IR drop at the memories over the limit.
 * `06_power_grid.rst`: the grid change for the IR drop and its result.
+* `07_hold_margin.rst`: the wider hold margin, judged by ``make signoff`` in a
+  clean clone.
 
-The picture ``ancona_lsq.png`` is the routed block of run 06.
+The picture ``ancona_lsq.png`` is the routed block of run 07.

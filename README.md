@@ -18,39 +18,43 @@ and the predictor at the north edge.
 
 ## Targets and results
 
-Figures come from commit 041f6a3 (RTL frozen at commit fa8ac24), run
-`06_power_grid` in [runs/](runs/index.rst), one whole run of the sign-off
-command that ended in SIGNOFF PASS. Sign-off figures are the
+Figures come from commit 4f29bf7 (RTL frozen at commit fa8ac24), run
+`07_hold_margin` in [runs/](runs/index.rst): `make signoff` in a clean clone,
+which built the layout from the RTL, ran the own checks and one whole run of
+the sign-off command that ended in SIGNOFF PASS. The bench, coverage,
+mutant and gate-level simulation figures were renewed on commit fd58808; the
+commits between the two change only the bench and the documents. Sign-off figures are the
 `signoff` command's own; figures that depend on the macros rest on their
 typical-only Liberty views with a 10% derate and are estimates.
 
 | target | specification | measured | by |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C, 5% OCV, 40 ps) | 1.25 ns met | +51.4 ps | sign-off, func |
-| hold at FF (8 ps) and SS | met | +3.5 ps at FF, +13.6 ps at SS | sign-off, func |
+| core clock, setup at SS (0.63 V, 100 C, 5% OCV, 40 ps) | 1.25 ns met | +66.2 ps | sign-off, func |
+| hold at FF (8 ps) and SS | met | +10.9 ps at FF, +28.4 ps at SS | sign-off, func |
 | configuration clock | 2.5 ns, synchronous | met in the same runs | sign-off |
-| scan shift | 10 ns | +4,403 ps setup, +3.5 ps hold | sign-off, shift |
+| scan shift | 10 ns | +4,380 ps setup, +10.9 ps hold | sign-off, shift |
 | load address to forwarded data | at most 5 cycles | 5 edges | bench, latency run |
 | store address to flush | at most 5 cycles | 4 edges | bench, latency run |
 | throughput per 1,000 cycles: load lookups, store searches, store-data writes, drains | 2000, 1000, 1000, 1000 | 2000, 1000, 1000, 1000 | bench, workload run |
-| cells | about 47,000 | 47,354 synthesized, 56,330 placed and routed | synthesis, layout |
+| cells | about 47,000 | 47,354 synthesized (47,341 by the sign-off count), 60,330 placed and routed | synthesis, sign-off |
 | macros | 13, no withdrawn macro | 12 x 32x46 and 1 x 256x64; no 64x64 in netlist, DEF or GDS | own check |
-| SLVT share | at most 32% | 0.39% (run 05) | own check |
-| outline | 1.6:1 at 46% starting utilization | die 191.916 x 119.880 um (1.601:1), 46.0% at the floorplan, 50.1% routed | layout, sign-off |
-| static IR drop | 3% per rail | 1.84% VDD, 2.36% VSS | sign-off |
+| SLVT share | at most 32% | 0.37% | own check |
+| outline | 1.6:1 at 46% starting utilization | die 191.916 x 119.880 um (1.601:1), 46.0% at the floorplan, 51.3% routed | layout, sign-off |
+| static IR drop | 3% per rail | 1.85% VDD, 2.36% VSS | sign-off |
 | layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7 only, supply pins on M9 | sign-off |
 | scan | 16 chains, 0 to 14 on clk within 1% | 760 to 761 flops (0.13%), chain 15 holds 55 cfg_clk flops | own check |
-| clock trees | one per clock, balanced | insertion 294.8 and 277.8 ps at SS (17.0 ps apart), skew 32.0 ps (run 05) | own check |
-| DRC, LVS | no error beyond a stock block's | 0 and 0 (40,541 stock markers, not judged) | sign-off |
+| clock trees | one per clock, balanced | mean insertion 275.3 and 252.0 ps at SS (23.3 ps apart), skew 46.4 ps | own check |
+| DRC, LVS | no error beyond a stock block's | 0 and 0 (40,593 stock markers, not judged) | sign-off |
 
 ## Status
 
-The whole sign-off run of commit 041f6a3's layout ended in **SIGNOFF PASS**
-(28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable), and the own checks passed on the layout of run 05, whose netlist
-and placement differ from run 06 only in the power grid. Run 06 was built by
-the make rules in a second build folder and judged there; `make signoff`
-itself was not run from a clean checkout in this session.
+`make signoff` at commit 4f29bf7, in a clean clone with an empty build folder,
+ended in **SIGNOFF PASS** (27 checks passed; lock, frozen, antenna, rebuilt,
+levels, faults and record not applicable). Every own check in the same run
+passed, and each of them except the reset check also failed on its bad input.
+The reset check's bad input (an unknown reset value) came later, at commit
+4784f74, and fails as it should. The lock check had no locked original to
+compare with in a clean clone. The bench-side checks passed again on commit fd58808.
 
 Closed:
 
@@ -61,22 +65,41 @@ Closed:
 - constraints for the `func` and `shift` modes, synthesis, floorplan, power
   grid, scan, clock trees, routing, ECO stage, GDS and hand-off views;
 - the own checks: scan shift through every chain, four-state reset
-  simulation, SLVT share, clock-tree balance, withdrawn macro.
+  simulation, SLVT share, clock-tree balance, withdrawn macro;
+- `make signoff` from a clean clone, from synthesis to the verdict in 43
+  minutes at eight threads;
+- four ordering corners found in a second reading of the plan (R13 to R16 in
+  [doc/design_review.rst](doc/design_review.rst)): a store that drains before
+  its check finishes, a flush that transfers just after the squash that
+  covers it, predictor waits for stores that resolved or left, and dispatch
+  at the squash edge. The design already handled each, the specification
+  now states each rule in full, and a directed test shows each and fails on a
+  copy of the RTL with that mechanism broken;
+- the scoreboard checks `ret_load_limit` against one exact value at every
+  edge, takes the `CONTROL` bits at the edges the specification gives, fails
+  any load that retires after a store's check found it stale, and holds a
+  told-to-wait load only as the integration notes allow.
 
 No sign-off item is pending. Known weaknesses, listed so that they are not
 lost:
 
-- hold at FF has 3.5 ps of margin, the thinnest of the block;
+- hold at FF has 10.9 ps of margin, bought with 3,650 more hold buffers
+  ([runs/07_hold_margin.rst](runs/07_hold_margin.rst)), and the two clock
+  trees now read 23.3 ps apart against the own limit of 30 ps;
 - the IR check counts each memory at its Liberty power plus the specification's
   1.2 mW (about 5.6 mW for a 32x46 macro), where the requirements assume 1.2 mW;
   the limit holds under that load;
 - one control mutant survives, the clock-gate enable of store-queue entry 5
   (it only clocks those registers more often);
-- the bench accepts either reading of two rules that the interface text has
-  since settled (the load limit after a store drains, and when a group samples
-  `predictor_enable` at a configuration reset);
-- the Murphi models are cut down to finish in five minutes, and liveness is
-  not checked ([doc/protocol_models.rst](doc/protocol_models.rst));
+- the stale-load check of the bench cannot see a flush register left set
+  after a squash (that shows only as a held `ret_load_limit`, which the exact
+  limit compare catches);
+- the bench never squashes at a store without the loads younger than it,
+  which the integration notes rule out; the RTL kills a discarded store's
+  check only through its matched loads, which is the same under that rule;
+- the Murphi models are cut down to finish in five minutes, liveness is not
+  checked, and they still clamp the load limit at a squash where the
+  specification does not ([doc/protocol_models.rst](doc/protocol_models.rst));
 - the scan shift simulation runs without cell delays; shift timing is the
   sign-off command's;
 - the latencies are measured by the bench and held to their bounds by the
@@ -110,7 +133,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make all` | synthesis to GDS and the hand-off views in build/views |
-| `make signoff` | the whole layout, the own checks and the whole sign-off run |
+| `make signoff` | the whole layout, the own checks and the whole sign-off run; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make bench` | the twelve bench runs in Verilator |
 | `make model` | the two Murphi models (needs rumur; outside CI) |
 | `make own-checks` | the project's own checks and their bad-input runs |
