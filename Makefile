@@ -13,10 +13,28 @@ CI_TARGETS :=
 -include tools/scan.mk
 
 .PHONY: all ci FORCE
-all: final views
+all: final views handoff
 
 
 FORCE:
+
+# HAND-OFF
+# The small views are committed in views/ for the parent's team, each with our
+# own header in place of the writer's stamp. The GDS and the SPEF (about 100 MB
+# and 80 MB) stay in build/views. make handoff-update copies a new set in, and
+# the sign-off command's rebuilt check compares the two.
+HANDOFF := build/handoff
+HANDOFF_FILES := $(addprefix ancona_lsq,.lef .v _ss.lib _ff.lib _func.sdc _shift.sdc)
+
+.PHONY: handoff handoff-update
+handoff: $(HANDOFF_FILES:%=$(HANDOFF)/%)
+
+$(HANDOFF)/%: $(VIEWS)/% scripts/handoff_view.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_view.py $< $@
+
+handoff-update: handoff
+	cp $(HANDOFF_FILES:%=$(HANDOFF)/%) views/
 
 # SIGN-OFF
 # CI holds the sources and the placed design to the specification's limits;

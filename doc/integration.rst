@@ -154,23 +154,26 @@ Hand-off views
      - ``build/views/ancona_lsq.gds``
      - the routed block with the macros merged
    * - LEF
-     - ``build/views/ancona_lsq.lef``
+     - ``views/ancona_lsq.lef``
      - abstract with pins, obstructions on M1 to M7 and supply pins on M9
    * - Liberty
-     - ``build/views/ancona_lsq_ss.lib``, ``ancona_lsq_ff.lib``
+     - ``views/ancona_lsq_ss.lib``, ``ancona_lsq_ff.lib``
      - block timing at the slow and fast corners, for the parent's timing
    * - netlist
-     - ``build/views/ancona_lsq.v``
+     - ``views/ancona_lsq.v``
      - routed netlist with scan chains stitched
    * - SPEF
      - ``build/views/ancona_lsq.spef``
      - parasitics of the routed block, for flat timing at the parent
    * - SDC
-     - ``build/views/ancona_lsq_func.sdc``, ``ancona_lsq_shift.sdc``
+     - ``views/ancona_lsq_func.sdc``, ``ancona_lsq_shift.sdc``
      - one file per mode (``func``, ``shift``) with clocks, the ``cfg_clk``
        source latency and the port delays
 
-The views are built by ``make all`` from a clean checkout. The release set-up
+The LEF, Liberty, netlist and SDC views are committed in views/ from the
+signed-off layout. The GDS and SPEF (about 100 MB and 80 MB) are not, and
+``make all`` builds every view from a clean checkout into build/views. The
+sign-off run compares the committed views with the ones it has just built. The release set-up
 script (``scripts/release_setup.py``) makes the platform copy without the
 withdrawn 64x64 macro, and the parent's flow should read the same copy. The Liberty view is made from the block's own constraints without the driving
 cells of the slow library. For the most accurate timing, the parent reads the

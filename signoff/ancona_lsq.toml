@@ -77,3 +77,21 @@ reason = "every access completes with OKAY: unmapped addresses read zero and ign
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# HAND-OFF VIEWS
+
+[[rebuilt]]
+committed = "views/ancona_lsq*.lib"
+built = "build/handoff/ancona_lsq*.lib"
+
+[[rebuilt]]
+committed = "views/ancona_lsq.lef"
+built = "build/handoff/ancona_lsq.lef"
+
+[[rebuilt]]
+committed = "views/ancona_lsq.v"
+built = "build/handoff/ancona_lsq.v"
+
+[[rebuilt]]
+committed = "views/ancona_lsq_*.sdc"
+built = "build/handoff/ancona_lsq_*.sdc"
