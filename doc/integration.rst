@@ -173,9 +173,10 @@ Hand-off views
 The LEF, Liberty, netlist and SDC views are committed in views/ from the
 signed-off layout. The GDS and SPEF (about 100 MB and 80 MB) are not, and
 ``make all`` builds every view from a clean checkout into build/views. The
-sign-off run compares the committed views with the ones it has just built. The release set-up
-script (``scripts/release_setup.py``) makes the platform copy without the
-withdrawn 64x64 macro, and the parent's flow should read the same copy. The Liberty view is made from the block's own constraints without the driving
-cells of the slow library. For the most accurate timing, the parent reads the
-netlist and SPEF flat. The SDC's ``cfg_clk`` latency must then be replaced by
-the parent's own divider timing.
+sign-off run compares the committed views with the ones it has just built. The
+release set-up script (``scripts/release_setup.py``) makes the platform copy
+without the withdrawn 64x64 macro, and the parent's flow should read the same
+copy. The Liberty view is made from the block's own constraints without the
+driving cells of the slow library. For the most accurate timing, the parent
+reads the netlist and SPEF flat. The SDC's ``cfg_clk`` latency must then be
+replaced by the parent's own divider timing.

@@ -583,9 +583,10 @@ A sent flush stays in the register until a squash discards its load. A squash
 that discards the held load empties the register at R1, whether the flush is
 still pending, transfers at R0 or R1, or was sent before. From R1 the register
 takes any match again, so a load allocated on the new path is flushed like any
-other. Each flush transfer writes a one-entry training request, and ``flush_valid`` stays low
-while that request is waiting. ``sta_ready`` is low only in reset, and a check
-runs for every store address whatever the state of the flush port.
+other. Each flush transfer writes a one-entry training request, and
+``flush_valid`` stays low while that request is waiting. ``sta_ready`` is low
+only in reset, and a check runs for every store address whatever the state of
+the flush port.
 
 A store's check finishes at S3 when it found no match, or its match merged or
 was dropped. Otherwise it finishes at the edge at which its flush transfers, at
