@@ -94,6 +94,15 @@ type
     squash_store: Index;
   end;
 
+  DispatchReg: record
+    valid: boolean;
+    store: boolean;
+    address: Address;
+    lane: Lane;
+    lq_index: Index;       -- tails as the core counts them, undefined when dropped
+    sq_index: Index;
+  end;
+
 var
   lq: array [LqEntry] of LoadEntry;
   sq: array [SqEntry] of StoreEntry;
@@ -116,9 +125,12 @@ var
   data_stage: IndexReg;       -- std port register
   drain_stage: IndexReg;      -- drain outputs
   retire_port: RetireReg;
+  dispatch_stage: DispatchReg; -- group allocated at the next edge
   load_limit: Index;
 
-  flush_seen: IndexReg;       -- flush received amount the reorder buffer, squash not yet sent
+  flush_seen: IndexReg;       -- flush received by the reorder buffer, squash not yet sent
+  core_lq_tail: Index;        -- next indices as the core counts them
+  core_sq_tail: Index;
 
 -- INDEX ARITHMETIC
 function distance(a: Index; b: Index): Index;
@@ -301,6 +313,10 @@ procedure retire_operation(op: Operation);
 begin
   if op < LQ_SIZE then
     assert !lq[op].stale "load retires with stale data";
+    assert !(exists s: SqEntry do
+               store_live(s) & store_older(store_index(s), lq[op].color)
+               & (!sq[s].address_valid | check_pending(store_index(s)))
+             end) "load retires past an unchecked store";
     lq[op].status := LOAD_RETIRED;
   else
     sq[op - LQ_SIZE].retire_sent := true;
@@ -557,6 +573,8 @@ begin
   rotate(flush.load, amount);
   rotate(flush_seen.index, amount);
   rotate(retire_port.squash_load, amount);
+  rotate(dispatch_stage.lq_index, amount);
+  rotate(core_lq_tail, amount);
   for s: SqEntry do
     rotate(sq[s].lq_color, amount);
   end;
@@ -592,6 +610,8 @@ begin
   rotate(data_stage.index, amount);
   rotate(drain_stage.index, amount);
   rotate(retire_port.squash_store, amount);
+  rotate(dispatch_stage.sq_index, amount);
+  rotate(core_sq_tail, amount);
   rotate(select_stage.store, amount);
   for b: Lane do
     rotate(compare_stage.writer[b].store, amount);
@@ -602,13 +622,54 @@ begin
   end;
 end;
 
+-- ALLOCATION
+procedure allocate_load(address: Address);
+var
+  e: LqEntry;
+begin
+  e := lq_tail % LQ_SIZE;
+  assert !lq[e].valid "dispatch onto a valid LQ entry";
+  undefine lq[e];
+  lq[e].valid := true;
+  lq[e].color := sq_tail;
+  lq[e].address := address;
+  for b: Lane do
+    lq[e].mask[b] := true;
+  end;
+  lq[e].executed := false;
+  lq[e].fields_valid := false;
+  lq[e].status := LOAD_ISSUE;
+  lq[e].stale := false;
+  lq_tail := (lq_tail + 1) % SPAN;
+end;
+
+procedure allocate_store(address: Address; lane: Lane);
+var
+  s: SqEntry;
+begin
+  s := sq_tail % SQ_SIZE;
+  assert !sq[s].valid "dispatch onto a valid SQ entry";
+  forget_macro_word(s);
+  undefine sq[s];
+  sq[s].valid := true;
+  sq[s].address_valid := false;
+  sq[s].address := address;
+  for b: Lane do
+    sq[s].mask[b] := b = lane;
+  end;
+  sq[s].retired := false;
+  sq[s].lq_color := lq_tail;
+  sq[s].data_sent := false;
+  sq[s].retire_sent := false;
+  sq_tail := (sq_tail + 1) % SPAN;
+end;
+
 -- CLOCK EDGE
 -- issue, address_in and data_in: 0 idle, k the entry k-1
 -- retire_in: 0 none, 1 and 2 that many operations, 3 squash at the flushed
--- load, 4 squash at the load of a pending flush (a mispredicted branch that
--- discards it before it is sent)
+-- load, 4 + k squash at LQ entry k (a mispredicted branch just before it)
 ruleset issue: 0..LQ_SIZE; address_in: 0..SQ_SIZE; data_in: 0..SQ_SIZE;
-        retire_in: 0..4; flush_ready: boolean do
+        retire_in: 0..3+LQ_SIZE; flush_ready: boolean do
 rule "clock edge"
   (!flush_ready | flush.state = FLUSH_PENDING)
   & (issue = 0 | (load_live(issue-1) & lq[issue-1].status = LOAD_ISSUE))
@@ -616,7 +677,7 @@ rule "clock edge"
   & (data_in = 0 | (store_live(data_in-1) & !sq[data_in-1].data_sent))
   & (retire_in < 3 -> retire_in = retire_count())
   & (retire_in = 3 -> flush_seen.valid)
-  & (retire_in = 4 -> (flush.state = FLUSH_PENDING & !flush_ready & load_live(flush.load % LQ_SIZE)))
+  & (retire_in >= 4 -> (load_live(retire_in-4) & lq[retire_in-4].status != LOAD_RETIRED))
 ==>
 var
   next_compare: CompareReg;
@@ -639,7 +700,10 @@ var
   retiring: array [1..2] of Operation;
   squash_load: Index;
   squash_store: Index;
+  squash_applied: boolean;
 begin
+  squash_applied := retire_port.valid & retire_port.squash;
+
   -- RETIRE DECISION
   -- taken on the state before the edge, like every other input
   for n: 1..2 do
@@ -657,7 +721,7 @@ begin
     if retire_in = 3 then
       squash_load := flush_seen.index;
     else
-      squash_load := flush.load;
+      squash_load := load_index(retire_in-4);
     end;
     e := squash_load % LQ_SIZE;
     assert load_live(e) & load_index(e) = squash_load "squash at a free LQ entry";
@@ -718,14 +782,9 @@ begin
     next_match := violation_compare(address_stage.index);
   end;
 
-  -- At the edge that applies a squash the limit must not stay past the new
-  -- tail, or loads dispatched after the squash look retirable for a cycle.
+  -- Just after R1 the limit still comes from the state before the squash and
+  -- can lie past the new tail. No load allocated after the squash exists yet.
   next_limit := retire_limit();
-  if retire_port.valid & retire_port.squash then
-    if distance(retire_port.squash_load, lq_head) < distance(next_limit, lq_head) then
-      next_limit := retire_port.squash_load;
-    end;
-  end;
 
   -- The reorder buffer retires as soon as it may, which covers every later
   -- retire only if the limit never moves back over a load it let through.
@@ -993,12 +1052,31 @@ begin
     retire_port.squash := true;
     retire_port.squash_load := squash_load;
     retire_port.squash_store := squash_store;
+    core_lq_tail := squash_load;
+    core_sq_tail := squash_store;
     if flush_seen.valid then
       if in_range(flush_seen.index, retire_port.squash_load, lq_tail) then
         undefine flush_seen;
         flush_seen.valid := false;
       end;
     end;
+  end;
+
+  -- DISPATCH ALLOCATION
+  -- A group sent at the squash edge is dropped when the squash applies.
+  -- Later groups take the tails that the squash restored.
+  if dispatch_stage.valid then
+    if !squash_applied then
+      assert dispatch_stage.lq_index = lq_tail & dispatch_stage.sq_index = sq_tail
+             "group allocated at other indices than the core counts";
+      if dispatch_stage.store then
+        allocate_store(dispatch_stage.address, dispatch_stage.lane);
+      else
+        allocate_load(dispatch_stage.address);
+      end;
+    end;
+    undefine dispatch_stage;
+    dispatch_stage.valid := false;
   end;
 
   for k: SqEntry do
@@ -1013,56 +1091,49 @@ end;
 end;
 
 -- DISPATCH
--- The block takes no group in the cycle after a squash transfer, because its
--- tails move at the next edge. Loads read both lanes and stores write one, so
--- every store overlaps every load of its word.
+-- A group transfers at the edge before the rule fires and is allocated at the
+-- next one. The core counts a group sent at the squash edge as dropped and
+-- sends only groups of the new path after it. Loads read both lanes and
+-- stores write one, so every store overlaps every load of its word.
+procedure send_group();
+begin
+  dispatch_stage.valid := true;
+  if retire_port.valid & retire_port.squash then
+    undefine dispatch_stage.lq_index;
+    undefine dispatch_stage.sq_index;
+  else
+    dispatch_stage.lq_index := core_lq_tail;
+    dispatch_stage.sq_index := core_sq_tail;
+    if dispatch_stage.store then
+      core_sq_tail := (core_sq_tail + 1) % SPAN;
+    else
+      core_lq_tail := (core_lq_tail + 1) % SPAN;
+    end;
+  end;
+end;
+
 ruleset address: Address do
 rule "dispatch load"
-  !(retire_port.valid & retire_port.squash) & distance(lq_tail, lq_head) < LQ_SIZE
+  !dispatch_stage.valid & distance(lq_tail, lq_head) < LQ_SIZE
 ==>
-var
-  e: LqEntry;
 begin
-  e := lq_tail % LQ_SIZE;
-  assert !lq[e].valid "dispatch onto a valid LQ entry";
-  undefine lq[e];
-  lq[e].valid := true;
-  lq[e].color := sq_tail;
-  lq[e].address := address;
-  for b: Lane do
-    lq[e].mask[b] := true;
-  end;
-  lq[e].executed := false;
-  lq[e].fields_valid := false;
-  lq[e].status := LOAD_ISSUE;
-  lq[e].stale := false;
-  lq_tail := (lq_tail + 1) % SPAN;
+  undefine dispatch_stage;
+  dispatch_stage.store := false;
+  dispatch_stage.address := address;
+  send_group();
 end;
 end;
 
 ruleset address: Address; lane: Lane do
 rule "dispatch store"
-  !(retire_port.valid & retire_port.squash) & distance(sq_tail, sq_head) < SQ_SIZE
+  !dispatch_stage.valid & distance(sq_tail, sq_head) < SQ_SIZE
 ==>
-var
-  s: SqEntry;
 begin
-  s := sq_tail % SQ_SIZE;
-  assert !sq[s].valid "dispatch onto a valid SQ entry";
-
-  forget_macro_word(s);
-  undefine sq[s];
-  sq[s].valid := true;
-  sq[s].address_valid := false;
-  sq[s].address := address;
-  for b: Lane do
-    sq[s].mask[b] := b = lane;
-  end;
-  sq[s].retired := false;
-  sq[s].lq_color := lq_tail;
-  sq[s].data_sent := false;
-  sq[s].retire_sent := false;
-  sq_tail := (sq_tail + 1) % SPAN;
+  undefine dispatch_stage;
+  dispatch_stage.store := true;
+  dispatch_stage.address := address;
+  dispatch_stage.lane := lane;
+  send_group();
 end;
 end;
 
@@ -1107,6 +1178,10 @@ begin
   load_limit := 0;
   undefine flush_seen;
   flush_seen.valid := false;
+  undefine dispatch_stage;
+  dispatch_stage.valid := false;
+  core_lq_tail := 0;
+  core_sq_tail := 0;
 end;
 
 -- PROPERTIES
