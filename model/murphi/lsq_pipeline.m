@@ -83,6 +83,7 @@ type
   FlushReg: record
     state: FlushState;
     load: Index;
+    store: Index;          -- check that found the pending flush, until it drains
   end;
 
   RetireReg: record
@@ -194,10 +195,18 @@ begin
   return sq[s].valid & !store_dropped(s);
 end;
 
-function check_pending(st: Index): boolean;
+function check_in_pipe(st: Index): boolean;
 begin
   return (address_stage.valid & address_stage.index = st)
        | (match_stage.valid & match_stage.store = st);
+end;
+
+-- A check whose match waits in the flush register finishes when the flush
+-- transfers, when an older match replaces it, or at R1 of the squash.
+function check_pending(st: Index): boolean;
+begin
+  return check_in_pipe(st)
+       | (flush.state = FLUSH_PENDING & !isundefined(flush.store) & flush.store = st);
 end;
 
 -- PROGRAM ORDER
@@ -356,7 +365,7 @@ begin
         if lq[other].stale & load_older(load_index(other), load) then
           assert exists s: SqEntry do
                    store_live(s) & store_older(store_index(s), lq[other].color)
-                   & (!sq[s].address_valid | check_pending(store_index(s)))
+                   & (!sq[s].address_valid | check_in_pipe(store_index(s)))
                  end "flush skips an older stale load";
         end;
       end;
@@ -530,6 +539,11 @@ end;
 
 procedure free_store(s: SqEntry);
 begin
+  if flush.state = FLUSH_PENDING & !isundefined(flush.store) then
+    if flush.store % SQ_SIZE = s then
+      undefine flush.store;
+    end;
+  end;
   undefine sq[s];
   sq[s].valid := false;
   data_valid[s] := false;
@@ -607,6 +621,7 @@ begin
   rotate(sq_tail, amount);
   rotate(address_stage.index, amount);
   rotate(match_stage.store, amount);
+  rotate(flush.store, amount);
   rotate(data_stage.index, amount);
   rotate(drain_stage.index, amount);
   rotate(retire_port.squash_store, amount);
@@ -668,6 +683,8 @@ end;
 -- issue, address_in and data_in: 0 idle, k the entry k-1
 -- retire_in: 0 none, 1 and 2 that many operations, 3 squash at the flushed
 -- load, 4 + k squash at LQ entry k (a mispredicted branch just before it)
+-- A squash at a branch takes no load issue or store data at its own edge, to
+-- keep the run short. The squash at a flushed load takes every input.
 ruleset issue: 0..LQ_SIZE; address_in: 0..SQ_SIZE; data_in: 0..SQ_SIZE;
         retire_in: 0..3+LQ_SIZE; flush_ready: boolean do
 rule "clock edge"
@@ -677,7 +694,8 @@ rule "clock edge"
   & (data_in = 0 | (store_live(data_in-1) & !sq[data_in-1].data_sent))
   & (retire_in < 3 -> retire_in = retire_count())
   & (retire_in = 3 -> flush_seen.valid)
-  & (retire_in >= 4 -> (load_live(retire_in-4) & lq[retire_in-4].status != LOAD_RETIRED))
+  & (retire_in >= 4 -> (load_live(retire_in-4) & lq[retire_in-4].status != LOAD_RETIRED
+                        & issue = 0 & data_in = 0))
 ==>
 var
   next_compare: CompareReg;
@@ -974,6 +992,7 @@ begin
   -- the squash for it arrives.
   if flush_sent then
     flush.state := FLUSH_SENT;
+    undefine flush.store;
   end;
   if flush.state != FLUSH_EMPTY then
     if dropped_load[flush.load % LQ_SIZE] then
@@ -985,9 +1004,11 @@ begin
     if flush.state = FLUSH_EMPTY then
       flush.state := FLUSH_PENDING;
       flush.load := oldest.index;
+      flush.store := match_stage.store;
     elsif load_older(oldest.index, flush.load) then
       flush.state := FLUSH_PENDING;
       flush.load := oldest.index;
+      flush.store := match_stage.store;
     end;
   end;
 
