@@ -65,6 +65,9 @@ type
     index: Index;
   end;
 
+  -- edges at which results for discarded entries may still transfer
+  SquashWindow: enum { WINDOW_CLOSED, WINDOW_R0, WINDOW_R1 };
+
 var
   lq: array [LqEntry] of LoadEntry;
   sq: array [SqEntry] of StoreEntry;
@@ -76,10 +79,12 @@ var
   result: array [Pipe] of ResultPort;
   flush: FlushPort;
   discarded_response: boolean;  -- a dispatch response for a discarded group
-  window: boolean;           -- results for discarded entries may still transfer
+  window: SquashWindow;
 
   flush_seen: IndexReg;      -- flush received, squash not yet sent
   drain_next: Index;         -- next store the L1 expects
+  core_lq_tail: Index;       -- next indices as the core counts them
+  core_sq_tail: Index;
 
 -- INDEX ARITHMETIC
 function distance(a: Index; b: Index): Index;
@@ -279,6 +284,7 @@ begin
   end;
   rotate(flush.load, amount);
   rotate(flush_seen.index, amount);
+  rotate(core_lq_tail, amount);
   for s: SqEntry do
     rotate(sq[s].lq_color, amount);
   end;
@@ -297,6 +303,7 @@ begin
   rotate(sq_head, amount);
   rotate(sq_tail, amount);
   rotate(drain_next, amount);
+  rotate(core_sq_tail, amount);
   for e: LqEntry do
     rotate(lq[e].color, amount);
     rotate(lq[e].store_index, amount);
@@ -318,8 +325,8 @@ end;
 
 -- SQUASH
 -- Messages already in the output registers for discarded entries are marked.
--- They may still transfer until the window closes, and no group is
--- dispatched before that, so none of them can meet a reused index.
+-- They may still transfer at R0 and R1, and only groups sent from R1 on are
+-- allocated, from the restored tails.
 procedure squash(first_load: Index; first_store: Index);
 var
   e: LqEntry;
@@ -382,12 +389,39 @@ begin
   end;
   lq_tail := first_load;
   sq_tail := first_store;
-  window := true;
+  core_lq_tail := first_load;
+  core_sq_tail := first_store;
+  window := WINDOW_R0;
+end;
+
+-- Results for discarded entries that have not transferred by R1 leave
+-- without a transfer.
+procedure close_window();
+begin
+  for p: Pipe do
+    if result[p].valid then
+      if result[p].discarded then
+        undefine result[p];
+        result[p].valid := false;
+      end;
+    end;
+  end;
+  if flush.state != FLUSH_EMPTY then
+    if flush.discarded then
+      undefine flush;
+      flush.state := FLUSH_EMPTY;
+    end;
+  end;
+  discarded_response := false;
+  window := WINDOW_CLOSED;
 end;
 
 -- DISPATCH
+-- A group sent at the squash edge is dropped by the core and discarded by the
+-- block whatever it holds. A group sent at R1 is allocated at R2, after the
+-- last result for a discarded entry could transfer, so it closes the window.
 -- Loads read both lanes. A load may be told to wait for the youngest store
--- whose address is unresolved.
+-- whose address has not transferred.
 function unresolved_store(): boolean;
 begin
   return exists s: SqEntry do sq[s].valid & !sq[s].address_valid end;
@@ -411,57 +445,69 @@ end;
 
 ruleset address: Address; mispredict: boolean; wait: boolean do
 rule "dispatch load"
-  !window & distance(lq_tail, lq_head) < LQ_SIZE
+  distance(lq_tail, lq_head) < LQ_SIZE
   & (!wait | unresolved_store())
   & (!mispredict | oldest_wrong_path() = NO_OP)
 ==>
 var
   e: LqEntry;
 begin
-  e := lq_tail % LQ_SIZE;
-  assert !lq[e].valid "dispatch onto a valid LQ entry";
-  undefine lq[e];
-  lq[e].valid := true;
-  lq[e].color := sq_tail;
-  lq[e].address := address;
-  for b: Lane do
-    lq[e].mask[b] := true;
+  if window = WINDOW_R1 then
+    close_window();
   end;
-  lq[e].executed := false;
-  lq[e].stale := false;
-  lq[e].status := LOAD_RESPONSE;
-  lq[e].wait := wait;
-  if wait then
-    lq[e].wait_store := youngest_unresolved();
+  if window != WINDOW_R0 then
+    core_lq_tail := (core_lq_tail + 1) % SPAN;
+    e := lq_tail % LQ_SIZE;
+    assert !lq[e].valid "dispatch onto a valid LQ entry";
+    undefine lq[e];
+    lq[e].valid := true;
+    lq[e].color := sq_tail;
+    lq[e].address := address;
+    for b: Lane do
+      lq[e].mask[b] := true;
+    end;
+    lq[e].executed := false;
+    lq[e].stale := false;
+    lq[e].status := LOAD_RESPONSE;
+    lq[e].wait := wait;
+    if wait then
+      lq[e].wait_store := youngest_unresolved();
+    end;
+    lq[e].wrong_path := mispredict | oldest_wrong_path() != NO_OP;
+    lq_tail := (lq_tail + 1) % SPAN;
   end;
-  lq[e].wrong_path := mispredict | oldest_wrong_path() != NO_OP;
-  lq_tail := (lq_tail + 1) % SPAN;
 end;
 end;
 
 ruleset address: Address; lane: Lane; both: boolean; mispredict: boolean do
 rule "dispatch store"
-  !window & distance(sq_tail, sq_head) < SQ_SIZE
+  distance(sq_tail, sq_head) < SQ_SIZE
   & (!mispredict | oldest_wrong_path() = NO_OP)
 ==>
 var
   s: SqEntry;
 begin
-  s := sq_tail % SQ_SIZE;
-  assert !sq[s].valid "dispatch onto a valid SQ entry";
-  undefine sq[s];
-  sq[s].valid := true;
-  sq[s].address_valid := false;
-  sq[s].address := address;
-  for b: Lane do
-    sq[s].mask[b] := both | b = lane;
+  if window = WINDOW_R1 then
+    close_window();
   end;
-  sq[s].data_valid := false;
-  sq[s].retired := false;
-  sq[s].lq_color := lq_tail;
-  sq[s].response := true;
-  sq[s].wrong_path := mispredict | oldest_wrong_path() != NO_OP;
-  sq_tail := (sq_tail + 1) % SPAN;
+  if window != WINDOW_R0 then
+    core_sq_tail := (core_sq_tail + 1) % SPAN;
+    s := sq_tail % SQ_SIZE;
+    assert !sq[s].valid "dispatch onto a valid SQ entry";
+    undefine sq[s];
+    sq[s].valid := true;
+    sq[s].address_valid := false;
+    sq[s].address := address;
+    for b: Lane do
+      sq[s].mask[b] := both | b = lane;
+    end;
+    sq[s].data_valid := false;
+    sq[s].retired := false;
+    sq[s].lq_color := lq_tail;
+    sq[s].response := true;
+    sq[s].wrong_path := mispredict | oldest_wrong_path() != NO_OP;
+    sq_tail := (sq_tail + 1) % SPAN;
+  end;
 end;
 end;
 
@@ -498,7 +544,7 @@ rule "discarded dispatch response"
   discarded_response
 ==>
 begin
-  assert window "dispatch response for a discarded group after the squash window";
+  assert window != WINDOW_CLOSED "dispatch response for a discarded group after the squash window";
   discarded_response := false;
 end;
 
@@ -604,7 +650,7 @@ begin
   e := result[p].load % LQ_SIZE;
   expected := load_at(result[p].load) & lq[e].status = LOAD_IN_FLIGHT & lq[e].pipe = p;
   if result[p].discarded then
-    assert window "forward result for a discarded load after the squash window";
+    assert window != WINDOW_CLOSED "forward result for a discarded load after the squash window";
     assert !expected "discarded forward result matches a live load";
   else
     assert expected "forward result that no load waits for";
@@ -702,7 +748,7 @@ rule "flush"
 ==>
 begin
   if flush.discarded then
-    assert window "flush for a discarded load after the squash window";
+    assert window != WINDOW_CLOSED "flush for a discarded load after the squash window";
     undefine flush;
     flush.state := FLUSH_EMPTY;
   else
@@ -777,26 +823,18 @@ begin
   squash(flush_seen.index, lq[e].color);
 end;
 
-rule "squash window closes"
-  window
+rule "edge after the squash"
+  window = WINDOW_R0
 ==>
 begin
-  for p: Pipe do
-    if result[p].valid then
-      if result[p].discarded then
-        undefine result[p];
-        result[p].valid := false;
-      end;
-    end;
-  end;
-  if flush.state != FLUSH_EMPTY then
-    if flush.discarded then
-      undefine flush;
-      flush.state := FLUSH_EMPTY;
-    end;
-  end;
-  discarded_response := false;
-  window := false;
+  window := WINDOW_R1;
+end;
+
+rule "squash window closes"
+  window = WINDOW_R1
+==>
+begin
+  close_window();
 end;
 
 -- DRAIN
@@ -837,15 +875,20 @@ begin
   undefine flush;
   flush.state := FLUSH_EMPTY;
   discarded_response := false;
-  window := false;
+  window := WINDOW_CLOSED;
   undefine flush_seen;
   flush_seen.valid := false;
   drain_next := 0;
+  core_lq_tail := 0;
+  core_sq_tail := 0;
 end;
 
 -- PROPERTIES
 invariant "queue occupancy"
   distance(lq_tail, lq_head) <= LQ_SIZE & distance(sq_tail, sq_head) <= SQ_SIZE;
+
+invariant "core and block count the same entries"
+  core_lq_tail = lq_tail & core_sq_tail = sq_tail;
 
 invariant "retired stores drain in order"
   forall s: SqEntry do
