@@ -27,6 +27,12 @@ on the wrong path, and a wrong-path store never sends its address. The
 reorder buffer retires no wrong-path operation and squashes at the branch
 whenever it likes.
 
+A squash opens a window of two steps, R0 and R1, in which results and
+flushes for discarded entries can still transfer. A group sent at R0 is
+dropped by the core and discarded by the block. A group sent at R1 is
+allocated at R2, after the last of those results could transfer, so in the
+model it closes the window and is then allocated from the restored tails.
+
 The neighbours check every message against their own state, so a message
 that a state does not expect stops the run.
 
@@ -51,7 +57,8 @@ that a state does not expect stops the run.
      - Every message names an index with its wrap bit, and the receiver
        compares it with the index that the entry holds now. Results and
        flushes for discarded entries must leave before the squash window
-       closes. No group is dispatched while it is open.
+       closes. The core keeps its own count of the LQ and SQ tails, and an
+       invariant holds it equal to the block's.
    * - flush
      - After a flush the next one must name an older load until the squash
        arrives. A flushed load never passes ``ret_load_limit``.
@@ -68,7 +75,10 @@ store pipelines at one clock edge rule, with the LQ, the SQ, the flush
 register, the store data valid bits and the data macro word of each entry as
 tables. The edge rule takes the inputs of that edge (load issue, store
 address, store data, retire or squash, ``flush_ready``) and computes every
-register from the values before the edge. Dispatch fires between edges.
+register from the values before the edge. A dispatch group is sent between
+edges, which stands for a transfer at the edge before, and is allocated at
+the next edge from the dispatch register. A group sent at the squash edge is
+dropped there, and one sent at R1 is allocated at R2 from the restored tails.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +113,11 @@ register from the values before the edge. Dispatch fires between edges.
        overlapping lane not taken from this store or a younger one
    * - flush register
      - S+2
-     - older of the oldest match and the pending flush
+     - older of the oldest match and the pending flush, with the store whose
+       check found it
+   * - dispatch register
+     - group transfer
+     - allocated at the next edge unless a squash applies there
    * - std port register
      - ``std_`` edge D
      - macro word and data valid written at D+1
@@ -115,18 +129,26 @@ register from the values before the edge. Dispatch fires between edges.
      - computed from the registers before the edge
 
 Until the forwarding fields arrive the check treats every lane as taken from
-the cache. A store's check is pending while it sits in S0 or S1, and
-``ret_load_limit`` stops at the oldest load behind an unresolved or pending
-store and at the load in the flush register. Squash kills every stage that
-holds a discarded operation at the edge after the squash transfer.
+the cache. A store's check is pending while it sits in S0 or S1 and while
+its match waits in the flush register. It finishes when that flush
+transfers, when an older match replaces it, at R1 of a squash that discards
+the flushed load, or when the store drains. ``ret_load_limit`` stops at the
+oldest load behind an unresolved or pending store and at the load in the
+flush register. Squash kills every stage that holds a discarded operation at
+the edge after the squash transfer, and a squash that discards the load in
+the flush register empties it there, whether the flush is pending, transfers
+at R0 or R1, or was sent before.
 
 The data check uses the same stale marking as the message model. In addition,
 the macro word carries the index of the store that wrote it, and a forwarding
 load whose read returns another store's word is marked stale. The reorder
 buffer checks results, flushes and retires as in the message model. At every
-flush it also checks that each older stale load still has an unresolved or
-pending store ahead of it, which shows that the flush named the oldest
-offending load. Deadlock is checked by stuttering detection, which is sound
+flush it also checks that each older stale load still has an unresolved
+store or a check in S0 or S1 ahead of it, which shows that the flush named
+the oldest offending load. Every retiring load is checked against the state
+before the retire edge: no older store may be unresolved or have a pending
+check. The core counts the LQ and SQ tails it expects, and each allocation
+must match them. Deadlock is checked by stuttering detection, which is sound
 here because the idle edge is always enabled and leaves the state unchanged.
 
 Keeping the state space small
@@ -151,8 +173,13 @@ Message model:
 * Loads read both lanes. Stores write one lane or both, at one of two
   addresses.
 * One operation per dispatch group. The predictor is abstract: a load may be
-  told to wait for the youngest unresolved store. Training and its
-  ``disp_ready`` stall are not modelled.
+  told to wait for the youngest unresolved store at dispatch. The response
+  then holds the load only while that full index holds an older store whose
+  address has not transferred, so the store may have resolved or drained in
+  between. Training and its ``disp_ready`` stall are not modelled.
+* The flush register does not record the store whose check found the load,
+  so a check ends at its address transfer and only the flushed load holds
+  ``ret_load_limit``. The pipeline model carries the specified rule.
 * Output ports are one deep, so skid buffers and their order are not checked.
 * No reset, no ``forward_enable``, no other cores.
 
@@ -167,12 +194,13 @@ Pipeline model:
 * The reorder buffer retires as much as it may at every edge. This covers
   later retires because a load that has passed ``ret_load_limit`` stays
   past it, which the model checks at every edge.
-* Squashes happen only at a flushed load and at the load of a pending flush.
-  A mispredicted branch at other points is left to the message model.
-* Dispatch takes effect between edges with no response latency, which lets
-  entries be reused sooner than the RTL can. No group is dispatched in the
-  cycle after a squash transfer. The predictor pipeline and
-  ``disp_resp_`` are not modelled.
+* Squashes happen at the flushed load and at any live load that has not
+  retired (a mispredicted branch just before it). A branch squash takes no
+  load issue or store data at its own edge, to keep the run under five
+  minutes. The squash at a flushed load takes every input.
+* A group is allocated one edge after it transfers, with no response
+  latency, which lets entries be reused sooner than the RTL can. The
+  predictor pipeline and ``disp_resp_`` are not modelled.
 * No reset.
 
 Neither model checks liveness. Rumur's liveness pass ran at about 1,000
@@ -185,13 +213,12 @@ Decisions
 These choices were needed to make the models pass. The specification should
 carry them.
 
-* At the edge that applies a squash, ``ret_load_limit`` takes the older of
-  its computed value and ``ret_squash_lq_index``. Without this the
-  registered limit names an index past the new LQ tail for one cycle, and a
-  load dispatched after the squash appears retirable. A pipeline run with
-  squashes at any load while the flush register was busy found this. The
-  final pipeline model squashes only at or after the limit, so it no longer
-  reaches the case.
+* ``ret_load_limit`` is not clamped at a squash. Just after R1 it still
+  comes from the state before the squash and can name an index past the new
+  LQ tail. This is safe only because a group sent at R1 is allocated at R2,
+  so no load allocated after the squash exists before the limit follows the
+  new tail. With allocation in the cycle of the transfer the pipeline model
+  fails (see the broken copies).
 * ``disp_resp_wait_sq_index`` names a store by its full index. The reorder
   buffer waits only while that index holds a store older than the load whose
   address has not transferred. If it waits on the entry alone, a load whose
@@ -201,9 +228,10 @@ carry them.
   transfers. Under this rule the unresolved-store term of
   ``ret_load_limit`` never stops a retire, because in-order retire already
   does. The term is kept for the pending check and costs little.
-* A squash transfer discards any group dispatched at the same edge. Results
-  and flushes for discarded entries transfer at the squash edge or the edge
-  after it, never later.
+* A group that transfers at the squash edge is discarded, and one that
+  transfers at R1 is allocated from the restored tails. Results and flushes
+  for discarded entries transfer at the squash edge or the edge after it,
+  never later.
 * A replay clears ``executed`` when the forwarding fields are written, so no
   check flags a load that holds no data. A check that sampled the load in the
   cycle between may still flush it needlessly.
@@ -212,15 +240,16 @@ carry them.
   the edge after its store drained replays. A full run with the macros and
   the valid bit written at the capture edge also passed, so either timing is
   safe with the split L1.
-* The flush register holds ``ret_load_limit`` from the edge its load enters.
-  The plan's rule holds it from the store's position until the flush leaves
-  the port, which is stricter and equally safe.
+* The flush register holds ``ret_load_limit`` from the edge its load enters,
+  and the pipeline model holds it from the store's position while the flush
+  is pending, as the specification does. A squash that discards the held
+  load empties the register at R1, and from then on it takes any match.
 
 Results
 -------
 
-Both models pass (``make model``, two threads each, on a shared 15-core
-machine with a load average near 10):
+Both models pass (two threads each, on a shared 15-core machine with a load
+average near 3):
 
 .. list-table::
    :header-rows: 1
@@ -231,15 +260,19 @@ machine with a load average near 10):
      - rules fired
      - seconds
    * - ``lsq_ports.m``
-     - 7,313,067
-     - 35,280,157
-     - 197
+     - 7,704,810
+     - 45,077,150
+     - 200
    * - ``lsq_pipeline.m``
-     - 2,038,004
-     - 10,318,238
-     - 271
+     - 1,483,607
+     - 8,998,714
+     - 211
 
-The pipeline model is close to the five-minute limit on a loaded machine.
+Before the changes for the squash corners the two models took 7,313,067
+states in 197 s and 2,038,004 states in 271 s, on the same machine with a
+load average near 10. With branch squashes at every input combination and
+the flush register's store, the pipeline model took 2,083,745 states in
+361 s, so the branch squash lost its load issue and store data inputs.
 
 To show that the checks catch the faults the design review found, we ran
 copies of the models with one rule broken each. These runs are not part of
@@ -304,19 +337,31 @@ copies of the models with one rule broken each. These runs are not part of
    * - messages: wait held on the entry without the age check
      - deadlock
      - 2,784,215
+   * - pipeline: no clamp of the limit, groups allocated in the cycle they
+       transfer
+     - retire limit moves back
+     - 6,758
+   * - pipeline: group sent at the squash edge allocated at R1
+     - group allocated at other indices than the core counts
+     - 971
+   * - messages: group sent at the squash edge allocated
+     - core and block count the same entries
+     - 286
 
 Three broken copies did not fail:
 
-* Clamping of the limit at a squash removed from the final pipeline model.
-  This ran 1.8 million states in 420 s without an error, since no squash in
-  that model lands before the limit.
 * The unresolved-store term removed from the limit in the message model.
   This explored the full 7,313,067 states and passed, as the retire decision
   above explains.
-* Dispatch allowed during the squash window in the message model. This ran
-  9.7 million states in 400 s without an error before it was stopped. With
-  one-deep output ports a discarded result blocks its pipe until it leaves, so
-  the model cannot produce the reuse that the window guards against.
+* Pipeline: the flush register kept set when its flush transfers at R1 of a
+  squash that discards its load. This ran 900,000 states in 216 s on one
+  thread without an error before it was stopped for time. The stale entry
+  holds the limit at an index of the new path, and a branch squash at any
+  load frees it again, so we expect only a liveness check to catch it.
+* Messages: the core holding a load for a named store whose address had
+  already transferred. This ran 1.4 million states on one thread without a
+  deadlock before it was stopped for time, so it is open whether the full
+  run reaches one.
 
 The bench now carries these cases as directed tests. ``redispatch_after_squash``
 (``+test=squash``) dispatches at R1 and R2 after a squash that drops a pending
@@ -325,7 +370,5 @@ which drains and whose entry is taken by a younger store, and
 ``dispatch_at_squash`` (``+test=squash``) dispatches at the edges around a
 squash. Each fails on a copy of the RTL with its mechanism broken.
 
-The specification did not take the clamp of the first decision above. The
-limit may name the pre-squash index for the one edge after R1, because a load
-allocated after the squash exists only from R2, and ``redispatch_after_squash``
-checks the limit from R2 on. The models were not changed to match.
+The models now follow the specification on the limit at a squash, dispatch
+around a squash and the flush register, and the clamp has been removed.
