@@ -210,8 +210,8 @@ detection.
 Decisions
 ---------
 
-These choices were needed to make the models pass. The specification should
-carry them.
+These choices were needed to make the models pass, and the specification
+carries them.
 
 * ``ret_load_limit`` is not clamped at a squash. Just after R1 it still
   comes from the state before the squash and can name an index past the new

@@ -101,9 +101,12 @@ lost:
 - the bench never squashes at a store without the loads younger than it,
   which the integration notes rule out; the RTL kills a discarded store's
   check only through its matched loads, which is the same under that rule;
-- the Murphi models are cut down to finish in five minutes, liveness is not
-  checked, and they still clamp the load limit at a squash where the
-  specification does not ([doc/protocol_models.rst](doc/protocol_models.rst));
+- the Murphi models are cut down to finish in five minutes (a branch squash
+  takes no load issue or store data at its own edge, and dispatch responses
+  have no latency in the pipeline model), and liveness is not checked, so a
+  copy that keeps the flush register set after a transfer at R1 ran without
+  an error until it was stopped
+  ([doc/protocol_models.rst](doc/protocol_models.rst));
 - the scan shift simulation runs without cell delays; shift timing is the
   sign-off command's;
 - the latencies are measured by the bench and held to their bounds by the
