@@ -79,6 +79,9 @@ Closed:
   at the squash edge. The design already handled each, the specification
   now states each rule in full, and a directed test shows each and fails on a
   copy of the RTL with that mechanism broken;
+- the two Murphi models follow the settled squash rules (no clamp of the
+  limit, groups from R1 allocated from the restored tails, the flush register
+  emptied at R1) and pass in 187 s and 203 s (`make model`, commit 7ed665f);
 - the scoreboard checks `ret_load_limit` against one exact value at every
   edge, takes the `CONTROL` bits at the edges the specification gives, fails
   any load that retires after a store's check found it stale, and holds a
