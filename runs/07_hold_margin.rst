@@ -61,3 +61,9 @@ for four ordering corners). The bench, coverage, mutant and gate-level
 simulation checks were run again on commit fd58808 with ``--only`` and
 ``--record``, and their figures were renewed in ``runs/signoff.csv``. The
 layout checks were not rerun, since no file that they read changed.
+
+A confirming ``make signoff`` at commit eabba51, again in a clean clone and
+without ``--record``, ended in SIGNOFF PASS with 29 checks passed in 46
+minutes. Its record check found every figure equal to ``runs/signoff.csv``,
+its rebuilt check found the committed views equal to the ones it built, and
+the reset check's bad input failed as it should.

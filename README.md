@@ -23,8 +23,9 @@ Figures come from commit 4f29bf7 (RTL frozen at commit fa8ac24), run
 which built the layout from the RTL, ran the own checks and one whole run of
 the sign-off command that ended in SIGNOFF PASS. The bench, coverage,
 mutant and gate-level simulation figures were renewed on commit fd58808; the
-commits between the two change only the bench and the documents. Sign-off figures are the
-`signoff` command's own; figures that depend on the macros rest on their
+commits between the two change only the bench and the documents. The whole
+run at commit eabba51 (see Status) repeated every figure. Sign-off figures are
+the `signoff` command's own; figures that depend on the macros rest on their
 typical-only Liberty views with a 10% derate and are estimates.
 
 | target | specification | measured | by |
@@ -48,17 +49,15 @@ typical-only Liberty views with a 10% derate and are estimates.
 
 ## Status
 
-`make signoff` at commit 4f29bf7, in a clean clone with an empty build folder,
-ended in **SIGNOFF PASS** (27 checks passed; lock, frozen, antenna, rebuilt,
-levels, faults and record not applicable). Every own check in the same run
-passed, and each of them except the reset check also failed on its bad input.
-The reset check's bad input (an unknown reset value) came later, at commit
-4784f74, and fails as it should. The lock check had no locked original to
-compare with in a clean clone. The bench-side checks passed again on commit fd58808. The hand-off views
-were committed at 078ff09 and listed for the rebuilt check, which passed on
-its own (`--only rebuilt`) against the layout of run 07; the whole run above
-predates them and shows that check as not applicable. CI (`.ci/run` in a clean
-clone with an empty HOME) passed in 12 minutes at commit 72397f7.
+`make signoff` at commit eabba51, in a clean clone with an empty build folder,
+ended in **SIGNOFF PASS** (29 checks passed, the rebuilt views and the record
+among them; lock, frozen, antenna, levels and faults not applicable). It took
+46 minutes at eight threads. Every own check in the same run passed, and each
+also failed on its bad input. The lock check had no locked original to
+compare with in a clean clone. Its figures equal those of run 07, which
+recorded them at commit 4f29bf7 (bench figures renewed at fd58808). CI
+(`.ci/run` in a clean clone with an empty HOME) passed in 10 minutes at
+commit eabba51.
 
 Closed:
 
@@ -70,8 +69,8 @@ Closed:
   grid, scan, clock trees, routing, ECO stage, GDS and hand-off views;
 - the own checks: scan shift through every chain, four-state reset
   simulation, SLVT share, clock-tree balance, withdrawn macro;
-- `make signoff` from a clean clone, from synthesis to the verdict in 43
-  minutes at eight threads;
+- `make signoff` from a clean clone, from synthesis to the verdict, with the
+  committed views rebuilt equal and the recorded figures repeated;
 - four ordering corners found in a second reading of the plan (R13 to R16 in
   [doc/design_review.rst](doc/design_review.rst)): a store that drains before
   its check finishes, a flush that transfers just after the squash that
