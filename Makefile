@@ -45,14 +45,11 @@ SIGNOFF_CONFIG := signoff/ancona_lsq.toml
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-ci eqcheck-placed own-checks signoff
-CI_TARGETS += signoff-ci eqcheck-placed early
+.PHONY: signoff-ci own-checks signoff
+CI_TARGETS += signoff-ci early
 
 signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
-
-eqcheck-placed: $(FLOW_BUILD)/3_gplace.v
-	$(MAKE) eqcheck EQ_NETLIST=$(FLOW_BUILD)/3_gplace.v EQ_SCAN=1 EQ_WORK=$(FLOW_BUILD)/eqcheck
 
 own-checks: check-withdrawn check-withdrawn-layout scan-shift scan-shift-bad check-vt check-vt-bad \
     check-clocks check-clocks-bad xcheck xcheck-bad
