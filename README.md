@@ -57,7 +57,8 @@ also failed on its bad input. The lock check had no locked original to
 compare with in a clean clone. Its figures equal those of run 07, which
 recorded them at commit 4f29bf7 (bench figures renewed at fd58808). CI
 (`.ci/run` in a clean clone with an empty HOME) passed in 14 minutes at
-commit 0be8703, which only moves one make rule into tools/.
+commit 0be8703, which differs from eabba51 only in documents and in one make
+rule moved into tools/.
 
 Closed:
 
