@@ -180,3 +180,15 @@ signoff-decks: $(FINAL)/ancona_lsq.def $(FINAL)/ancona_lsq.gds
 .PHONY: check-withdrawn-layout
 check-withdrawn-layout: $(FINAL)/ancona_lsq.def $(FINAL)/ancona_lsq.gds $(FINAL)/ancona_lsq.v
 	python3 scripts/check_withdrawn.py $^
+
+# HOLD BUFFER CLASSES
+# The hold buffers of the final layout, classed by the paths that they mend.
+.PHONY: hold-classes
+hold-classes: $(FINAL)/ancona_lsq.odb
+	$(call run_stage,$(VIEW_INPUT) HOLD_REPORT=$(FLOW_BUILD)/reports/final/hold_classes.rpt,scripts/hold_classes.tcl)
+
+# The hold slack of the final layout on the flow's extraction against the
+# sign-off's (SIGNOFF_SPEF, from a sign-off run's parasitics).
+.PHONY: hold-correlation
+hold-correlation: $(FINAL)/ancona_lsq.odb
+	$(call run_stage,$(VIEW_INPUT) SIGNOFF_SPEF=$(SIGNOFF_SPEF) HOLD_REPORT=$(FLOW_BUILD)/reports/final/hold_correlation.rpt,scripts/hold_correlation.tcl)
