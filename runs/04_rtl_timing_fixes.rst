@@ -44,4 +44,4 @@ Single report paths moved by up to 100 ps between runs from unrelated edits,
 so the per-path figures carry that much noise. All twelve bench runs passed
 after each change, at depths 40, 44 and 48. The four-state reset simulation
 (``make xcheck``) passed, and the synthesized netlist proved equal to the RTL
-(``make eqcheck``).
+(``make equivalence``).

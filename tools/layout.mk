@@ -136,11 +136,11 @@ $(VIEWS)/ancona_lsq_%.sdc: $(FINAL)/ancona_lsq.odb constraints/ancona_lsq_%.sdc 
 # CHECKS
 
 # The placed netlist, with its scan chains, is proved equal to the RTL.
-.PHONY: eqcheck-placed
-CI_TARGETS += eqcheck-placed
+.PHONY: equivalence-placed
+CI_TARGETS += equivalence-placed
 
-eqcheck-placed: $(FLOW_BUILD)/3_gplace.v
-	$(MAKE) eqcheck EQ_NETLIST=$(FLOW_BUILD)/3_gplace.v EQ_SCAN=1 EQ_WORK=$(FLOW_BUILD)/eqcheck
+equivalence-placed: $(FLOW_BUILD)/3_gplace.v
+	$(MAKE) equivalence EQ_NETLIST=$(FLOW_BUILD)/3_gplace.v EQ_SCAN=1 EQ_WORK=$(FLOW_BUILD)/equivalence
 
 .PHONY: ci-flow check-floorplan check-floorplan-bad early
 CI_TARGETS += ci-flow check-floorplan check-floorplan-bad

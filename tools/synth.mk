@@ -33,11 +33,11 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/ancona_lsq_func.sdc tools/synth.tcl $
 # EQ_NETLIST defaults to the synthesized netlist. A netlist with stitched chains needs EQ_SCAN=1.
 EQCHECK ?= eqcheck
 EQ_NETLIST ?= $(SYNTH_NETLIST)
-EQ_WORK ?= $(SYNTH_DIR)/eqcheck
+EQ_WORK ?= $(SYNTH_DIR)/equivalence
 EQ_SCAN ?=
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST)
 	python3 tools/eqcheck_job.py --netlist $(EQ_NETLIST) --work $(EQ_WORK) --stages $(SYNTH_DIR)/stages \
 	    --lq-depth $(LQ_DEPTH) --platform $(RELEASE_PLATFORM) --threads $(SYNTH_THREADS) $(if $(EQ_SCAN),--scan) \
 	    --rtl $(RTL_FILES)
