@@ -13,28 +13,54 @@ CI_TARGETS :=
 -include tools/scan.mk
 
 .PHONY: all ci FORCE
-all: final views handoff
+all: final handoff
 
 
 FORCE:
 
 # HAND-OFF
-# The small views are committed in views/ for the parent's team, each with our
-# own header in place of the writer's stamp. The GDS and the SPEF (about 100 MB
-# and 80 MB) stay in build/views. make handoff-update copies a new set in, and
-# the sign-off command's rebuilt check compares the two.
+# The whole set is written to build/handoff from the final database, with a
+# manifest. The text views carry our own header in place of the writer's
+# stamp. LEF, Liberty and SDC are also committed in views/ for the parent's
+# team. make handoff-update copies a new set in, and the sign-off command's
+# rebuilt check compares the two.
 HANDOFF := build/handoff
-HANDOFF_FILES := $(addprefix ancona_lsq,.lef .v _ss.lib _ff.lib _func.sdc _shift.sdc)
+HANDOFF_COMMITTED := $(addprefix ancona_lsq,.lef _ss.lib _ff.lib _func.sdc _shift.sdc)
+HANDOFF_BUILT := ancona_lsq.gds ancona_lsq.v ancona_lsq.spef release_setup.py $(notdir $(RELEASE_RECORD)) \
+    integration.rst rebank.rst
+HANDOFF_SET := $(addprefix $(HANDOFF)/,$(HANDOFF_COMMITTED) $(HANDOFF_BUILT))
 
 .PHONY: handoff handoff-update
-handoff: $(HANDOFF_FILES:%=$(HANDOFF)/%)
+handoff: $(HANDOFF)/manifest.txt
 
 $(HANDOFF)/%: $(VIEWS)/% scripts/handoff_view.py
 	@mkdir -p $(@D)
 	python3 scripts/handoff_view.py $< $@
 
-handoff-update: handoff
-	cp $(HANDOFF_FILES:%=$(HANDOFF)/%) views/
+$(HANDOFF)/ancona_lsq.gds: $(VIEWS)/ancona_lsq.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Release set-up and notes
+$(HANDOFF)/release_setup.py: scripts/release_setup.py
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(notdir $(RELEASE_RECORD)): $(RELEASE_RECORD)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.rst: doc/%.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The manifest is written on every call, so that it names the checkout
+# that the set stands for.
+$(HANDOFF)/manifest.txt: $(HANDOFF_SET) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --out $@ $(HANDOFF_SET)
+
+handoff-update: $(HANDOFF_COMMITTED:%=$(HANDOFF)/%)
+	cp $^ views/
 
 # SIGN-OFF
 # CI holds the sources and the placed design to the specification's limits;

@@ -89,9 +89,5 @@ committed = "views/ancona_lsq.lef"
 built = "build/handoff/ancona_lsq.lef"
 
 [[rebuilt]]
-committed = "views/ancona_lsq.v"
-built = "build/handoff/ancona_lsq.v"
-
-[[rebuilt]]
 committed = "views/ancona_lsq_*.sdc"
 built = "build/handoff/ancona_lsq_*.sdc"
