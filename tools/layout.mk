@@ -119,6 +119,12 @@ VIEW_FILES = $(addprefix $(VIEWS)/ancona_lsq,.gds .lef .v .spef _ss.lib _ff.lib 
 .PHONY: views
 views: $(VIEW_FILES)
 
+# The final stage writes these beside its database. Reached only through the
+# copies below, they would count as intermediate and be deleted after the run.
+.SECONDARY: $(FINAL)/ancona_lsq.lef $(FINAL)/ancona_lsq.spef
+
+# GDS, LEF, netlist and SPEF are copied as written. The kit's extraction
+# rules hold one model, so one SPEF serves the SS and FF timing alike.
 $(VIEWS)/ancona_lsq.%: $(FINAL)/ancona_lsq.%
 	@mkdir -p $(VIEWS)
 	cp $< $@
