@@ -140,43 +140,166 @@ The block takes the whole static IR-drop limit of 3% on its own rails,
 measured from its M9 pins. The parent grid's drop adds to it, so at the chip
 level the limit must be shared out between the levels.
 
-Hand-off views
---------------
+Hand-off
+--------
+
+``make handoff``, which ``make all`` includes, writes the hand-off set into
+build/handoff from the final database of the layout, the one that the sign-off
+run judges. Its ``manifest.txt`` lists each file with its size in bytes and
+SHA-256 sum, the commit of the checkout that wrote the set, and whether that
+work tree was clean. LEF, Liberty and SDC are also committed in views/ as
+generated files, and the sign-off run compares them with the ones it has just
+built. The GDS, netlist and SPEF are not committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 54
+   :widths: 12 26 26 36
 
    * - view
      - file
-     - use
+     - made by
+     - contents
    * - GDS
-     - ``build/views/ancona_lsq.gds``
-     - the routed block with the macros merged
+     - ``ancona_lsq.gds``
+     - GDS merge of the final DEF with the cell layouts (``scripts/stream_gds.py``)
+     - the routed block. The 13 memory cells are empty, because the kit has no
+       layout for its memories.
    * - LEF
-     - ``views/ancona_lsq.lef``
-     - abstract with pins, obstructions on M1 to M7 and supply pins on M9
+     - ``ancona_lsq.lef``
+     - final stage (``flow/finish.tcl``)
+     - abstract with the signal pins, obstructions over the routed layers and
+       the supply pins on M9
    * - Liberty
-     - ``views/ancona_lsq_ss.lib``, ``ancona_lsq_ff.lib``
-     - block timing at the slow and fast corners, for the parent's timing
+     - ``ancona_lsq_ss.lib``, ``ancona_lsq_ff.lib``
+     - view step (``flow/views.tcl``), one session for each corner
+     - timing of the routed block in ``func`` mode at SS (0.63 V, 100 C) and
+       FF (0.77 V, 0 C)
    * - netlist
-     - ``views/ancona_lsq.v``
-     - routed netlist with scan chains stitched
+     - ``ancona_lsq.v``
+     - final stage
+     - routed netlist with the scan chains, clock trees and repair buffers,
+       without fill and tap cells
    * - SPEF
-     - ``build/views/ancona_lsq.spef``
-     - parasitics of the routed block, for flat timing at the parent
+     - ``ancona_lsq.spef``
+     - extraction in the final stage
+     - parasitics of every routed net, for both corners
    * - SDC
-     - ``views/ancona_lsq_func.sdc``, ``ancona_lsq_shift.sdc``
-     - one file per mode (``func``, ``shift``) with clocks, the ``cfg_clk``
-       source latency and the port delays
+     - ``ancona_lsq_func.sdc``, ``ancona_lsq_shift.sdc``
+     - view step, from each mode's constraints as read after the clock tree
+     - clocks, the ``cfg_clk`` window, derates, the ``scan_en`` case, loads,
+       driving cells and port delays against the register at the mean clock
+       arrival (``-reference_pin``)
+   * - release set-up
+     - ``release_setup.py``, ``asap7.release.txt``
+     - copied from scripts/ and the platform copy
+     - see `Release set-up script`_
+   * - notes
+     - ``integration.rst``, ``rebank.rst``
+     - copied from doc/
+     - these notes and the rebank note
 
-The LEF, Liberty, netlist and SDC views are committed in views/ from the
-signed-off layout. The GDS and SPEF (about 100 MB and 80 MB) are not, and
-``make all`` builds every view from a clean checkout into build/views. The
-sign-off run compares the committed views with the ones it has just built. The
-release set-up script (``scripts/release_setup.py``) makes the platform copy
-without the withdrawn 64x64 macro, and the parent's flow should read the same
-copy. The Liberty view is made from the block's own constraints without the
-driving cells of the slow library. For the most accurate timing, the parent
-reads the netlist and SPEF flat. The SDC's ``cfg_clk`` latency must then be
-replaced by the parent's own divider timing.
+The kit's extraction rules hold a single model, so there is one extraction
+corner and one SPEF. The flow reads the same file at SS and at FF, and the
+sign-off command also extracts ASAP7 with its one set of rules. A parent that
+wants RC corners must extract them from the GDS with its own rules.
+
+The Liberty views are made without the slow library's driving cells, whose
+delay would otherwise be counted into every arc of the clock port. For the
+most accurate timing the parent reads the netlist and SPEF flat, and then
+replaces the SDC's ``cfg_clk`` latency with its own divider timing. We built
+the set at commit 8c0ea0f from a rebuild of the run 07 database, whose netlist
+and committed views came out equal to run 07's, and read it flat in OpenSTA,
+one corner per session. It gave +63.4 ps of setup at SS and +10.8 ps of hold
+at FF, on the same worst endpoints as the sign-off command's +66.2 ps and
++10.9 ps in run 07 (commit 4f29bf7).
+
+Estimates
+~~~~~~~~~
+
+Both memory types have typical-only Liberty views. Every figure that passes a
+memory uses that view with a 10% derate, at FF as well as at SS, and is an
+estimate. This covers the block's own sign-off slack and, in the Liberty views,
+one input: ``drain_ready`` reaches the read enables of the four drain-copy
+macros, so its setup and hold arcs include the memories' 50 ps setup and hold.
+No output is timed through a memory, because every output comes from a
+flip-flop. We found this in a timing session on the routed netlist of run 07.
+
+Pins and supplies
+~~~~~~~~~~~~~~~~~
+
+The LEF holds the 839 signal pins on the edges and layers that the plan gives
+(section Pins), and the budgets of each edge are in `Pins and budgets`_ above.
+The supply pins are vertical straps on M9, 1.6 um wide, 17 of ``VDD`` and 18
+of ``VSS`` with one strap of each net every 10.8 um, running from y = 2.151 um
+to 117.729 um. The parent's grid connects to these straps.
+
+What the parent provides
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two clocks and the ``cfg_clk`` window are given in `Clocks and resets`_
+above. Beyond those, the parent must keep the following.
+
+* Both resets are synchronous, so both clocks must run while a reset is
+  asserted.
+* At power-up, assert ``rst_n`` and ``cfg_rst_n`` together. Keep ``rst_n`` low
+  until ``cfg_clk`` has passed the edge after the first one that sampled
+  ``cfg_rst_n`` low. CONTROL takes its reset value (1 and 1) at that edge, so
+  the core never starts on an unknown CONTROL. The order in which the two
+  resets are released is then free. The testbench holds both low for six
+  ``clk`` cycles, releases ``cfg_rst_n`` and releases ``rst_n`` two cycles
+  later. After that either reset can be asserted alone, as the interface
+  document describes under Resets.
+* ``scan_in`` and ``scan_out`` carry 16 chains, which shift while
+  ``scan_en`` is high. Chains 0 to 14 shift on ``clk`` and chain 15 on
+  ``cfg_clk``. The scan flops have only an inverted output, so a chain with
+  an odd number of flops delivers its data inverted at ``scan_out``.
+
+The chains of the routed netlist of run 07 (commit 4f29bf7), as the scan
+shift check traces them:
+
+=================== ============= ======= =====================
+chains              clock         flops   ``scan_out`` inverted
+=================== ============= ======= =====================
+0 to 6, 8 to 13     ``clk``       760     no
+7, 14               ``clk``       761     yes
+15                  ``cfg_clk``   55      yes
+=================== ============= ======= =====================
+
+Release set-up script
+~~~~~~~~~~~~~~~~~~~~~
+
+The current memory release withdraws the two-port 64x64 macro
+(``fakeregfile_64x64``). ``scripts/release_setup.py`` builds the project's
+copy of the ASAP7 platform without it, and every step from synthesis to
+sign-off reads that copy. It is run by ``make platform``, on which synthesis
+and every layout stage depend:
+
+::
+
+    python3 scripts/release_setup.py --source $FLOW_HOME/platforms/asap7 \
+        --dest build/platform/asap7
+
+The script copies the installed platform file by file. A view named after
+the macro (LEF, Liberty, Verilog or GDS, gzipped or not) is left out. Any
+other file that names the macro loses its Liberty cell group, LEF macro,
+Verilog module or GDS cell, and then every remaining line that names it. If
+any trace is left in the copy, the script stops and the previous copy stays
+in place. The new copy is built beside the old one and swapped in by renames.
+Gzipped files are written with a fixed header time, so the copy is the same
+from one build to the next.
+
+From the installed platform it removes three files, the LEF, Liberty and
+Verilog views of the macro. The kit has no GDS for its memories, and no other
+file names the macro, so nothing is edited. Beside the copy it writes the
+record ``build/platform/asap7.release.txt``, which is part of the hand-off
+set:
+
+::
+
+    source   /opt/orfs/flow/platforms/asap7
+    removed  lef/fakeregfile_64x64.lef
+    removed  lib/NLDM/fakeregfile_64x64.lib
+    removed  verilog/fakeregfile_64x64.v
+
+The parent's flow should read a copy made by the same script, so that the
+withdrawn macro cannot be instanced at the chip level either.
