@@ -6,22 +6,22 @@ the worst setup slack at SS and the worst hold slack at FF, from the flow's
 reports or, where marked, from the sign-off command. Overflow is the global
 router's after repair. Area is the standard-cell area without fill and taps.
 
-==== ================================ ========= ========== ======== ======== ========== ===== ===================
-run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hold ps    DRC   area um2 (cells)
-==== ================================ ========= ========== ======== ======== ========== ===== ===================
-01   synthesis depth sweep            40 to 64  synthesis  -18.6 *  -149 *   n/a        n/a   8,804 at 44 (46,857)
-02   first placement                  48        placement  +76.7    0        n/a        n/a   10,487 incl. macros
-03   first routed pass                48        GDS        +63.3 s  0        +9.2 s     0     9,030 (59,867)
-04   RTL timing fixes                 44        synthesis  +13.2 *  0 *      n/a        n/a   8,889 (47,354)
-05   freeze layout, full sign-off     44        GDS        +62.0 s  0        +4.4 s     0     8,827 (56,330)
-06   power grid above the memories    44        GDS        +51.4 s  0        +3.5 s     0     8,829 (56,469)
-07   hold margin, release run         44        GDS        +66.2 s  0        +10.9 s    0     9,084 (60,330)
-==== ================================ ========= ========== ======== ======== ========== ===== ===================
+==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
+run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hold ps    overflow  DRC   area um2 (cells)
+==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
+01   synthesis depth sweep            40 to 64  synthesis  -18.6 *  -149 *   n/a        n/a       n/a   8,804 at 44 (46,857)
+02   first placement                  48        placement  +76.7    0        n/a        0 t       n/a   10,487 incl. macros
+03   first routed pass                48        GDS        +63.3 s  0        +9.2 s     0         0     9,030 (59,867)
+04   RTL timing fixes                 44        synthesis  +13.2 *  0 *      n/a        n/a       n/a   8,889 (47,354)
+05   freeze layout, full sign-off     44        GDS        +62.0 s  0        +4.4 s     0         0     8,827 (56,330)
+06   power grid above the memories    44        GDS        +51.4 s  0        +3.5 s     0         0     8,829 (56,469)
+07   hold margin, release run         44        GDS        +66.2 s  0        +10.9 s    0         0     9,084 (60,330)
+==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
 ``s`` from the sign-off command (extracted parasitics, propagated clocks,
-5% OCV, 10% on the macros). Global routing ended with no overflow in runs 03,
-05, 06 and 07. DRC is the router's count and the sign-off deck's, which agreed.
+5% OCV, 10% on the macros). ``t`` from a trial global route after placement.
+DRC is the router's count and the sign-off deck's, which agreed.
 
 Records
 -------
