@@ -148,8 +148,8 @@ build/handoff from the final database of the layout, the one that the sign-off
 run judges. Its ``manifest.txt`` lists each file with its size in bytes and
 SHA-256 sum, the commit of the checkout that wrote the set, and whether that
 work tree was clean. LEF, Liberty and SDC are also committed in views/ as
-generated files, and the sign-off run compares them with the ones it has just
-built. The GDS, netlist and SPEF are not committed.
+generated files, and the sign-off run compares them with the ones that make
+has just built. The GDS, netlist and SPEF are not committed.
 
 .. list-table::
    :header-rows: 1
