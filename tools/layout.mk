@@ -119,6 +119,12 @@ VIEW_FILES = $(addprefix $(VIEWS)/ancona_lsq,.gds .lef .v .spef _ss.lib _ff.lib 
 .PHONY: views
 views: $(VIEW_FILES)
 
+# The final stage writes these beside its database. Reached only through the
+# copies below, they would count as intermediate and be deleted after the run.
+.SECONDARY: $(FINAL)/ancona_lsq.lef $(FINAL)/ancona_lsq.spef
+
+# GDS, LEF, netlist and SPEF are copied as written. The kit's extraction
+# rules hold one model, so one SPEF serves the SS and FF timing alike.
 $(VIEWS)/ancona_lsq.%: $(FINAL)/ancona_lsq.%
 	@mkdir -p $(VIEWS)
 	cp $< $@
@@ -136,11 +142,11 @@ $(VIEWS)/ancona_lsq_%.sdc: $(FINAL)/ancona_lsq.odb constraints/ancona_lsq_%.sdc 
 # CHECKS
 
 # The placed netlist, with its scan chains, is proved equal to the RTL.
-.PHONY: eqcheck-placed
-CI_TARGETS += eqcheck-placed
+.PHONY: equivalence-placed
+CI_TARGETS += equivalence-placed
 
-eqcheck-placed: $(FLOW_BUILD)/3_gplace.v
-	$(MAKE) eqcheck EQ_NETLIST=$(FLOW_BUILD)/3_gplace.v EQ_SCAN=1 EQ_WORK=$(FLOW_BUILD)/eqcheck
+equivalence-placed: $(FLOW_BUILD)/3_gplace.v
+	$(MAKE) equivalence EQ_NETLIST=$(FLOW_BUILD)/3_gplace.v EQ_SCAN=1 EQ_WORK=$(FLOW_BUILD)/equivalence
 
 .PHONY: ci-flow check-floorplan check-floorplan-bad early
 CI_TARGETS += ci-flow check-floorplan check-floorplan-bad
