@@ -353,6 +353,110 @@ the registers of idle pipe stages. ``scan_en`` is their test enable, so every
 flop shifts in ``shift`` mode. The macro clock pins are joined to the register
 tree after clock tree synthesis so that they are not clocked early.
 
+Clock gates
+~~~~~~~~~~~
+
+A gate opens at an edge when its enable is high in the cycle before that edge,
+and its registers then take a new value at that edge. In ``func`` mode every
+gate opens at exactly the edges given below and at no other, so a register
+group is clocked only when a named event gives it a new value. A gate that
+opens at any other edge is a fault, even when no port shows it.
+
+Edges are named as under Pipelines. A load, store address or group opens the
+gate of each stage of its pipe as it passes, also after a squash has killed
+it, because it travels on as a gap. The load queue entry
+gates open only for a live load. A squash discards a load at its R1 edge when
+the load's LQ index is at or after ``ret_squash_lq_index``. A core reset
+empties every pipe at R+1 (R and X as the interface defines them under
+Resets), so nothing that transferred at or before R opens a gate after R+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - gate
+     - registers
+     - opens at
+   * - SQ entry k, allocation
+     - predictor index, LQ tail at the store
+     - D1 of a group that allocates a store to entry k
+   * - SQ entry k, address
+     - ``addr[39:3]``, mask
+     - S0 of a store address whose ``sta_sq_index`` has position k
+   * - LQ entry k, allocation
+     - ROB tag, predictor index, color
+     - D1 of a group that allocates a load to entry k
+   * - LQ entry k, execute
+     - ``addr[39:3]``, mask
+     - E1 of a load whose LQ index has position k, unless a squash discards
+       it at that edge
+   * - LQ entry k, forward
+     - forwarded lanes, forwarding store
+     - E3 of a load whose LQ index has position k, unless a squash discards
+       it at E1, E2 or E3
+   * - store-data port register
+     - entry, data, lanes
+     - W0
+   * - SQ head mask
+     - live entries at the head side
+     - each drain handshake, and every edge from R+1 to X
+   * - load port register, per pipe
+     - LQ index, address, mask
+     - E0
+   * - compare stage
+     - hit vectors, covered lanes
+     - E1 of every load of the pipe
+   * - decision stage
+     - forward or replay, lanes, store
+     - E2 of every load of the pipe
+   * - result stage
+     - LQ index, lanes, replay
+     - E3 of every load of the pipe
+   * - result skid buffer
+     - five entries
+     - one entry at E4 of every load of the pipe
+   * - result output register
+     - the ``fwdN_`` fields
+     - each edge at which a result or gap enters it, and every edge from
+       R+1 to X
+   * - store-address port register
+     - SQ index, address, mask
+     - S0
+   * - check stage
+     - match vector
+     - S1 of every store address
+   * - select stage
+     - oldest match
+     - S2 of every store address
+   * - flush register
+     - load, ROB tag, predictor indices, store
+     - S3 of a check whose match it takes, and every edge from R+1 to X
+   * - training register
+     - predictor indices
+     - each flush transfer
+   * - dispatch port register
+     - slots, row, columns, ROB tags
+     - D0
+   * - lookup stages 1 to 3
+     - group tag, slot indices
+     - D1, D2 and D3 of every group
+   * - response skid buffer and output register
+     - one entry, and the ``disp_resp_`` fields
+     - as for the results, with D4 and ``disp_resp_``
+   * - drain output register
+     - the ``drain_`` fields
+     - each edge at which a retired store enters it
+
+A result or gap enters the output register at an edge at which the register is
+empty or its content leaves (``fwdN_valid`` low or ``fwdN_ready`` high) and a
+result waits in the skid buffer or arrives at E4. Every arrival writes one skid
+entry, also when it goes straight on into the output register.
+
+A retired store enters the drain output register at an edge at which the
+register is empty or ``drain_ready`` is high and the read stage holds the
+store, so ``drain_valid`` is high after that edge. A store read just before a
+core reset can still be clocked in at R or R+1 and is then lost.
+
 Threshold voltages
 ------------------
 
