@@ -26,3 +26,48 @@ xcheck-bad:
 	    XCHECK_RTL="$(patsubst rtl/%,$(XCHECK_BAD_DIR)/rtl/%,$(BENCH_RTL))" > $(XCHECK_BAD_DIR)/make.log 2>&1
 	grep -v '^make' $(XCHECK_BAD_DIR)/make.log | tail -3
 	@echo "xcheck: the bad input was refused"
+
+# SIMULATOR: clock-gate rule
+# Every bench run again, with the gate checker bound into the block. A run
+# passes when the bench and the checker both print their pass line.
+
+GATE_DIR := build/tb/gates
+GATE_RTL ?= $(BENCH_RTL)
+GATE_TIMEOUT ?= 300
+GATE_SIM = timeout $(GATE_TIMEOUT) poppy sim --cache $(GATE_DIR)/cache -f $(GATE_DIR)/files.f -v $(BENCH_CELLS) \
+           --top ancona_lsq_tb
+
+CI_TARGETS += gate-check gate-check-bad
+
+.PHONY: gate-check gate-check-bad
+gate-check:
+	mkdir -p $(GATE_DIR)/logs
+	printf '%s\n' $(GATE_RTL) $(BENCH_SOURCES) tb/lsq_gate_check.sv > $(GATE_DIR)/files.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$${run%%.*}; seed=$${run#*.}; args="+test=$$name"; \
+	  [ "$$seed" != "$$run" ] && args="$$args +seed=$$seed"; \
+	  log=$(GATE_DIR)/logs/$$run.log; \
+	  $(GATE_SIM) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^(BENCH|CLOCK GATE CHECK) ' $$log | tr '\n' ' '); \
+	  printf '%-14s exit %-3d %s\n' "$$run" "$$status" "$${verdict:-no verdict}"; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^CLOCK GATE CHECK PASS' $$log; then \
+	    grep -m 5 -A 1 '^ERROR' $$log; failed=1; \
+	  fi; \
+	done; exit $$failed
+
+# The bad input lets the allocation gate of SQ entry 5 also open while the
+# entry is free. No port shows it, so the bench passes and the checker must
+# fail it.
+GATE_BAD_DIR := build/tb/gates_bad
+
+gate-check-bad:
+	mkdir -p $(GATE_BAD_DIR)/rtl
+	cp $(filter rtl/%,$(BENCH_RTL)) $(GATE_BAD_DIR)/rtl/
+	sed -i -f tests/cases/gate_free_entry.sed $(GATE_BAD_DIR)/rtl/lsq_store_queue.sv
+	! cmp -s rtl/lsq_store_queue.sv $(GATE_BAD_DIR)/rtl/lsq_store_queue.sv
+	! $(MAKE) --no-print-directory gate-check GATE_DIR=$(GATE_BAD_DIR) \
+	    GATE_RTL="$(patsubst rtl/%,$(GATE_BAD_DIR)/rtl/%,$(BENCH_RTL))" > $(GATE_BAD_DIR)/make.log 2>&1
+	grep -q 'SQ allocation opens' $(GATE_BAD_DIR)/logs/*.log
+	grep -E '^[a-z_.0-9]+ +exit ' $(GATE_BAD_DIR)/make.log
+	@echo "gate-check: the bad input was refused"
