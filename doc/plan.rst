@@ -752,8 +752,28 @@ counterexample becomes a bench case.
 
 Sign-off adds coverage, mutants, gate-level runs, equivalence, timing in both
 modes at both corners, the power grid and IR drop, DRC and LVS. Our own scripts
-cover a scan shift simulation through every chain and a four-state simulation
-in which no control output is unknown after reset.
+cover a scan shift simulation through every chain, a four-state simulation
+in which no control output is unknown after reset, and the clock-gate rule.
+
+The sign-off command does not let the testbench reach inside the block, and
+the same testbench runs on netlists that have no RTL hierarchy. The clock-gate
+rule is therefore checked by our own simulation (``make gate-check``), which
+repeats all twelve runs with a checker bound into the block. The checker
+follows the port events, predicts every gate of the table under Clock gates
+and compares them at every edge. The flush register is held only to its bound
+(S3 of some check, or a reset edge), since whether it takes a match depends on
+the search. The check must fail on a copy of the RTL in which the allocation
+gate of SQ entry 5 also opens while the entry is free, which the testbench
+passes because no port shows it.
+
+One control mutant of the sign-off command survives and stays counted as a
+survivor. It holds the wrap compare of the allocation range of SQ entry 5
+true, so the range is read as a plain interval. A group of at most four
+stores passes the last entry only from a tail at position 44 or more and ends
+at position 3 or less, and entry 5 lies outside the range in both readings.
+The enable of that gate is therefore the same in every state reachable after
+a reset, and neither the testbench nor the gate check can see the mutant. The
+command's proof does not settle this within its time limit.
 
 Figures still to be measured
 ----------------------------
