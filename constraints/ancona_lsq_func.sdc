@@ -3,13 +3,18 @@
 create_clock -name clk -period 1250 [get_ports clk]
 create_clock -name cfg_clk -period 2500 [get_ports cfg_clk]
 
-# cfg_clk is divided from clk outside the block and reaches its pin 0 to 50 ps after clk.
-# The window is carried as source latency so that clk to cfg_clk hold sees the late edge.
-set_clock_latency -source -min 0 [get_clocks cfg_clk]
-set_clock_latency -source -max 50 [get_clocks cfg_clk]
-
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# cfg_clk is divided from clk outside the block and reaches its pin 0 to 50 ps after clk.
+# The window's middle is carried as source latency and its half width as uncertainty
+# between the clocks. As a source latency window it also lay between a cfg_clk port and
+# its own registers, where the divider's delay is common to both ends.
+set_clock_latency -source 25 [get_clocks cfg_clk]
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks cfg_clk] -setup 65
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks cfg_clk] -hold 33
+set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks clk] -setup 65
+set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks clk] -hold 33
 
 # DERATES
 

@@ -3,12 +3,16 @@
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 
-# cfg_clk keeps the outside divider's delay of 0 to 50 ps behind clk while shifting.
-set_clock_latency -source -min 0 [get_clocks cfg_clk]
-set_clock_latency -source -max 50 [get_clocks cfg_clk]
-
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# cfg_clk keeps the outside divider's delay of 0 to 50 ps behind clk while shifting,
+# carried as in func mode.
+set_clock_latency -source 25 [get_clocks cfg_clk]
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks cfg_clk] -setup 65
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks cfg_clk] -hold 33
+set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks clk] -setup 65
+set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks clk] -hold 33
 
 # DERATES
 
@@ -25,8 +29,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # MODE
 
-# Shift mode selects the scan inputs of every flop and opens every clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed as an input at the shift period, so that its tree to
+# every scan flop and every clock gate's test enable is checked here.
 
 # DRIVERS AND LOADS
 
