@@ -37,8 +37,10 @@ report_cts -out_file $report/tree.rpt
 # MEMORY CLOCK PINS ON THE TREE
 # A memory clock pin loads its net as much as twenty registers, so each
 # memory gets a buffer of its own by its pins. The buffer hangs on the
-# net that feeds the nearest leaf buffer of the register tree grown from
-# the memory's old net, so it stands at the level of the leaves.
+# tree grown from the memory's old net, memory_clock_lift levels above
+# the net that feeds the nearest leaf buffer. At the level of the leaves
+# the 32x46 macros' 50 ps input hold took about 300 hold buffers on their
+# write data, while their inputs had over 200 ps of setup to spare.
 set register_clocks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set register_clocks [get_full_name $pin] 1
@@ -75,6 +77,15 @@ proc tree_leaves {root} {
   return $leaves
 }
 
+proc buffer_input {buffer} {
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      return [$term getNet]
+    }
+  }
+  error "cts: [$buffer getName] has no input net"
+}
+
 set memory_pins {}
 foreach entry $memory_clocks {
   lassign $entry iterm root
@@ -107,11 +118,13 @@ dict for {key iterms} $memory_pins {
   if {$nearest eq {}} {
     error "cts: no register tree under [$root getName] for [$memory getName]"
   }
-  set feed {}
-  foreach term [$nearest getITerms] {
-    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-      set feed [$term getNet]
+  set feed [buffer_input $nearest]
+  for {set level 0} {$level < $memory_clock_lift} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || [$feed getName] eq [$root getName]} {
+      break
     }
+    set feed [buffer_input [$driver getInst]]
   }
   set pins {}
   foreach iterm $iterms {

@@ -11,7 +11,9 @@ foreach corner [dict keys $timing_corners] {
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
 set setup_slack [worst_slack -max]
+unset_case_analysis [get_ports scan_en]
 set hold_slack [worst_slack -min]
+set_case_analysis 0 [get_ports scan_en]
 puts [format "7_eco: before, setup %.1f, hold %.1f, %d limit misses" $setup_slack $hold_slack $misses]
 
 # NET PINS
@@ -27,11 +29,54 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# CLOCK BALANCE
+# The tree stage balances the mean register arrivals of the two clocks on
+# estimated wires. The clk tree, with 35 mm of wire, came out 15 to 20 ps
+# earlier once extracted and cfg_clk with 0.2 mm barely moved, so the
+# balance is taken up again here. Delay buffers at the cfg_clk root are
+# taken out, or one more is put in, while that brings the means closer.
+set slow_corner [lindex [dict keys $timing_corners] 0]
+proc arrival_gap {} {
+  expr {[mean_clock_arrival cfg_clk $::slow_corner] - [mean_clock_arrival clk $::slow_corner]}
+}
+
+proc root_delay_buffer {} {
+  set root [[$::block findBTerm cfg_clk] getNet]
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {[string match cfg_clk_delay* [$inst getName]] && [$iterm isInputSignal]} {
+      return $inst
+    }
+  }
+  return {}
+}
+
+proc remove_delay_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+proc add_delay_buffer {} {
+  set root [[$::block findBTerm cfg_clk] getNet]
+  insert_buffer -buffer_cell [lindex $::clock_buffers 0] -net [$root getName] -buffer_name cfg_clk_delay
+}
+
+set clock_gap [arrival_gap]
+set clock_step 5.0                        ;# ps, a quarter of one delay buffer at the slow corner
+puts [format "7_eco: before, cfg_clk %.1f ps after clk at %s" $clock_gap $slow_corner]
+
 # The stage always runs, and changes nothing where every check passes
 # with the hold margin of the earlier repairs in hand. Without that margin
 # the fast corner came to sign-off with 3 ps of hold.
 set markers {}
-if {$setup_slack < 0 || $hold_slack < $hold_margin || $misses > 0} {
+if {$setup_slack < 0 || $hold_slack < $hold_margin || $misses > 0 || abs($clock_gap) > $clock_step} {
   set before {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -42,6 +87,29 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin || $misses > 0} {
   # REPAIR
   remove_fillers
   global_route -start_incremental
+
+  # The nets that change here have no parasitics until the end of the
+  # stage, so a step is kept only where the means come closer.
+  while {$clock_gap > $clock_step && [root_delay_buffer] ne {}} {
+    remove_delay_buffer [root_delay_buffer]
+    set gap [arrival_gap]
+    if {abs($gap) >= abs($clock_gap)} {
+      add_delay_buffer
+      break
+    }
+    set clock_gap $gap
+  }
+  while {$clock_gap < -$clock_step} {
+    add_delay_buffer
+    set gap [arrival_gap]
+    if {abs($gap) >= abs($clock_gap)} {
+      remove_delay_buffer [root_delay_buffer]
+      break
+    }
+    set clock_gap $gap
+  }
+  puts [format "7_eco: cfg_clk %.1f ps after clk at %s" $clock_gap $slow_corner]
+
   repair_all
   detailed_placement
   check_placement -verbose

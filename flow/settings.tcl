@@ -68,10 +68,15 @@ set scan_row_pitch 2.16                   ;# serpentine band height
 # CLOCK TREE AND REPAIR
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set memory_clock_buffer BUFx16f_ASAP7_75t_L
+set memory_clock_lift 2                   ;# tree levels above the leaves, about 45 ps at FF
 set clock_max_skew 40                     ;# ps
 set clock_max_slew 60                     ;# ps
 set setup_margin 10                       ;# ps
-set hold_margin 16                        ;# ps
+# The hold margin covers the gap between the flow's extraction and the
+# sign-off's at the fast corner. On run 07 the widest gap was 5.3 ps, on
+# a store-address input, and 99% of the ends within 30 ps read under
+# 2.4 ps apart.
+set hold_margin 8                         ;# ps
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING AND FILL

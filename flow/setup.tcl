@@ -93,10 +93,14 @@ proc repair_limits {} {
 # Hold is padded with delay cells, which every other step leaves alone.
 # The weakest of them can break a slew limit, and mending that once undid
 # the padding of the memory write data, so hold is repaired on both sides
-# of a second limits repair.
+# of a second limits repair. Shift mode times scan_en from the same edge
+# as func times it once free, so it is freed here too: held at 0, its tree
+# left one scan flop 27 ps short of hold in shift.
 proc repair_hold {} {
   unset_dont_use $::hold_cells
+  unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $::hold_margin {*}$::hold_repair_options
+  set_case_analysis 0 [get_ports scan_en]
   set_dont_use $::hold_cells
 }
 
