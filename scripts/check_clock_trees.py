@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Insertion delay and skew of the clk and cfg_clk trees of a routed layout, at each corner."""
+"""Clock arrival at the registers and skew of the clk and cfg_clk trees of a routed layout, at each corner."""
 
 import argparse
 import os
@@ -93,13 +93,13 @@ def main():
     worst_difference = (0.0, "")
     for corner in corners:
         difference = abs(trees["clk", corner][2] - trees["cfg_clk", corner][2])
-        print(f"mean insertion delay at {corner}: clk {trees['clk', corner][2]:.1f} ps, "
+        print(f"mean register arrival at {corner}: clk {trees['clk', corner][2]:.1f} ps, "
               f"cfg_clk {trees['cfg_clk', corner][2]:.1f} ps, {difference:.1f} ps apart")
         worst_difference = max(worst_difference, (difference, corner))
         if difference > arguments.max_mean_difference:
             problems.append(f"means {difference:.1f} ps apart at {corner}")
 
-    summary = (f"mean insertion delays {worst_difference[0]:.1f} ps apart at worst ({worst_difference[1]}, limit "
+    summary = (f"mean register arrivals {worst_difference[0]:.1f} ps apart at worst ({worst_difference[1]}, limit "
                f"{arguments.max_mean_difference:g}), skew {worst_skew[0]:.1f} ps at worst ({worst_skew[1]}, limit "
                f"{arguments.max_skew:g})")
     if problems:

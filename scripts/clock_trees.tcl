@@ -87,6 +87,7 @@ if {[info exists ::env(CLOCK_SPEF)]} {
   }
 } else {
   source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
@@ -95,10 +96,12 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-# The trees are compared by their own delays, so the derates and the source
-# latency outside the block are taken off.
+# The trees are compared by their own delays, so the derates are taken off.
+# The source latency stays: it puts cfg_clk at the middle of the outside
+# divider's window behind clk, and the crossing paths see the registers'
+# arrivals with it. Without it the two trees read 23 ps apart on run 07,
+# where the flow had balanced the arrivals.
 unset_timing_derate
-set_clock_latency -source 0 [all_clocks]
 
 # INSERTION DELAY
 # Each register clock pin gives the late arrival of its rising edge. The
