@@ -39,6 +39,9 @@ proc path_class {start end start_clock end_clock} {
   return "$from to $to ($end_clock)"
 }
 
+# Shift mode times scan_en, and the flow repairs its hold with it free.
+unset_case_analysis [get_ports scan_en]
+
 # HOLD BUFFERS
 # The repair names every buffer that it inserts for hold after the step.
 set buffers {}
