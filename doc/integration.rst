@@ -12,14 +12,16 @@ Clocks and resets
 
 * ``cfg_clk`` is divided by two from the core clock outside the block. Every
   rising edge of ``cfg_clk`` follows a rising edge of ``clk`` by 0 to 50 ps at
-  the pins. The SDC carries this window as source latency on ``cfg_clk``, so a
+  the pins. The SDC puts ``cfg_clk`` 25 ps behind ``clk`` by source latency
+  and adds 25 ps of uncertainty to the paths between the two clocks, so a
   divider outside the window breaks the hold margin of the paths from ``clk``
   to ``cfg_clk``.
 * ``rst_n`` is synchronous to ``clk`` and ``cfg_rst_n`` to ``cfg_clk``. Either
   can be asserted alone. The parent must meet their timing like any other
   input (625 ps external delay).
 * ``scan_en`` is low in functional mode. In shift mode both clocks run at
-  10 ns.
+  10 ns, and ``scan_en`` is timed as an input on ``clk`` with the 5 ns external
+  delay of every shift-mode port.
 
 Memory ordering
 ---------------
@@ -186,7 +188,8 @@ has just built. The GDS, netlist and SPEF are not committed.
    * - SDC
      - ``ancona_lsq_func.sdc``, ``ancona_lsq_shift.sdc``
      - view step, from each mode's constraints as read after the clock tree
-     - clocks, the ``cfg_clk`` window, derates, the ``scan_en`` case, loads,
+     - clocks, the ``cfg_clk`` window, derates, the ``scan_en`` case in
+       ``func``, loads,
        driving cells and port delays against the register at the mean clock
        arrival (``-reference_pin``)
    * - release set-up

@@ -314,12 +314,18 @@ Clocks and resets
 
 ``cfg_clk`` is divided from the core clock outside the block and enters on its
 own pin. Its rising edges follow the ``clk`` rising edges by 0 to 50 ps at the
-pins, and the SDC carries this as source latency on ``cfg_clk``. Paths between
-the two clocks are timed as synchronous and no synchronizer is needed. The
-clock-to-configuration paths are the hold risk, because a ``cfg_clk`` edge can
-come 50 ps after the ``clk`` edge that launched the data. Each such path needs
-at least 50 ps plus the hold uncertainty and the register's hold time at the
-fast corner, and the flow repairs hold against this.
+pins. The SDC carries the middle of this window as a 25 ps source latency on
+``cfg_clk`` and its half width as 25 ps of extra uncertainty on the paths
+between the two clocks. A window of source latency would also lie between a
+``cfg_clk`` port and its own registers, where the divider's delay is common to
+both ends. Paths between the two clocks are timed as synchronous and no
+synchronizer is needed. The clock-to-configuration paths are the hold risk,
+because a ``cfg_clk`` edge can come 50 ps after the ``clk`` edge that launched
+the data. Each such path needs at least 50 ps plus the hold uncertainty and the
+register's hold time at the fast corner, and the flow repairs hold against
+this. The clock tree stage makes the mean register arrivals of the two clocks
+equal with the 25 ps included, and the ECO stage restores that on the extracted
+wires.
 
 The counters run on ``clk``, so no one-cycle event is lost, and the AXI side
 reads them straight from their flops. That is safe because every ``cfg_clk``
@@ -337,7 +343,10 @@ Modes, scan and clock gating
 ----------------------------
 
 There are two modes, ``func`` and ``shift``. In ``shift`` both clocks run at
-10 ns and every port has a 5 ns external delay.
+10 ns and every port has a 5 ns external delay. ``func`` holds ``scan_en`` at 0
+by case analysis. ``shift`` leaves it free, so its tree to every scan flop and
+to every clock gate's test enable is timed there, and the flow repairs hold
+with ``scan_en`` free.
 
 The design is full scan with 16 chains. Chains 0 to 14 hold the ``clk`` flops
 and are balanced within 1%. Chain 15 holds the ``cfg_clk`` flops, so no chain
@@ -351,7 +360,10 @@ stitching.
 Clock gates (``ICGx1``) sit on each group of LQ and SQ entry registers and on
 the registers of idle pipe stages. ``scan_en`` is their test enable, so every
 flop shifts in ``shift`` mode. The macro clock pins are joined to the register
-tree after clock tree synthesis so that they are not clocked early.
+tree after clock tree synthesis, two levels above its leaves. The macros are
+then clocked about 45 ps at FF ahead of the registers that feed them, which
+covers most of the 32x46 macro's 50 ps input hold, and their inputs keep over
+200 ps of setup at SS.
 
 Clock gates
 ~~~~~~~~~~~
