@@ -16,6 +16,7 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 05   freeze layout, full sign-off     44        GDS        +62.0 s  0        +4.4 s     0         0     8,827 (56,330)
 06   power grid above the memories    44        GDS        +51.4 s  0        +3.5 s     0         0     8,829 (56,469)
 07   hold margin, release run         44        GDS        +66.2 s  0        +10.9 s    0         0     9,084 (60,330)
+08   hold at its cause, scan enable   44        GDS        +37.8 s  0        +6.9 s     0         0     8,800 (55,657)
 ==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
@@ -36,5 +37,8 @@ Records
 * `06_power_grid.rst`: the grid change for the IR drop and its result.
 * `07_hold_margin.rst`: the wider hold margin, judged by ``make signoff`` in a
   clean clone.
+* `08_hold_at_cause.rst`: hold buffers classed by path and repaired at their
+  causes, ``scan_en`` timed in shift mode, the clock trees balanced again on
+  extracted wires.
 
-The picture ``ancona_lsq.png`` is the routed block of run 07.
+The picture ``ancona_lsq.png`` is the routed block of run 08.
