@@ -209,12 +209,11 @@ wants RC corners must extract them from the GDS with its own rules.
 The Liberty views are made without the slow library's driving cells, whose
 delay would otherwise be counted into every arc of the clock port. For the
 most accurate timing the parent reads the netlist and SPEF flat, and then
-replaces the SDC's ``cfg_clk`` latency with its own divider timing. We built
-the set at commit 8c0ea0f from a rebuild of the run 07 database, whose netlist
-and committed views came out equal to run 07's, and read it flat in OpenSTA,
-one corner per session. It gave +63.4 ps of setup at SS and +10.8 ps of hold
-at FF, on the same worst endpoints as the sign-off command's +66.2 ps and
-+10.9 ps in run 07 (commit 4f29bf7).
+replaces the SDC's ``cfg_clk`` latency and uncertainty with its own divider
+timing. We read the set of run 07 (commit 4f29bf7) flat in OpenSTA, one corner
+per session. It gave +63.4 ps of setup at SS and +10.8 ps of hold at FF, on
+the same worst endpoints as the sign-off command's +66.2 ps and +10.9 ps.
+That read was not repeated for the set of run 08.
 
 Estimates
 ~~~~~~~~~
@@ -257,7 +256,7 @@ above. Beyond those, the parent must keep the following.
   ``cfg_clk``. The scan flops have only an inverted output, so a chain with
   an odd number of flops delivers its data inverted at ``scan_out``.
 
-The chains of the routed netlist of run 07 (commit 4f29bf7), as the scan
+The chains of the routed netlists of run 07 (commit 4f29bf7) and run 08 (commit caca5b2), as the scan
 shift check traces them:
 
 =================== ============= ======= =====================

@@ -34,8 +34,9 @@ The macro's read clock-to-output is 218 ps in the kit's Liberty view of
 ``fakeregfile_32x46``, which is typical only (0.7 V, 25 C), and 240 ps with
 the 10% derate that the constraints and the sign-off command apply. The read
 stage is therefore an estimate. The bank mux adds one 2:1 level to the read
-path. With the derate in, the routed block met 1.25 ns at SS with +66.2 ps of
-setup slack in run 07, the ``make signoff`` at commit 4f29bf7.
+path. With the derate in, the routed block met 1.25 ns at SS with +37.8 ps of
+setup slack in run 08 (commit caca5b2), whose worst path runs from
+``fwd1_ready`` and not through the macros.
 
 Measured latencies
 ------------------
@@ -43,11 +44,10 @@ Measured latencies
 Latency is counted in clock edges from the edge at which the request
 transfers to the edge at which the result transfers, with every ready high
 and no contention. The bench's latency run, as the sign-off command runs it
-on the RTL, measured these figures in run 07 at commit 4f29bf7. After the
-bench changed, its figures were renewed on commit fd58808 with the same
-values, and the confirming ``make signoff`` at commit eabba51 repeated them.
-The run fails above five edges, and it also passed on the synthesized and
-routed netlists in the gate-level check of the same sign-off runs.
+on the RTL, measured these figures in run 08 at commit caca5b2, with the
+same values as in run 07 (commit 4f29bf7). The run fails above five edges,
+and it also passed on the synthesized and routed netlists in the gate-level
+check of the same sign-off run.
 
 =========================================== ======= =====
 path                                        bound   edges
