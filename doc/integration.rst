@@ -256,8 +256,8 @@ above. Beyond those, the parent must keep the following.
   ``cfg_clk``. The scan flops have only an inverted output, so a chain with
   an odd number of flops delivers its data inverted at ``scan_out``.
 
-The chains of the routed netlists of run 07 (commit 4f29bf7) and run 08 (commit caca5b2), as the scan
-shift check traces them:
+The chains of the routed netlists of run 07 (commit 4f29bf7) and run 08
+(commit caca5b2), as the scan shift check traces them:
 
 =================== ============= ======= =====================
 chains              clock         flops   ``scan_out`` inverted
