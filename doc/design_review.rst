@@ -12,6 +12,10 @@ were added and pass on it. Each test fails on a copy of the RTL with that one
 mechanism broken. The specification now states the rules of R14 to R16 in
 full.
 
+R17 to R19 come from the hold buffers and clock figures of the first signed-off
+layout (run 07). The plan's clocking and constraints were changed as their
+fixes say, and run 08 shows the result.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 12 30 20
@@ -162,6 +166,31 @@ full.
        entry or a response. Groups from the edge after it are allocated and
        answered, and dispatch sends only the new path from then on.
      - ``dispatch_at_squash`` in ``+test=squash``
+   * - R17
+     - The memories' clock pins hang at the level of the register tree's
+       leaves. The 32x46 macro asks 50 ps of input hold, which fell on the
+       write data registers: 309 hold buffers in run 07, while setup into the
+       memories had 237 ps to spare.
+     - minor, area
+     - The memory clock buffers hang two tree levels above the leaves, about
+       50 ps at FF ahead of the registers.
+     - run 08, 5 hold buffers on memory inputs
+   * - R18
+     - The ``cfg_clk`` divider window of 0 to 50 ps is a source latency
+       window, so it also lies between a ``cfg_clk`` port and its own
+       registers, where the divider's delay is common to both ends. An AXI
+       input then needs 58 ps of hold at FF.
+     - minor, area
+     - The window's middle is a 25 ps source latency and its half width
+       25 ps of uncertainty between the two clocks only.
+     - run 08, 4 hold buffers on ``cfg_clk`` inputs
+   * - R19
+     - Both modes hold ``scan_en`` by case analysis, so its tree to every scan
+       flop and clock gate test enable is never timed. Timed on run 07's
+       layout, one scan flop missed hold by 27 ps in shift mode.
+     - serious, scan
+     - Shift mode times ``scan_en`` as an input, and hold repair frees it.
+     - run 08, sign-off shift timing
 
 The review also worked these cases through the plan and found them consistent:
 a store-data write against a forward read of the same entry, a drained entry
