@@ -361,9 +361,9 @@ Clock gates (``ICGx1``) sit on each group of LQ and SQ entry registers and on
 the registers of idle pipe stages. ``scan_en`` is their test enable, so every
 flop shifts in ``shift`` mode. The macro clock pins are joined to the register
 tree after clock tree synthesis, two levels above its leaves. The macros are
-then clocked about 45 ps at FF ahead of the registers that feed them, which
-covers most of the 32x46 macro's 50 ps input hold, and their inputs keep over
-200 ps of setup at SS.
+then clocked about 50 ps at FF (85 ps at SS) ahead of the registers' mean
+arrival (run 08), which covers most of the 32x46 macro's 50 ps input hold,
+and their inputs keep over 200 ps of setup at SS.
 
 Clock gates
 ~~~~~~~~~~~
