@@ -683,20 +683,8 @@ end;
 -- issue, address_in and data_in: 0 idle, k the entry k-1
 -- retire_in: 0 none, 1 and 2 that many operations, 3 squash at the flushed
 -- load, 4 + k squash at LQ entry k (a mispredicted branch just before it)
--- A squash at a branch takes no load issue or store data at its own edge, to
--- keep the run short. The squash at a flushed load takes every input.
-ruleset issue: 0..LQ_SIZE; address_in: 0..SQ_SIZE; data_in: 0..SQ_SIZE;
-        retire_in: 0..3+LQ_SIZE; flush_ready: boolean do
-rule "clock edge"
-  (!flush_ready | flush.state = FLUSH_PENDING)
-  & (issue = 0 | (load_live(issue-1) & lq[issue-1].status = LOAD_ISSUE))
-  & (address_in = 0 | (store_live(address_in-1) & !sq[address_in-1].address_valid))
-  & (data_in = 0 | (store_live(data_in-1) & !sq[data_in-1].data_sent))
-  & (retire_in < 3 -> retire_in = retire_count())
-  & (retire_in = 3 -> flush_seen.valid)
-  & (retire_in >= 4 -> (load_live(retire_in-4) & lq[retire_in-4].status != LOAD_RETIRED
-                        & issue = 0 & data_in = 0))
-==>
+procedure clock_edge(issue: 0..LQ_SIZE; address_in: 0..SQ_SIZE; data_in: 0..SQ_SIZE;
+                     retire_in: 0..3+LQ_SIZE; flush_ready: boolean);
 var
   next_compare: CompareReg;
   next_select: SelectReg;
@@ -1108,6 +1096,86 @@ begin
 
   rotate_load_indices(lq_head);
   rotate_store_indices(sq_head);
+end;
+
+-- The cheap tests come first because every guard is evaluated for every
+-- input combination in every state.
+function edge_allowed(issue: 0..LQ_SIZE; address_in: 0..SQ_SIZE; data_in: 0..SQ_SIZE;
+                      squash: 0..1+LQ_SIZE; flush_ready: boolean): boolean;
+var
+  e: LqEntry;
+  s: SqEntry;
+begin
+  if flush_ready & flush.state != FLUSH_PENDING then
+    return false;
+  end;
+  if squash = 1 & !flush_seen.valid then
+    return false;
+  end;
+  if squash >= 2 then
+    if issue != 0 | data_in != 0 then
+      return false;
+    end;
+    e := squash - 2;
+    if !lq[e].valid then
+      return false;
+    end;
+    if lq[e].status = LOAD_RETIRED | load_dropped(e) then
+      return false;
+    end;
+  end;
+  if issue != 0 then
+    e := issue - 1;
+    if !lq[e].valid then
+      return false;
+    end;
+    if lq[e].status != LOAD_ISSUE | load_dropped(e) then
+      return false;
+    end;
+  end;
+  if address_in != 0 then
+    s := address_in - 1;
+    if !sq[s].valid then
+      return false;
+    end;
+    if sq[s].address_valid | store_dropped(s) then
+      return false;
+    end;
+  end;
+  if data_in != 0 then
+    s := data_in - 1;
+    if !sq[s].valid then
+      return false;
+    end;
+    if sq[s].data_sent | store_dropped(s) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- squash: 0 none, 1 at the flushed load, 2 + k at LQ entry k
+-- The reorder buffer retires as much as it may at every edge without a
+-- squash. A squash at a branch takes no load issue or store data at its own
+-- edge, to keep the run short. The squash at a flushed load takes every
+-- input.
+procedure step(issue: 0..LQ_SIZE; address_in: 0..SQ_SIZE; data_in: 0..SQ_SIZE;
+               squash: 0..1+LQ_SIZE; flush_ready: boolean);
+begin
+  if squash = 0 then
+    clock_edge(issue, address_in, data_in, retire_count(), flush_ready);
+  else
+    clock_edge(issue, address_in, data_in, squash + 2, flush_ready);
+  end;
+end;
+
+ruleset issue: 0..LQ_SIZE; address_in: 0..SQ_SIZE; data_in: 0..SQ_SIZE;
+        squash: 0..1+LQ_SIZE; flush_ready: boolean do
+rule "clock edge"
+  edge_allowed(issue, address_in, data_in, squash, flush_ready)
+==>
+begin
+  step(issue, address_in, data_in, squash, flush_ready);
 end;
 end;
 
