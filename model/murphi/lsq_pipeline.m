@@ -4,6 +4,7 @@ const
   SQ_SIZE: 2;
   SPAN: 4;                 -- index range including the wrap bit
   ADDRESSES: 1;
+  STALL_LIMIT: 12;         -- edges the occupancy may stay flat while quiescing
 
 type
   Index: 0..SPAN-1;
@@ -132,6 +133,9 @@ var
   flush_seen: IndexReg;       -- flush received by the reorder buffer, squash not yet sent
   core_lq_tail: Index;        -- next indices as the core counts them
   core_sq_tail: Index;
+
+  quiescing: boolean;         -- dispatch stopped, no mispredicted branch left
+  stall_edges: 0..STALL_LIMIT; -- quiesce edges since the occupancy last fell
 
 -- INDEX ARITHMETIC
 function distance(a: Index; b: Index): Index;
@@ -1172,11 +1176,123 @@ end;
 ruleset issue: 0..LQ_SIZE; address_in: 0..SQ_SIZE; data_in: 0..SQ_SIZE;
         squash: 0..1+LQ_SIZE; flush_ready: boolean do
 rule "clock edge"
-  edge_allowed(issue, address_in, data_in, squash, flush_ready)
+  !quiescing & edge_allowed(issue, address_in, data_in, squash, flush_ready)
 ==>
 begin
   step(issue, address_in, data_in, squash, flush_ready);
 end;
+end;
+
+-- QUIESCE
+-- From any state the front end may stop with no mispredicted branch left.
+-- The neighbours then send every input at the first edge it is allowed and
+-- take every output at once. The flush squash is sent as soon as the flush
+-- arrives, and no other squash follows. The occupancy must fall at least
+-- every STALL_LIMIT edges until the queues and the flush register are empty.
+function first_issue(): 0..LQ_SIZE;
+var
+  e: LqEntry;
+begin
+  for k: 0..LQ_SIZE-1 do
+    e := (lq_head + k) % LQ_SIZE;
+    if load_live(e) & lq[e].status = LOAD_ISSUE then
+      return e + 1;
+    end;
+  end;
+  return 0;
+end;
+
+function first_address(): 0..SQ_SIZE;
+var
+  s: SqEntry;
+begin
+  for k: 0..SQ_SIZE-1 do
+    s := (sq_head + k) % SQ_SIZE;
+    if store_live(s) & !sq[s].address_valid then
+      return s + 1;
+    end;
+  end;
+  return 0;
+end;
+
+function first_data(): 0..SQ_SIZE;
+var
+  s: SqEntry;
+begin
+  for k: 0..SQ_SIZE-1 do
+    s := (sq_head + k) % SQ_SIZE;
+    if store_live(s) & !sq[s].data_sent then
+      return s + 1;
+    end;
+  end;
+  return 0;
+end;
+
+function occupancy(): 0..LQ_SIZE+SQ_SIZE+2;
+var
+  count: 0..LQ_SIZE+SQ_SIZE+2;
+begin
+  count := distance(lq_tail, lq_head) + distance(sq_tail, sq_head);
+  if flush.state != FLUSH_EMPTY then
+    count := count + 1;
+  end;
+  if dispatch_stage.valid then
+    count := count + 1;
+  end;
+  return count;
+end;
+
+procedure quiesce_edge();
+var
+  squash: 0..1+LQ_SIZE;
+  before: 0..LQ_SIZE+SQ_SIZE+2;
+begin
+  squash := 0;
+  if flush_seen.valid then
+    squash := 1;
+  end;
+  before := occupancy();
+  step(first_issue(), first_address(), first_data(), squash, flush.state = FLUSH_PENDING);
+
+  if occupancy() < before then
+    stall_edges := 0;
+  else
+    stall_edges := stall_edges + 1;
+  end;
+
+  -- back to a state of the normal search once everything has left
+  if lq_head = lq_tail & sq_head = sq_tail & flush.state = FLUSH_EMPTY then
+    quiescing := false;
+    undefine stall_edges;
+  end;
+end;
+
+-- A group in the dispatch register is allocated at the next edge whatever
+-- the inputs, so quiescing from the state after that edge covers this one
+-- with one edge more.
+rule "dispatch stops"
+  !quiescing & !dispatch_stage.valid
+==>
+begin
+  quiescing := true;
+  stall_edges := 0;
+
+  -- Stale marks are dropped to merge states. The normal search checks data
+  -- on the same edges.
+  for e: LqEntry do
+    if lq[e].valid then
+      lq[e].stale := false;
+    end;
+  end;
+
+  quiesce_edge();
+end;
+
+rule "quiesce edge"
+  quiescing
+==>
+begin
+  quiesce_edge();
 end;
 
 -- DISPATCH
@@ -1203,7 +1319,7 @@ end;
 
 ruleset address: Address do
 rule "dispatch load"
-  !dispatch_stage.valid & distance(lq_tail, lq_head) < LQ_SIZE
+  !quiescing & !dispatch_stage.valid & distance(lq_tail, lq_head) < LQ_SIZE
 ==>
 begin
   undefine dispatch_stage;
@@ -1215,7 +1331,7 @@ end;
 
 ruleset address: Address; lane: Lane do
 rule "dispatch store"
-  !dispatch_stage.valid & distance(sq_tail, sq_head) < SQ_SIZE
+  !quiescing & !dispatch_stage.valid & distance(sq_tail, sq_head) < SQ_SIZE
 ==>
 begin
   undefine dispatch_stage;
@@ -1271,9 +1387,20 @@ begin
   dispatch_stage.valid := false;
   core_lq_tail := 0;
   core_sq_tail := 0;
+  quiescing := false;
+  undefine stall_edges;
 end;
 
 -- PROPERTIES
 invariant "queue occupancy"
   distance(lq_tail, lq_head) <= LQ_SIZE & distance(sq_tail, sq_head) <= SQ_SIZE;
 
+-- PROGRESS
+invariant "every load retires or is discarded"
+  !quiescing | stall_edges < STALL_LIMIT | lq_head = lq_tail;
+
+invariant "the flush register empties"
+  !quiescing | stall_edges < STALL_LIMIT | flush.state = FLUSH_EMPTY;
+
+invariant "every store drains"
+  !quiescing | stall_edges < STALL_LIMIT | sq_head = sq_tail;
