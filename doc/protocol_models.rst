@@ -148,8 +148,82 @@ store or a check in S0 or S1 ahead of it, which shows that the flush named
 the oldest offending load. Every retiring load is checked against the state
 before the retire edge: no older store may be unresolved or have a pending
 check. The core counts the LQ and SQ tails it expects, and each allocation
-must match them. Deadlock is checked by stuttering detection, which is sound
-here because the idle edge is always enabled and leaves the state unchanged.
+must match them. Stuttering detection still runs, but the quiesce rule below
+leaves every state without a group in the dispatch register, so a state that
+cannot move shows up as a quiesce that does not finish.
+
+Progress
+--------
+
+Safety invariants and deadlock detection do not see a stall of retirement in
+the pipeline model. The front end can always dispatch, and a squash at a
+branch can discard any live load, which frees every stall. A copy of the
+model that keeps the flush register set after its flush transfers at R1 of a
+squash that discards the load therefore ran without an error until it was
+stopped.
+
+The pipeline model now carries a bounded progress check. From every state
+with no group in the dispatch register, the rule ``dispatch stops`` starts a
+quiesce. From then on no group is sent, no branch mispredicts, and the
+neighbours follow one schedule:
+
+* every edge issues the oldest load that waits to issue, and sends the
+  address and the data of the oldest stores that have not sent them;
+* ``flush_ready`` is high whenever a flush is pending;
+* the reorder buffer retires as much as it may, and squashes at the flushed
+  load at the edge after the flush arrives.
+
+The occupancy counts the LQ and SQ entries, a held flush and a group in the
+dispatch register. It must fall at least every 12 edges (``STALL_LIMIT``)
+until the queues and the flush register are empty, and the state then joins
+the normal search. When it stays flat for 12 edges, an invariant named after
+what is left fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - invariant
+     - still held after 12 flat edges
+   * - every load retires or is discarded
+     - a load in the LQ
+   * - the flush register empties
+     - a pending or sent flush
+   * - every store drains
+     - a store in the SQ
+
+The longest flat stretch in the passing model is 11 edges. A load whose
+forwarding store drains between its compare and its select replays, and it
+makes a second trip through the pipe before it can retire. A state with a
+group in the dispatch register is covered by the state after the next edge,
+which allocates the group whatever the inputs, so its quiesce takes one edge
+more. The stale marks are cleared when a quiesce starts, because the normal
+search checks data on the same edges.
+
+Rumur's own ``liveness`` properties were tried first. A branch squash
+always leads to a state that satisfies them, so they need a flag for "no
+mispredicted branch from here on", which doubles the state space. With that flag the model explored
+about 2.96 million states in 564 s, and its single-threaded final pass then
+proved about 3,300 of 5.37 million open properties per second, so it was
+stopped. The quiesce check follows one schedule instead of all of them. It
+adds 216,898 states to the 1,483,607 of the normal search and reports a
+stall as soon as the search reaches it.
+
+``make model-bad`` applies a one-line patch kept in ``tests/cases/`` to a
+copy of the pipeline model, so that the flush register stays set when its
+flush transfers at R1 of a squash that discards the load, and runs the copy.
+The target passes only when the verifier stops on one of the three
+invariants above. The copy is made from the current model at every run, so
+it keeps every later change, and the target stops when the lines around the
+patched one are edited.
+
+The message model has no quiesce check. There a branch squash discards only
+operations that were marked as wrong-path at dispatch, and the core can fill
+both queues with correct-path operations. A load that can never retire
+therefore leads to a state in which nothing can move, and stuttering
+detection reports a deadlock. Two broken copies under Results show this. A
+quiesce there would need every atomic rule in one fixed order, and the 7.7
+million states of the model already take most of the five minutes.
 
 Keeping the state space small
 -----------------------------
@@ -182,6 +256,8 @@ Message model:
   ``ret_load_limit``. The pipeline model carries the specified rule.
 * Output ports are one deep, so skid buffers and their order are not checked.
 * No reset, no ``forward_enable``, no other cores.
+* Progress is checked only through deadlock detection. A livelock in which
+  some rule can always fire is not found.
 
 Pipeline model:
 
@@ -198,14 +274,13 @@ Pipeline model:
   retired (a mispredicted branch just before it). A branch squash takes no
   load issue or store data at its own edge, to keep the run under five
   minutes. The squash at a flushed load takes every input.
+* The progress check follows one schedule of the neighbours. A stall that
+  needs another schedule, a front end that keeps dispatching (a load starved
+  by younger ones) or a branch that keeps mispredicting is not looked for.
 * A group is allocated one edge after it transfers, with no response
   latency, which lets entries be reused sooner than the RTL can. The
   predictor pipeline and ``disp_resp_`` are not modelled.
 * No reset.
-
-Neither model checks liveness. Rumur's liveness pass ran at about 1,000
-states per second on these models, so it was dropped in favour of deadlock
-detection.
 
 Decisions
 ---------
@@ -248,8 +323,8 @@ carries them.
 Results
 -------
 
-Both models pass (two threads each, on a shared 15-core machine with a load
-average near 3):
+Both models pass ``make model`` at commit 5be69e4, two threads each, on a
+shared 15-core machine with a load average between 2 and 5:
 
 .. list-table::
    :header-rows: 1
@@ -262,11 +337,52 @@ average near 3):
    * - ``lsq_ports.m``
      - 7,704,810
      - 45,077,150
-     - 200
+     - 190
    * - ``lsq_pipeline.m``
-     - 1,483,607
-     - 8,998,714
-     - 211
+     - 1,700,505
+     - 10,465,224
+     - 193
+
+``make model-bad`` at the same commit failed as it must in three runs, each
+on ``the flush register empties``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 15
+
+   * - run
+     - states
+     - rules fired
+     - seconds
+   * - first
+     - 393,102
+     - 1,254,903
+     - 28
+   * - second
+     - 1,914,005
+     - 9,522,545
+     - 181
+   * - third
+     - 1,770,321
+     - 8,526,839
+     - 178
+
+The two threads do not search in a fixed order, so the point at which the
+copy fails varies from run to run. A run before the last comment edits
+stopped on ``every load retires or is discarded`` instead, with a load of
+the new path at the index that the register still held. In the trace of
+the first run a load and a store are dispatched and a younger load
+executes, so the store's check flushes it. A squash at the older load
+transfers while the flush waits, the flush transfers at R1, and the
+register stays set through all 12 quiesce edges.
+
+Before the progress check the pipeline model took 1,483,607 states. Its
+clock edge guard now rejects an input combination on its cheapest test
+first and takes the retire count in the rule body. At the same states and
+rules this cut the run from 258 s to 177 s, measured back to back on commit
+85de6c5 and its parent. The progress check then adds 216,898 states. The
+earlier table gave 7,704,810 states in 200 s and 1,483,607 states in 211 s
+at a load average near 3.
 
 Before the changes for the squash corners the two models took 7,313,067
 states in 197 s and 2,038,004 states in 271 s, on the same machine with a
@@ -347,28 +463,38 @@ copies of the models with one rule broken each. These runs are not part of
    * - messages: group sent at the squash edge allocated
      - core and block count the same entries
      - 286
+   * - pipeline: flush register kept set when its flush transfers at R1 of a
+       squash that discards its load (``make model-bad``)
+     - the flush register empties
+     - 393,102
+   * - messages: flush register kept set when a squash discards its sent
+       flush
+     - deadlock
+     - 12,894,121
+   * - messages: core holds a load for a named store whose address has
+       already transferred
+     - deadlock
+     - 2,642,349
 
-Three broken copies did not fail:
+The last three rows were run at commit 5be69e4. The two message-model copies
+were run once each on two threads, in 291 s and 55 s. Before the progress
+check, the pipeline copy ran 900,000 states in 216 s on one thread without
+an error, and the second message copy ran 1.4 million states on one thread
+without a deadlock, before each was stopped for time.
 
-* The unresolved-store term removed from the limit in the message model.
-  This explored the full 7,313,067 states and passed, as the retire decision
-  above explains.
-* Pipeline: the flush register kept set when its flush transfers at R1 of a
-  squash that discards its load. This ran 900,000 states in 216 s on one
-  thread without an error before it was stopped for time. The stale entry
-  holds the limit at an index of the new path, and a branch squash at any
-  load frees it again, so we expect only a liveness check to catch it.
-* Messages: the core holding a load for a named store whose address had
-  already transferred. This ran 1.4 million states on one thread without a
-  deadlock before it was stopped for time, so it is open whether the full
-  run reaches one.
+One broken copy does not fail. With the unresolved-store term removed from
+the limit, the message model explored the full 7,313,067 states and passed,
+as the retire decision above explains.
 
-The bench now carries these cases as directed tests. ``redispatch_after_squash``
+The bench carries these corners as directed tests. ``redispatch_after_squash``
 (``+test=squash``) dispatches at R1 and R2 after a squash that drops a pending
 flush, ``stale_waits`` (``+test=predictor``) holds responses that name a store
 which drains and whose entry is taken by a younger store, and
 ``dispatch_at_squash`` (``+test=squash``) dispatches at the edges around a
-squash. Each fails on a copy of the RTL with its mechanism broken.
+squash. Each fails on a copy of the RTL with its mechanism broken. The
+counterexample of ``make model-bad`` is the R1 case of ``squash_covers_flush``
+(``+test=squash``), in which the limit must move past the flushed load's
+index once the new path fills it.
 
 The models now follow the specification on the limit at a squash, dispatch
 around a squash and the flush register, and the clamp has been removed.
