@@ -4,6 +4,7 @@ const
   SQ_SIZE: 2;
   SPAN: 4;                 -- index range including the wrap bit
   ADDRESSES: 1;
+  STALL_LIMIT: 12;         -- edges the occupancy may stay flat while quiescing
 
 type
   Index: 0..SPAN-1;
@@ -132,6 +133,9 @@ var
   flush_seen: IndexReg;       -- flush received by the reorder buffer, squash not yet sent
   core_lq_tail: Index;        -- next indices as the core counts them
   core_sq_tail: Index;
+
+  quiescing: boolean;         -- dispatch stopped, no mispredicted branch left
+  stall_edges: 0..STALL_LIMIT; -- quiesce edges since the occupancy last fell
 
 -- INDEX ARITHMETIC
 function distance(a: Index; b: Index): Index;
@@ -683,20 +687,8 @@ end;
 -- issue, address_in and data_in: 0 idle, k the entry k-1
 -- retire_in: 0 none, 1 and 2 that many operations, 3 squash at the flushed
 -- load, 4 + k squash at LQ entry k (a mispredicted branch just before it)
--- A squash at a branch takes no load issue or store data at its own edge, to
--- keep the run short. The squash at a flushed load takes every input.
-ruleset issue: 0..LQ_SIZE; address_in: 0..SQ_SIZE; data_in: 0..SQ_SIZE;
-        retire_in: 0..3+LQ_SIZE; flush_ready: boolean do
-rule "clock edge"
-  (!flush_ready | flush.state = FLUSH_PENDING)
-  & (issue = 0 | (load_live(issue-1) & lq[issue-1].status = LOAD_ISSUE))
-  & (address_in = 0 | (store_live(address_in-1) & !sq[address_in-1].address_valid))
-  & (data_in = 0 | (store_live(data_in-1) & !sq[data_in-1].data_sent))
-  & (retire_in < 3 -> retire_in = retire_count())
-  & (retire_in = 3 -> flush_seen.valid)
-  & (retire_in >= 4 -> (load_live(retire_in-4) & lq[retire_in-4].status != LOAD_RETIRED
-                        & issue = 0 & data_in = 0))
-==>
+procedure clock_edge(issue: 0..LQ_SIZE; address_in: 0..SQ_SIZE; data_in: 0..SQ_SIZE;
+                     retire_in: 0..3+LQ_SIZE; flush_ready: boolean);
 var
   next_compare: CompareReg;
   next_select: SelectReg;
@@ -1109,6 +1101,198 @@ begin
   rotate_load_indices(lq_head);
   rotate_store_indices(sq_head);
 end;
+
+-- The cheap tests come first because every guard is evaluated for every
+-- input combination in every state.
+function edge_allowed(issue: 0..LQ_SIZE; address_in: 0..SQ_SIZE; data_in: 0..SQ_SIZE;
+                      squash: 0..1+LQ_SIZE; flush_ready: boolean): boolean;
+var
+  e: LqEntry;
+  s: SqEntry;
+begin
+  if flush_ready & flush.state != FLUSH_PENDING then
+    return false;
+  end;
+  if squash = 1 & !flush_seen.valid then
+    return false;
+  end;
+  if squash >= 2 then
+    if issue != 0 | data_in != 0 then
+      return false;
+    end;
+    e := squash - 2;
+    if !lq[e].valid then
+      return false;
+    end;
+    if lq[e].status = LOAD_RETIRED | load_dropped(e) then
+      return false;
+    end;
+  end;
+  if issue != 0 then
+    e := issue - 1;
+    if !lq[e].valid then
+      return false;
+    end;
+    if lq[e].status != LOAD_ISSUE | load_dropped(e) then
+      return false;
+    end;
+  end;
+  if address_in != 0 then
+    s := address_in - 1;
+    if !sq[s].valid then
+      return false;
+    end;
+    if sq[s].address_valid | store_dropped(s) then
+      return false;
+    end;
+  end;
+  if data_in != 0 then
+    s := data_in - 1;
+    if !sq[s].valid then
+      return false;
+    end;
+    if sq[s].data_sent | store_dropped(s) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- squash: 0 none, 1 at the flushed load, 2 + k at LQ entry k
+-- The reorder buffer retires as much as it may at every edge without a
+-- squash. A squash at a branch takes no load issue or store data at its own
+-- edge, to keep the run short. The squash at a flushed load takes every
+-- input.
+procedure step(issue: 0..LQ_SIZE; address_in: 0..SQ_SIZE; data_in: 0..SQ_SIZE;
+               squash: 0..1+LQ_SIZE; flush_ready: boolean);
+begin
+  if squash = 0 then
+    clock_edge(issue, address_in, data_in, retire_count(), flush_ready);
+  else
+    clock_edge(issue, address_in, data_in, squash + 2, flush_ready);
+  end;
+end;
+
+ruleset issue: 0..LQ_SIZE; address_in: 0..SQ_SIZE; data_in: 0..SQ_SIZE;
+        squash: 0..1+LQ_SIZE; flush_ready: boolean do
+rule "clock edge"
+  !quiescing & edge_allowed(issue, address_in, data_in, squash, flush_ready)
+==>
+begin
+  step(issue, address_in, data_in, squash, flush_ready);
+end;
+end;
+
+-- QUIESCE
+-- From any state the front end may stop with no mispredicted branch left.
+-- The neighbours then send every input at the first edge it is allowed and
+-- take every output at once. The flush squash is sent as soon as the flush
+-- arrives, and no other squash follows. The occupancy must fall at least
+-- every STALL_LIMIT edges until the queues and the flush register are empty.
+function first_issue(): 0..LQ_SIZE;
+var
+  e: LqEntry;
+begin
+  for k: 0..LQ_SIZE-1 do
+    e := (lq_head + k) % LQ_SIZE;
+    if load_live(e) & lq[e].status = LOAD_ISSUE then
+      return e + 1;
+    end;
+  end;
+  return 0;
+end;
+
+function first_address(): 0..SQ_SIZE;
+var
+  s: SqEntry;
+begin
+  for k: 0..SQ_SIZE-1 do
+    s := (sq_head + k) % SQ_SIZE;
+    if store_live(s) & !sq[s].address_valid then
+      return s + 1;
+    end;
+  end;
+  return 0;
+end;
+
+function first_data(): 0..SQ_SIZE;
+var
+  s: SqEntry;
+begin
+  for k: 0..SQ_SIZE-1 do
+    s := (sq_head + k) % SQ_SIZE;
+    if store_live(s) & !sq[s].data_sent then
+      return s + 1;
+    end;
+  end;
+  return 0;
+end;
+
+function occupancy(): 0..LQ_SIZE+SQ_SIZE+2;
+var
+  count: 0..LQ_SIZE+SQ_SIZE+2;
+begin
+  count := distance(lq_tail, lq_head) + distance(sq_tail, sq_head);
+  if flush.state != FLUSH_EMPTY then
+    count := count + 1;
+  end;
+  if dispatch_stage.valid then
+    count := count + 1;
+  end;
+  return count;
+end;
+
+procedure quiesce_edge();
+var
+  squash: 0..1+LQ_SIZE;
+  before: 0..LQ_SIZE+SQ_SIZE+2;
+begin
+  squash := 0;
+  if flush_seen.valid then
+    squash := 1;
+  end;
+  before := occupancy();
+  step(first_issue(), first_address(), first_data(), squash, flush.state = FLUSH_PENDING);
+
+  if occupancy() < before then
+    stall_edges := 0;
+  else
+    stall_edges := stall_edges + 1;
+  end;
+
+  -- back to a state of the normal search once everything has left
+  if lq_head = lq_tail & sq_head = sq_tail & flush.state = FLUSH_EMPTY then
+    quiescing := false;
+    undefine stall_edges;
+  end;
+end;
+
+-- A group in the dispatch register is allocated at the next edge whatever
+-- the inputs, so quiescing from the state after that edge covers this one
+-- with one edge more.
+rule "dispatch stops"
+  !quiescing & !dispatch_stage.valid
+==>
+begin
+  quiescing := true;
+  stall_edges := 0;
+
+  -- Stale marks are dropped to merge states. The normal search checks data
+  -- on the same edges.
+  for e: LqEntry do
+    if lq[e].valid then
+      lq[e].stale := false;
+    end;
+  end;
+
+  quiesce_edge();
+end;
+
+rule "quiesce edge"
+  quiescing
+==>
+begin
+  quiesce_edge();
 end;
 
 -- DISPATCH
@@ -1135,7 +1319,7 @@ end;
 
 ruleset address: Address do
 rule "dispatch load"
-  !dispatch_stage.valid & distance(lq_tail, lq_head) < LQ_SIZE
+  !quiescing & !dispatch_stage.valid & distance(lq_tail, lq_head) < LQ_SIZE
 ==>
 begin
   undefine dispatch_stage;
@@ -1147,7 +1331,7 @@ end;
 
 ruleset address: Address; lane: Lane do
 rule "dispatch store"
-  !dispatch_stage.valid & distance(sq_tail, sq_head) < SQ_SIZE
+  !quiescing & !dispatch_stage.valid & distance(sq_tail, sq_head) < SQ_SIZE
 ==>
 begin
   undefine dispatch_stage;
@@ -1203,9 +1387,20 @@ begin
   dispatch_stage.valid := false;
   core_lq_tail := 0;
   core_sq_tail := 0;
+  quiescing := false;
+  undefine stall_edges;
 end;
 
 -- PROPERTIES
 invariant "queue occupancy"
   distance(lq_tail, lq_head) <= LQ_SIZE & distance(sq_tail, sq_head) <= SQ_SIZE;
 
+-- PROGRESS
+invariant "every load retires or is discarded"
+  !quiescing | stall_edges < STALL_LIMIT | lq_head = lq_tail;
+
+invariant "the flush register empties"
+  !quiescing | stall_edges < STALL_LIMIT | flush.state = FLUSH_EMPTY;
+
+invariant "every store drains"
+  !quiescing | stall_edges < STALL_LIMIT | sq_head = sq_tail;
