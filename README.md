@@ -12,119 +12,115 @@ predictor on one 256x64 macro, about 47,000 cells.
 
 ![Routed layout](runs/ancona_lsq.png)
 
-The layout above is the routed block (191.9 x 119.9 um): the two load-pipe
-store-data copies at the west edge, the drain copy at the south-east corner
-and the predictor at the north edge.
+The routed block is 191.9 x 119.9 um. The two load-pipe store-data copies sit
+at the west edge, the drain copy at the south-east corner and the predictor
+at the north edge.
+
+## Release 1.0
+
+This commit is the candidate for release 1.0. The release is the commit
+whose `make signoff` with the release bars (`SIGNOFF_FLAGS=--release`), run
+in a clean clone with an empty build folder, ends in SIGNOFF PASS with every
+own check passing and failing on its bad input, and on which CI passes. It
+is then tagged `v1.0`, and its run is recorded in [runs/](runs/index.rst).
 
 ## Targets and results
 
-Figures come from commit 4f29bf7 (RTL frozen at commit fa8ac24), run
-`07_hold_margin` in [runs/](runs/index.rst): `make signoff` in a clean clone,
-which built the layout from the RTL, ran the own checks and one whole run of
-the sign-off command that ended in SIGNOFF PASS. The bench, coverage,
-mutant and gate-level simulation figures were renewed on commit fd58808; the
-commits between the two change only the bench and the documents. The whole
-run at commit eabba51 (see Status) repeated every figure. Sign-off figures are
-the `signoff` command's own; figures that depend on the macros rest on their
-typical-only Liberty views with a 10% derate and are estimates.
+Figures come from run 08 at commit caca5b2
+([runs/08_hold_at_cause.rst](runs/08_hold_at_cause.rst)): the layout built by
+the committed make rules from the frozen RTL, the own checks, and one whole
+run of the sign-off command with `--record`. That run failed only the check
+of the rebuilt views, because the committed LEF, Liberty and SDC were still
+run 07's, and they were renewed from its set. Sign-off figures are the
+command's own. Every figure that passes a memory rests on the memories'
+typical-only Liberty views with a 10% derate and is an estimate.
 
 | target | specification | measured | by |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C, 5% OCV, 40 ps) | 1.25 ns met | +66.2 ps | sign-off, func |
-| hold at FF (8 ps) and SS | met | +10.9 ps at FF, +28.4 ps at SS | sign-off, func |
-| configuration clock | 2.5 ns, synchronous | met in the same runs | sign-off |
-| scan shift | 10 ns | +4,380 ps setup, +10.9 ps hold | sign-off, shift |
+| core clock, setup at SS (0.63 V, 100 C, 5% OCV, 40 ps) | 1.25 ns met | +37.8 ps | sign-off, `func` |
+| hold at FF (8 ps) and SS | met | +6.9 ps at FF, +16.4 ps at SS | sign-off, both modes |
+| configuration clock | 2.5 ns, synchronous | met in the same run | sign-off |
+| scan shift, `scan_en` timed | 10 ns | +3,905 ps setup, +6.9 ps hold | sign-off, `shift` |
 | load address to forwarded data | at most 5 cycles | 5 edges | bench, latency run |
 | store address to flush | at most 5 cycles | 4 edges | bench, latency run |
 | throughput per 1,000 cycles: load lookups, store searches, store-data writes, drains | 2000, 1000, 1000, 1000 | 2000, 1000, 1000, 1000 | bench, workload run |
-| cells | about 47,000 | 47,354 synthesized (47,341 by the sign-off count), 60,330 placed and routed | synthesis, sign-off |
+| cells | about 47,000 | 47,156 synthesized (47,143 by the sign-off count), 55,657 placed and routed, 3,373 of them hold buffers | synthesis, sign-off |
 | macros | 13, no withdrawn macro | 12 x 32x46 and 1 x 256x64; no 64x64 in netlist, DEF or GDS | own check |
-| SLVT share | at most 32% | 0.37% | own check |
-| outline | 1.6:1 at 46% starting utilization | die 191.916 x 119.880 um (1.601:1), 46.0% at the floorplan, 51.3% routed | layout, sign-off |
-| static IR drop | 3% per rail | 1.85% VDD, 2.36% VSS | sign-off |
-| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7 only, supply pins on M9 | sign-off |
-| scan | 16 chains, 0 to 14 on clk within 1% | 760 to 761 flops (0.13%), chain 15 holds 55 cfg_clk flops | own check |
-| clock trees | one per clock, balanced | mean insertion 275.3 and 252.0 ps at SS (23.3 ps apart), skew 46.4 ps | own check |
-| DRC, LVS | no error beyond a stock block's | 0 and 0 (40,593 stock markers, not judged) | sign-off |
+| SLVT share | at most 32% | 0.45% | own check |
+| outline | 1.6:1 at 46% starting utilization, die at most 23,007 um2 | die 191.916 x 119.880 um (23,006.9 um2, 1.601:1), 46.0% at the floorplan, 50.0% routed | layout, sign-off |
+| static IR drop | 3% per rail | 1.84% VDD, 2.36% VSS | sign-off |
+| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, supply pins on M9 | sign-off |
+| scan | 16 chains, 0 to 14 on `clk` within 1% | 760 to 761 flops (0.13%), chain 15 holds 55 `cfg_clk` flops | own check |
+| clock trees | one per clock, balanced | mean register arrivals 9.5 ps apart at SS (own limit 30), skew 24.0 ps | own check |
+| power | none set | 86.15 mW in the workload window at TT | sign-off |
+| DRC, LVS | no error beyond a stock block's | 0 and 0 (41,028 stock markers, not judged) | sign-off |
 
 ## Status
 
-`make signoff` at commit eabba51, in a clean clone with an empty build folder,
-ended in **SIGNOFF PASS** (29 checks passed, the rebuilt views and the record
-among them; lock, frozen, antenna, levels and faults not applicable). It took
-46 minutes at eight threads. Every own check in the same run passed, and each
-also failed on its bad input. The lock check had no locked original to
-compare with in a clean clone. Its figures equal those of run 07, which
-recorded them at commit 4f29bf7 (bench figures renewed at fd58808). CI
-(`.ci/run` in a clean clone with an empty HOME) passed in 14 minutes at
-commit 0be8703, which differs from eabba51 only in documents and in one make
-rule moved into tools/.
+No sign-off item is pending. CI (`.ci/run` in a clean clone with an empty
+HOME) passed in 13 minutes at commit 2794c00, which holds the run 08 layout
+rules.
 
 Closed:
 
-- specification, interface, integration notes and review table in [doc/](doc/);
-- the Murphi models of the port protocol and of the pipeline (`make model`);
-- full RTL at `LQ_DEPTH` 44, the self-checking bench (twelve runs), coverage
-  and mutants at their bars;
-- constraints for the `func` and `shift` modes, synthesis, floorplan, power
-  grid, scan, clock trees, routing, ECO stage, GDS and hand-off views;
+- specification, interface, integration notes with the hand-off section,
+  review table (R1 to R19), rebank note and protocol models in [doc/](doc/);
+- full RTL at `LQ_DEPTH` 44, frozen at commit fa8ac24 (the depth nearest the
+  planned 47,000 cells, [runs/01_depth_sweep.rst](runs/01_depth_sweep.rst));
+  the outline is fixed at die 191.916 x 119.880 um and core 187.596 x 115.560
+  um, 3474 sites by 428 rows;
+- the self-checking bench (twelve runs), coverage and mutants at their bars,
+  and the clock-gate check, which holds every gate to the rule in the
+  specification on all twelve runs;
+- constraints for `func` and `shift` (with `scan_en` timed in `shift`),
+  synthesis, floorplan, power grid, scan, clock trees, routing, ECO stage,
+  GDS and the hand-off set with its manifest (`make handoff`);
+- hold repair at its causes: 3,373 hold buffers where run 07 had 7,687, each
+  class read from its paths (run 08);
 - the own checks: scan shift through every chain, four-state reset
-  simulation, SLVT share, clock-tree balance, withdrawn macro;
-- `make signoff` from a clean clone, from synthesis to the verdict, with the
-  committed views rebuilt equal and the recorded figures repeated;
-- four ordering corners found in a second reading of the plan (R13 to R16 in
-  [doc/design_review.rst](doc/design_review.rst)): a store that drains before
-  its check finishes, a flush that transfers just after the squash that
-  covers it, predictor waits for stores that resolved or left, and dispatch
-  at the squash edge. The design already handled each, the specification
-  now states each rule in full, and a directed test shows each and fails on a
-  copy of the RTL with that mechanism broken;
-- the two Murphi models follow the settled squash rules (no clamp of the
-  limit, groups from R1 allocated from the restored tails, the flush register
-  emptied at R1) and pass in 187 s and 203 s (`make model`, commit 7ed665f);
-- the scoreboard checks `ret_load_limit` against one exact value at every
-  edge, takes the `CONTROL` bits at the edges the specification gives, fails
-  any load that retires after a store's check found it stale, and holds a
-  told-to-wait load only as the integration notes allow.
+  simulation, clock-gate rule, SLVT share, clock-tree balance, withdrawn
+  macro, each with a bad input that fails;
+- the Murphi models of the port protocol and of the pipeline, with a progress
+  check in the pipeline model under which a copy that keeps the flush
+  register set after a transfer at R1 fails (`make model`, 190 s and 193 s,
+  and `make model-bad`, at commit 5be69e4;
+  [doc/protocol_models.rst](doc/protocol_models.rst)).
 
-No sign-off item is pending. Known weaknesses, listed so that they are not
-lost:
 
-- hold at FF has 10.9 ps of margin, bought with 3,650 more hold buffers
-  ([runs/07_hold_margin.rst](runs/07_hold_margin.rst)), and the two clock
-  trees now read 23.3 ps apart against the own limit of 30 ps;
-- the IR check counts each memory at its Liberty power plus the specification's
-  1.2 mW (about 5.6 mW for a 32x46 macro), where the requirements assume 1.2 mW;
-  the limit holds under that load;
-- one control mutant survives, the clock-gate enable of store-queue entry 5
-  (it only clocks those registers more often);
-- the stale-load check of the bench cannot see a flush register left set
-  after a squash (that shows only as a held `ret_load_limit`, which the exact
-  limit compare catches);
+Open:
+
+- release 1.0 itself, as above.
+
+Known weaknesses, listed so that they are not lost:
+
+- hold at FF has 6.9 ps of margin, on a scan hop; the flow's margin of 8 ps
+  rests on a measured gap of at most 5.3 ps between the flow's extraction and
+  the sign-off's;
+- setup at SS fell from +66.2 to +37.8 ps in run 08, because a 56 ps hold
+  buffer sits on the shared part of the `fwd1_ready` input paths;
+- the IR check counts each memory at its Liberty power plus the
+  specification's 1.2 mW (about 5.6 mW for a 32x46 macro), where the
+  requirements assume 1.2 mW; the limit holds under that load;
+- one control mutant survives: it fixes the wrap compare of store-queue
+  entry 5's allocation range, which changes nothing that the block can reach
+  after a reset, but the sign-off command cannot prove that within its time
+  limit;
 - the bench never squashes at a store without the loads younger than it,
   which the integration notes rule out; the RTL kills a discarded store's
   check only through its matched loads, which is the same under that rule;
 - the Murphi models are cut down to finish in five minutes (a branch squash
   takes no load issue or store data at its own edge, and dispatch responses
-  have no latency in the pipeline model), and liveness is not checked, so a
-  copy that keeps the flush register set after a transfer at R1 ran without
-  an error until it was stopped
-  ([doc/protocol_models.rst](doc/protocol_models.rst));
+  have no latency in the pipeline model); the progress check follows one
+  fixed behaviour of the neighbours, with a stall limit of 12 edges against
+  the passing model's longest of 11, and the ports model relies on its
+  deadlock check;
 - the scan shift simulation runs without cell delays; shift timing is the
   sign-off command's;
-- the latencies are measured by the bench and held to their bounds by the
-  sign-off command's goals, with no separate script;
+- the clock-tree balance reads a few picoseconds apart by the flow, the own
+  check and the sign-off command, which take derates and macros differently;
+- the Liberty views are estimates, because the memories have typical-only
+  views, and the GDS and SPEF are not committed;
 - the store-set predictor is about 11,300 cells against the plan's 6,500.
-
-## RTL freeze
-
-The RTL is frozen at commit fa8ac24 with `LQ_DEPTH` 44, the depth nearest the
-planned 47,000 cells ([runs/01_depth_sweep.rst](runs/01_depth_sweep.rst)).
-Synthesis gives 47,354 cells and 8,888.9 um2 with the macros. The outline is
-fixed at 46% utilization and 1.6:1: die 191.916 x 119.880 um (23,006.9 um2),
-core 187.596 x 115.560 um (21,678.6 um2), 3474 sites by 428 rows. Later RTL
-changes need a reason from a report, a review or a failing test, named in
-their commit.
 
 ## Building and testing
 
@@ -133,24 +129,22 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command on the sources (lock, design, bench, coverage,
-mutants), synthesizes, takes the layout through global placement with its
-checks (unconstrained endpoints, constraints that match nothing, illegal
-macros, unconnected supplies, the floorplan and scan targets), proves the
-placed netlist equal to the RTL and runs the early constraint check.
-
-Other targets:
+mutants), the clock-gate check, synthesis, the layout through global
+placement with its checks, the proof that the placed netlist equals the RTL
+and the early constraint check.
 
 | target | what it does |
 |---|---|
-| `make all` | synthesis to GDS, the hand-off views in build/views and their committed form in build/handoff |
-| `make handoff-update` | copies a new set of hand-off views into views/ (generated files: commit them with the layout change that made them) |
-| `make signoff` | the whole layout, the own checks and the whole sign-off run; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make bench` | the twelve bench runs in Verilator |
-| `make model` | the two Murphi models (needs rumur; outside CI) |
+| `make all` | synthesis to GDS and the hand-off set in build/handoff with its manifest |
+| `make signoff` | `make all`, the own checks and the whole sign-off run; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make handoff-update` | copies the LEF, Liberty and SDC views of a new layout into views/ |
+| `make bench` | the twelve bench runs |
+| `make model`, `make model-bad` | the two Murphi models, and the pipeline model's failing copy (needs rumur; outside CI) |
 | `make own-checks` | the project's own checks and their bad-input runs |
+| `make hold-classes`, `make hold-correlation` | hold buffers by class, and hold slack on the flow's against the sign-off's extraction |
 
-The project needs the installed `signoff` command, which is its sign-off,
-and the synthesis, layout, simulation and equivalence tools listed with their
+The project needs the installed `signoff` command, which is its sign-off, and
+the synthesis, layout, simulation and equivalence tools listed with their
 versions in [tools/README.rst](tools/README.rst), together with Verilator,
 OpenROAD, KLayout, Python 3 and the ASAP7 platform. The release set-up script
 (`scripts/release_setup.py`) copies the platform into build/ without the
@@ -161,14 +155,14 @@ withdrawn 64x64 two-port macro, and every step reads that copy.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog of the block, one module per file |
-| tb/ | the testbench, the four-state reset bench and the macro models |
+| tb/ | the testbench, the clock-gate checker, the four-state reset bench and the macro models |
 | model/ | the Python reference model, the case generator and the Murphi models |
 | tests/ | directed cases, bad inputs of the own checks, the scan shift bench |
 | constraints/ | SDC of the `func` and `shift` modes |
 | flow/ | the layout scripts, by stage |
-| scripts/ | the release set-up script and the own checks |
+| scripts/ | the release set-up script, the own checks and the hand-off scripts |
 | tools/ | everything that names the four tools |
 | signoff/ | the sign-off configuration, the specification's limits and the pending list |
 | doc/ | specification, interface, integration notes, review table, protocol models, rebank note |
 | runs/ | the run table, run records and sign-off excerpts |
-| views/ | the LEF, Liberty (SS, FF), netlist and SDC hand-off views of the signed-off layout, generated by `make handoff-update` |
+| views/ | LEF, Liberty (SS, FF) and SDC of the signed-off layout, generated by `make handoff-update` |
