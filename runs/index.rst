@@ -17,6 +17,7 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 06   power grid above the memories    44        GDS        +51.4 s  0        +3.5 s     0         0     8,829 (56,469)
 07   hold margin, release run         44        GDS        +66.2 s  0        +10.9 s    0         0     9,084 (60,330)
 08   hold at its cause, scan enable   44        GDS        +37.8 s  0        +6.9 s     0         0     8,800 (55,657)
+09   release 1.0                      44        GDS        +37.8 s  0        +6.9 s     0         0     8,800 (55,657)
 ==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
@@ -40,5 +41,8 @@ Records
 * `08_hold_at_cause.rst`: hold buffers classed by path and repaired at their
   causes, ``scan_en`` timed in shift mode, the clock trees balanced again on
   extracted wires.
+
+* `09_release.rst`: ``make signoff`` with the release bars in a clean clone
+  of the release commit.
 
 The picture ``ancona_lsq.png`` is the routed block of run 08.

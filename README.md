@@ -18,21 +18,23 @@ at the north edge.
 
 ## Release 1.0
 
-This commit is the candidate for release 1.0. The release is the commit
-whose `make signoff` with the release bars (`SIGNOFF_FLAGS=--release`), run
-in a clean clone with an empty build folder, ends in SIGNOFF PASS with every
-own check passing and failing on its bad input, and on which CI passes. It
-is then tagged `v1.0`, and its run is recorded in [runs/](runs/index.rst).
+Release 1.0 is commit ad1aaff, tagged `v1.0`. `make signoff` with the release
+bars (`SIGNOFF_FLAGS=--release`), run in a clean clone of that commit with an
+empty build folder, ended in SIGNOFF PASS with 29 checks passed, every own
+check passing and each failing on its bad input
+([runs/09_release.rst](runs/09_release.rst)). CI passed on the same commit.
+The hand-off set is built by `make handoff` (part of `make all`) into
+build/handoff, with a manifest; the integration notes describe it.
+
+The commits after `v1.0` change documents only: the release record in runs/
+and this README.
 
 ## Targets and results
 
-Figures come from run 08 at commit caca5b2
-([runs/08_hold_at_cause.rst](runs/08_hold_at_cause.rst)): the layout built by
-the committed make rules from the frozen RTL, the own checks, and one whole
-run of the sign-off command with `--record`. That run failed only the check
-of the rebuilt views, because the committed LEF, Liberty and SDC were still
-run 07's, and they were renewed from its set. Sign-off figures are the
-command's own. Every figure that passes a memory rests on the memories'
+Figures come from run 09, the release run at commit ad1aaff, which built
+the layout from the frozen RTL and repeated every recorded figure of run 08
+([runs/08_hold_at_cause.rst](runs/08_hold_at_cause.rst)) exactly. Sign-off
+figures are the command's own. Every figure that passes a memory rests on the memories'
 typical-only Liberty views with a 10% derate and is an estimate.
 
 | target | specification | measured | by |
@@ -57,9 +59,9 @@ typical-only Liberty views with a 10% derate and is an estimate.
 
 ## Status
 
-No sign-off item is pending. CI (`.ci/run` in a clean clone with an empty
-HOME) passed in 13 minutes at commit 2794c00, which holds the run 08 layout
-rules.
+Signed off: no sign-off item is pending, and release 1.0 passed with the
+release bars. CI (`.ci/run` in a clean clone with an empty HOME) passed in 13
+minutes at commit ad1aaff.
 
 Closed:
 
@@ -89,7 +91,9 @@ Closed:
 
 Open:
 
-- release 1.0 itself, as above.
+- the bench does not catch the surviving control mutant (see below), so the
+  clock-gate rule is checked by the own clock-gate check, which fails on
+  another faulty gate enable instead.
 
 Known weaknesses, listed so that they are not lost:
 
