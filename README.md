@@ -88,7 +88,6 @@ Closed:
   and `make model-bad`, at commit 5be69e4;
   [doc/protocol_models.rst](doc/protocol_models.rst)).
 
-
 Open:
 
 - the bench does not catch the surviving control mutant (see below), so the
@@ -121,7 +120,7 @@ Known weaknesses, listed so that they are not lost:
 - the scan shift simulation runs without cell delays; shift timing is the
   sign-off command's;
 - the clock-tree balance reads a few picoseconds apart by the flow, the own
-  check and the sign-off command, which take derates and macros differently;
+  check and the sign-off command, a difference that was not traced;
 - the Liberty views are estimates, because the memories have typical-only
   views, and the GDS and SPEF are not committed;
 - the store-set predictor is about 11,300 cells against the plan's 6,500.
