@@ -678,6 +678,13 @@ read, bank mux, byte merge), which has 1,250 - 40 - 240 - 30 = 940 ps, or
 input path must be longer than the port register's hold time plus its clock
 offset and 8 ps. The flow repairs this at the fast corner.
 
+The flow repairs hold to 8 ps beyond each check. The margin covers the gap
+between the flow's extraction and the sign-off command's, which was 5.3 ps at
+the worst end of run 07 and 3.5 ps at the widest end of run 08, with 99% of
+the ends within 30 ps of their limit under 2.5 ps apart. It is not meant to
+cover anything else, so the sign-off hold slack sits a few picoseconds above
+zero.
+
 The AXI4-Lite port has 1.25 ns of its 2.5 ns period, and ``cfg_clk`` arrives 0
 to 50 ps after ``clk``. ``clk`` to ``cfg_clk`` paths get a full ``clk`` period
 (the timer takes the ``cfg_clk`` edge that follows the launching ``clk`` edge
