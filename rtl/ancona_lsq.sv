@@ -381,6 +381,7 @@ module ancona_lsq
   // verilator lint_off PINCONNECTEMPTY
   lsq_store_data data0 (
     .clk(clk),
+    .scan_en(scan_en),
     .write_valid(data_write_valid),
     .write_entry(data_write_entry),
     .write_data(data_write_data),
@@ -393,6 +394,7 @@ module ancona_lsq
 
   lsq_store_data data1 (
     .clk(clk),
+    .scan_en(scan_en),
     .write_valid(data_write_valid),
     .write_entry(data_write_entry),
     .write_data(data_write_data),
@@ -405,6 +407,7 @@ module ancona_lsq
 
   lsq_store_data drain_data_copy (
     .clk(clk),
+    .scan_en(scan_en),
     .write_valid(data_write_valid),
     .write_entry(data_write_entry),
     .write_data(data_write_data),
@@ -580,6 +583,7 @@ module ancona_lsq
   lsq_store_set store_set (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .lookup_valid(lookup_valid),
     .lookup_ready(lookup_ready),
     .lookup_row(lookup_row),

@@ -1,6 +1,7 @@
 // One copy of the store data buffer, 48 entries of 64 data bits and 8 byte valids.
 module lsq_store_data (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic        write_valid,
   input  logic [5:0]  write_entry,
@@ -41,6 +42,7 @@ module lsq_store_data (
   // MACROS
   lsq_sram_2p_32x46 lower_low (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(lower_read),
     .read_address(read_entry[4:0]),
     .read_data(lower_low_data),
@@ -51,6 +53,7 @@ module lsq_store_data (
 
   lsq_sram_2p_32x46 lower_high (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(lower_read),
     .read_address(read_entry[4:0]),
     .read_data(lower_high_data),
@@ -61,6 +64,7 @@ module lsq_store_data (
 
   lsq_sram_2p_32x46 upper_low (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(upper_read),
     .read_address(read_entry[4:0]),
     .read_data(upper_low_data),
@@ -71,6 +75,7 @@ module lsq_store_data (
 
   lsq_sram_2p_32x46 upper_high (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(upper_read),
     .read_address(read_entry[4:0]),
     .read_data(upper_high_data),

@@ -2,6 +2,7 @@
 module lsq_store_set (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        lookup_valid,
   output logic        lookup_ready,
@@ -113,6 +114,7 @@ module lsq_store_set (
 
   lsq_sram_1p_256x64 u_predictor_ram (
     .clk          (clk),
+    .scan_en      (scan_en),
     .enable       (macro_enable),
     .write_enable (macro_write_enable),
     .address      (macro_address),
