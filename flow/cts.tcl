@@ -4,11 +4,12 @@ source [file join [file dirname [info script]] reports.tcl]
 set report $build_dir/reports/5_cts
 file mkdir $report
 
-# MEMORY CLOCK PINS
-# The tree builder would give the memories a tree of their own, clocked
-# well ahead of the registers. Their clock pins are taken off the clock
-# for the build and joined to the register tree afterwards.
-set memory_clocks {}
+# MEMORY CLOCK GATES
+# Each memory clock pin sits behind a clock gate of its own. The tree
+# builder would treat those gates as leaves beside the registers and clock
+# the memories late, so the gates are taken off the clock for the build and
+# joined to the register tree afterwards.
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -19,13 +20,23 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    if {[llength [get_property $pin clocks]]} {
-      lappend memory_clocks [list $iterm $net]
-      $iterm disconnect
+    if {![llength [get_property $pin clocks]]} {
+      continue
     }
+    set driver [$net getFirstOutput]
+    set gate [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts: [$inst getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
+    }
+    dict lappend memory_gates $gate $iterm
   }
 }
-puts "cts: [llength $memory_clocks] memory clock pins set aside"
+dict for {gate iterms} $memory_gates {
+  set clock_pin [$gate findITerm CLK]
+  dict set gate_roots $gate [$clock_pin getNet]
+  $clock_pin disconnect
+}
+puts "cts: [dict size $memory_gates] memory clock gates set aside"
 
 # TREES
 # Buffers only, so that every net of a tree has the polarity of its root.
@@ -34,13 +45,15 @@ clock_tree_synthesis -buf_list $clock_buffers -no_inverters -max_skew $clock_max
   -max_slew $clock_max_slew
 report_cts -out_file $report/tree.rpt
 
-# MEMORY CLOCK PINS ON THE TREE
-# A memory clock pin loads its net as much as twenty registers, so each
-# memory gets a buffer of its own by its pins. The buffer hangs on the
-# tree grown from the memory's old net, memory_clock_lift levels above
-# the net that feeds the nearest leaf buffer. At the level of the leaves
-# the 32x46 macros' 50 ps input hold took about 300 hold buffers on their
-# write data, while their inputs had over 200 ps of setup to spare.
+# MEMORY CLOCK GATES ON THE TREE
+# A memory clock pin loads its net as much as fifty registers, so each gate
+# takes a stronger cell and stands by its pin. A buffer behind the RTL's
+# gate put the pins about 85 ps after the gate at SS, and the memories then
+# came at the registers' mean arrival. The gate hangs on the tree grown
+# from its old net, memory_clock_lift levels above the net that feeds the
+# nearest leaf buffer. At the level of the leaves the 32x46 macros' 50 ps
+# input hold took about 300 hold buffers on their write data, while their
+# inputs had over 200 ps of setup to spare.
 set register_clocks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set register_clocks [get_full_name $pin] 1
@@ -86,16 +99,9 @@ proc buffer_input {buffer} {
   error "cts: [$buffer getName] has no input net"
 }
 
-set memory_pins {}
-foreach entry $memory_clocks {
-  lassign $entry iterm root
-  dict lappend memory_pins [list [$iterm getInst] $root] $iterm
-}
-
-set dbu [$block getDbUnitsPerMicron]
 set leaves_of {}
-dict for {key iterms} $memory_pins {
-  lassign $key memory root
+dict for {gate iterms} $memory_gates {
+  set root [dict get $gate_roots $gate]
   if {![dict exists $leaves_of $root]} {
     dict set leaves_of $root [tree_leaves $root]
   }
@@ -116,7 +122,7 @@ dict for {key iterms} $memory_pins {
     }
   }
   if {$nearest eq {}} {
-    error "cts: no register tree under [$root getName] for [$memory getName]"
+    error "cts: no register tree under [$root getName] for [$gate getName]"
   }
   set feed [buffer_input $nearest]
   for {set level 0} {$level < $memory_clock_lift} {incr level} {
@@ -126,14 +132,11 @@ dict for {key iterms} $memory_pins {
     }
     set feed [buffer_input [$driver getInst]]
   }
-  set pins {}
-  foreach iterm $iterms {
-    $iterm connect $feed
-    lappend pins [$memory getName]/[[$iterm getMTerm] getName]
-  }
-  insert_buffer -buffer_cell $memory_clock_buffer -load_pins $pins -buffer_name memory_clock \
-    -net_name memory_clock -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  puts "cts: [$memory getName] clocked from [$feed getName], beside [$nearest getName]"
+  [$gate findITerm CLK] connect $feed
+  $gate swapMaster [[ord::get_db] findMaster $memory_clock_gate]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts "cts: [$gate getName] clocked from [$feed getName], beside [$nearest getName]"
 }
 
 # TREES OF EQUAL INSERTION

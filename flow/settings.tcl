@@ -67,8 +67,8 @@ set scan_row_pitch 2.16                   ;# serpentine band height
 
 # CLOCK TREE AND REPAIR
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set memory_clock_buffer BUFx16f_ASAP7_75t_L
-set memory_clock_lift 2                   ;# tree levels above the leaves, about 50 ps at FF
+set memory_clock_gate ICGx5_ASAP7_75t_L
+set memory_clock_lift 2                   ;# tree levels above the leaves, 17 to 43 ps at SS
 set clock_max_skew 40                     ;# ps
 set clock_max_slew 60                     ;# ps
 set setup_margin 10                       ;# ps
