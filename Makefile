@@ -78,7 +78,22 @@ signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 
 own-checks: check-withdrawn check-withdrawn-layout scan-shift scan-shift-bad check-vt check-vt-bad \
-    check-clocks check-clocks-bad xcheck xcheck-bad gate-check gate-check-bad
+    check-clocks check-clocks-bad xcheck xcheck-bad gate-check gate-check-bad \
+    check-hold-buffers check-hold-buffers-bad
+
+# HOLD BUFFERS
+# The routed block holds at most 1,500 hold buffers. The bad input is a
+# DEF with one more, written here.
+.PHONY: check-hold-buffers check-hold-buffers-bad
+check-hold-buffers: $(OWN_DEF)
+	python3 scripts/check_hold_buffers.py $< --settings flow/settings.tcl
+
+check-hold-buffers-bad:
+	mkdir -p $(OWN_DIR)
+	{ echo 'COMPONENTS 1501 ;'; for index in $$(seq 1501); do \
+	    echo "- hold$$index HB1xp67_ASAP7_75t_L + PLACED ( 0 0 ) N ;"; done; echo 'END COMPONENTS'; } \
+	  > $(OWN_DIR)/hold_buffers_bad.def
+	python3 scripts/check_hold_buffers.py $(OWN_DIR)/hold_buffers_bad.def --settings flow/settings.tcl; test $$? -eq 1
 
 signoff: all own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

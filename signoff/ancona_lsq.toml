@@ -70,6 +70,18 @@ what = "constant_output"
 names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]"]
 reason = "every access completes with OKAY: unmapped addresses read zero and ignore writes"
 
+# TARGETS OF RELEASE 1.1
+# Power after the memory clocks were gated, and the setup margin that run 07
+# had before hold repair gave part of it away.
+
+[[goal]]
+figure = "power_mw"
+max = 65
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.060
+
 # POWER
 # The workload's steady-state window, where every port moves at full rate.
 
