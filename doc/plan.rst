@@ -357,13 +357,23 @@ scan flops after the floorplan and stitched by location after global placement.
 ``scan_out`` is tied low in the RTL and is driven by the chains after
 stitching.
 
-Clock gates (``ICGx1``) sit on each group of LQ and SQ entry registers and on
-the registers of idle pipe stages. ``scan_en`` is their test enable, so every
-flop shifts in ``shift`` mode. The macro clock pins are joined to the register
-tree after clock tree synthesis, two levels above its leaves. The macros are
-then clocked about 50 ps at FF (85 ps at SS) ahead of the registers' mean
-arrival (run 08), which covers most of the 32x46 macro's 50 ps input hold,
-and their inputs keep over 200 ps of setup at SS.
+Clock gates (``ICGx1``) sit on each group of LQ and SQ entry registers, on
+the registers of idle pipe stages and in the memory wrappers. Each 32x46 macro
+has a read gate on ``rclk`` and a write gate on ``wclk``, and the 256x64 macro
+has one gate on ``clk``. A memory gate takes the same enable as the macro's own
+enable pin, so it opens exactly at the edges that access the macro. ``scan_en``
+is the test enable of every gate, so every flop shifts and every macro is
+clocked in ``shift`` mode.
+
+In run 08, which had no memory gates, the macro clock pins were joined to the
+register tree after clock tree synthesis, two levels above its leaves. The
+macros were then clocked about 50 ps at FF (85 ps at SS) ahead of the
+registers' mean arrival, which covered most of the 32x46 macro's 50 ps input
+hold, and their inputs kept over 200 ps of setup at SS.
+
+.. PLACEHOLDER: The gated memory clocks are built as ... (where the memory
+   gates sit on the tree, and the macros' clock lead and input hold that a
+   layout run of the gated design measures).
 
 Clock gates
 ~~~~~~~~~~~
@@ -458,6 +468,20 @@ Resets), so nothing that transferred at or before R opens a gate after R+1.
    * - drain output register
      - the ``drain_`` fields
      - each edge at which a retired store enters it
+   * - store-data read, load pipe N copy, one per bank
+     - ``rclk`` of the bank's two macros in the pipe's copy
+     - E3 of a load of pipe N whose decision at E2 forwards from an SQ entry
+       in the bank, unless a squash discards the load at E1, E2 or E3
+   * - store-data read, drain copy, one per bank
+     - ``rclk`` of the bank's two macros in the drain's copy
+     - each drain read of a store whose SQ position is in the bank
+   * - store-data write, one per bank of each copy
+     - ``wclk`` of the bank's two macros
+     - W0+1 of store data whose ``std_sq_index`` position is in the bank, in
+       all three copies
+   * - predictor RAM
+     - ``clk`` of the 256x64 macro
+     - D1 of every group that allocates, and T+1 to T+4 of every training
 
 A result or gap enters the output register at an edge at which the register is
 empty or its content leaves (``fwdN_valid`` low or ``fwdN_ready`` high) and a
@@ -468,6 +492,25 @@ A retired store enters the drain output register at an edge at which the
 register is empty or ``drain_ready`` is high and the read stage holds the
 store, so ``drain_valid`` is high after that edge. A store read just before a
 core reset can still be clocked in at R or R+1 and is then lost.
+
+The lower bank of a store-data copy holds SQ positions 0 to 31 and the upper
+bank positions 32 to 47, so position bit 5 selects the bank. A bank's two
+macros always open together. A load that replays or takes no store bytes
+opens no read gate.
+
+The drain reads each retired store once, in program order, from the edge after
+the R1 that retires it. It reads at every edge at which a retired store is
+still unread and the read stage is empty or its store enters the drain output
+register at that edge. The read stage then holds the store until it enters the
+register.
+
+A group allocates at D1 unless that edge is the R1 of a squash, and its lookup
+reads one predictor row at that edge. A training starts at the edge T at which
+the predictor takes the training register, and its four accesses are at T+1
+to T+4 (load row read, store row read, store row write, load row write). A
+training starts only while the training register is full, the dispatch port
+register is empty and ``disp_ready`` is low, so no lookup meets it. A new
+training can start at T+4 of the last one.
 
 Threshold voltages
 ------------------
