@@ -71,3 +71,48 @@ gate-check-bad:
 	grep -q 'SQ allocation opens' $(GATE_BAD_DIR)/logs/*.log
 	grep -E '^[a-z_.0-9]+ +exit ' $(GATE_BAD_DIR)/make.log
 	@echo "gate-check: the bad input was refused"
+
+# SIMULATOR: memory clock gates
+# Every bench run again, with the memory gate checker bound into the block.
+# It watches the macros' clock pins and passes with the bench's own pass line.
+
+MEMORY_GATE_DIR := build/tb/memory_gates
+MEMORY_GATE_RTL ?= $(BENCH_RTL)
+MEMORY_GATE_SIM = timeout $(GATE_TIMEOUT) poppy sim --threads 1 --cache $(MEMORY_GATE_DIR)/cache \
+                  -f $(MEMORY_GATE_DIR)/files.f -v $(BENCH_CELLS) --top ancona_lsq_tb
+
+CI_TARGETS += memory-gate-check memory-gate-check-bad
+
+.PHONY: memory-gate-check memory-gate-check-bad
+memory-gate-check:
+	mkdir -p $(MEMORY_GATE_DIR)/logs
+	printf '%s\n' $(MEMORY_GATE_RTL) $(BENCH_SOURCES) tests/checks/lsq_memory_gate_check.sv > $(MEMORY_GATE_DIR)/files.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$${run%%.*}; seed=$${run#*.}; args="+test=$$name"; \
+	  [ "$$seed" != "$$run" ] && args="$$args +seed=$$seed"; \
+	  log=$(MEMORY_GATE_DIR)/logs/$$run.log; \
+	  $(MEMORY_GATE_SIM) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^(BENCH|MEMORY GATE CHECK) ' $$log | tr '\n' ' '); \
+	  printf '%-14s exit %-3d %s\n' "$$run" "$$status" "$${verdict:-no verdict}"; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^MEMORY GATE CHECK PASS' $$log; then \
+	    grep -m 5 -A 1 '^ERROR' $$log; failed=1; \
+	  fi; \
+	done; exit $$failed
+
+# The bad input also opens each store-data macro's write clock at a read. The
+# macro's own write enable stays as it was, so no port shows it: every bench
+# run must still pass and the checker must fail it.
+MEMORY_GATE_BAD_DIR := build/tb/memory_gates_bad
+
+memory-gate-check-bad:
+	mkdir -p $(MEMORY_GATE_BAD_DIR)/rtl
+	cp $(filter rtl/%,$(BENCH_RTL)) $(MEMORY_GATE_BAD_DIR)/rtl/
+	sed -i -f tests/cases/memory_gate_write_on_read.sed $(MEMORY_GATE_BAD_DIR)/rtl/lsq_sram_2p_32x46.sv
+	! cmp -s rtl/lsq_sram_2p_32x46.sv $(MEMORY_GATE_BAD_DIR)/rtl/lsq_sram_2p_32x46.sv
+	! $(MAKE) --no-print-directory memory-gate-check MEMORY_GATE_DIR=$(MEMORY_GATE_BAD_DIR) \
+	    MEMORY_GATE_RTL="$(patsubst rtl/%,$(MEMORY_GATE_BAD_DIR)/rtl/%,$(BENCH_RTL))" > $(MEMORY_GATE_BAD_DIR)/make.log 2>&1
+	grep -q 'write gate opens' $(MEMORY_GATE_BAD_DIR)/logs/*.log
+	test $$(grep -l '^BENCH PASS' $(MEMORY_GATE_BAD_DIR)/logs/*.log | wc -l) -eq $(words $(BENCH_RUNS))
+	grep -E '^[a-z_.0-9]+ +exit ' $(MEMORY_GATE_BAD_DIR)/make.log
+	@echo "memory-gate-check: the bad input was refused"
