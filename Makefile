@@ -78,7 +78,7 @@ signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 
 own-checks: check-withdrawn check-withdrawn-layout scan-shift scan-shift-bad check-vt check-vt-bad \
-    check-clocks check-clocks-bad xcheck xcheck-bad gate-check gate-check-bad
+    check-clocks check-clocks-bad xcheck xcheck-bad gate-check gate-check-bad memory-gate-check memory-gate-check-bad
 
 signoff: all own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

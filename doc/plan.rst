@@ -828,6 +828,18 @@ the search. The check must fail on a copy of the RTL in which the allocation
 gate of SQ entry 5 also opens while the entry is free, which the testbench
 passes because no port shows it.
 
+The memory gates have a checker of their own (``make memory-gate-check``),
+bound in the same way. It counts the rising edges on each of the 25 gated
+macro clock pins between two falling edges of ``clk``, so it sees what the
+macro sees, a second pulse included. The write gates, the drain copy's reads
+and the predictor lookups are predicted from the port events alone. A pipe
+copy's read takes the forward decision and the forwarding store from the
+pipe's decision register, because finding them would repeat the search. A
+training is taken from the edge at which the predictor accepts the training
+register, and that edge is held to its conditions above. The check must fail
+on a copy of the RTL in which every write gate also opens at a read of its
+macro, which the testbench passes.
+
 One control mutant of the sign-off command survives and stays counted as a
 survivor. It holds the wrap compare of the allocation range of SQ entry 5
 true, so the range is read as a plain interval. A group of at most four
