@@ -184,6 +184,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 5_cts_tree
 
+# SCAN CHAIN ORDER
+# The chains were stitched by location before the tree existed, and every
+# hop whose capture flop is clocked later than its launch flop took hold
+# buffers. Each chain keeps its flops and is stitched again along the tree.
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # REPAIR
 repair_all
 detailed_placement
