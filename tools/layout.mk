@@ -42,7 +42,8 @@ $(FLOW_BUILD)/3_gplace.sum: $(FLOW_BUILD)/2_pdn.odb $(FLOW_COMMON) flow/global_p
 $(FLOW_BUILD)/4_place.sum: $(FLOW_BUILD)/3_gplace.odb $(FLOW_COMMON) flow/place.tcl FORCE
 	$(stage_sum)
 
-$(FLOW_BUILD)/5_cts.sum: $(FLOW_BUILD)/4_place.odb $(FLOW_COMMON) flow/reports.tcl flow/cts.tcl FORCE
+$(FLOW_BUILD)/5_cts.sum: $(FLOW_BUILD)/4_place.odb $(FLOW_COMMON) flow/reports.tcl flow/cts.tcl flow/scan_order.tcl \
+    FORCE
 	$(stage_sum)
 
 $(FLOW_BUILD)/6_route.sum: $(FLOW_BUILD)/5_cts.odb $(FLOW_COMMON) flow/reports.tcl flow/route.tcl FORCE
