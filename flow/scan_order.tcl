@@ -172,8 +172,9 @@ proc parent_net {net} {
 # their last common net. Sorting a chain by arrival alone jumps between
 # subtrees at every leaf and loses up to 15 ps there, while hops between
 # sibling leaves lose one or two. Each chain is therefore walked down the
-# clock tree, latest subtree first, and the flops below one net above the
-# leaves are taken nearest first.
+# clock tree, latest subtree first. Below one net above the leaves the
+# next flop is the nearest of those clocked within scan_order_window of
+# the latest one left, since sibling clock gates differ by up to 7 ps.
 proc walk_subtree {net} {
   global children groups sums counts position order
   set items {}
@@ -196,17 +197,21 @@ proc walk_subtree {net} {
     set left [dict get $groups $name]
     while {[llength $left]} {
       lassign $position x y
+      set latest [tcl::mathfunc::max {*}[lmap inst $left {dict get $::arrivals $inst}]]
       set nearest 0
       set nearest_distance {}
-      set index 0
+      set index -1
       foreach inst $left {
+        incr index
+        if {[dict get $::arrivals $inst] < $latest - $::scan_order_window} {
+          continue
+        }
         lassign [$inst getLocation] flop_x flop_y
         set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
         if {$nearest_distance eq {} || $distance < $nearest_distance} {
           set nearest $index
           set nearest_distance $distance
         }
-        incr index
       }
       set inst [lindex $left $nearest]
       lappend order $inst

@@ -64,6 +64,7 @@ set clock_layers M4-M7
 set scan_flop_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_clock_chains {clk 15 cfg_clk 1}  ;# clock and chain count, in chain order
 set scan_row_pitch 2.16                   ;# serpentine band height
+set scan_order_window 3                   ;# ps at FF, for the walk along the clock tree
 
 # CLOCK TREE AND REPAIR
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
