@@ -355,7 +355,13 @@ mixes clocks. With the planned 11,850 flops and about 100 of them on
 7 flops, and one shift load takes about 7.8 us at 100 MHz. Flops are swapped for
 scan flops after the floorplan and stitched by location after global placement.
 ``scan_out`` is tied low in the RTL and is driven by the chains after
-stitching.
+stitching. Once the clock tree is built, each chain keeps its flops and is
+stitched again along the tree, latest subtree first. Below each net that drives
+leaf buffers the next flop is the nearest of those clocked within 3 ps at FF of
+the latest one left. A scan hop's capture flop is then clocked at most 3 ps
+after its launch flop, except where the chain passes from one subtree to
+another. A hop between two flops on one clock leaf keeps at least 13.5 ps of
+hold at FF without padding (run 10), above the 8 ps margin.
 
 Clock gates (``ICGx1``) sit on each group of LQ and SQ entry registers and on
 the registers of idle pipe stages. ``scan_en`` is their test enable, so every

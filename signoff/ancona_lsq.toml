@@ -36,7 +36,7 @@ model = ["tb/macros/fakeram_256x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched into 16 chains after global placement"
+reason = "flops are swapped for scan flops after the floorplan, stitched into 16 chains after global placement and ordered along the clock tree after clock tree synthesis"
 
 # INPUTS AND OUTPUTS THAT CARRY NO INFORMATION
 
