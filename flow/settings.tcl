@@ -77,6 +77,10 @@ set setup_margin 10                       ;# ps
 # a store-address input, and 99% of the ends within 30 ps read under
 # 2.4 ps apart.
 set hold_margin 8                         ;# ps
+# Hold repair leaves at least the block's setup target at SS. Without a
+# floor it put a 56 ps buffer on a net that the fwd1_ready paths share
+# with a short branch, and setup fell from 66.2 to 37.8 ps (run 08).
+set hold_repair_setup_margin 60           ;# ps
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING AND FILL

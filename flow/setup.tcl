@@ -95,11 +95,15 @@ proc repair_limits {} {
 # the padding of the memory write data, so hold is repaired on both sides
 # of a second limits repair. Shift mode times scan_en from the same edge
 # as func times it once free, so it is freed here too: held at 0, its tree
-# left one scan flop 27 ps short of hold in shift.
+# left one scan flop 27 ps short of hold in shift. With the setup margin a
+# buffer that would take the worst setup below it is not placed, and the
+# repair tries the next pin along the path, which puts the delay on the
+# short branch's own pins.
 proc repair_hold {} {
   unset_dont_use $::hold_cells
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $::hold_margin {*}$::hold_repair_options
+  repair_timing -hold -hold_margin $::hold_margin -setup_margin $::hold_repair_setup_margin \
+    {*}$::hold_repair_options
   set_case_analysis 0 [get_ports scan_en]
   set_dont_use $::hold_cells
 }
