@@ -16,6 +16,9 @@ R17 to R19 come from the hold buffers and clock figures of the first signed-off
 layout (run 07). The plan's clocking and constraints were changed as their
 fixes say, and run 08 shows the result.
 
+R20 comes from the setup slack of run 08. The flow was changed as its fix says,
+and run 10 shows the result.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 12 30 20
@@ -191,6 +194,15 @@ fixes say, and run 08 shows the result.
      - serious, scan
      - Shift mode times ``scan_en`` as an input, and hold repair frees it.
      - run 08, sign-off shift timing
+   * - R20
+     - Hold repair keeps no setup slack of its own. A short branch that leaves
+       a gate with long paths gets its hold buffer ahead of that gate: in run
+       08 a 56 ps buffer on the ``fwd1_ready`` paths took setup at SS from
+       +66.2 to +37.8 ps.
+     - moderate, setup margin
+     - Hold repair leaves at least 60 ps of setup at SS, so the buffer goes on
+       the short branch's own pins.
+     - run 10, sign-off setup in ``func`` at SS
 
 The review also worked these cases through the plan and found them consistent:
 a store-data write against a forward read of the same entry, a drained entry

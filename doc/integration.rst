@@ -135,8 +135,10 @@ Pins and budgets
 
 External delays are against the mean clock arrival at the block's registers.
 Each input is assumed driven by a ``BUFx2_ASAP7_75t_R`` and each output loaded
-with 5 fF. Signal pins are on M4 to M7 and the supply pins on M9, and the block
-uses M8 and M9 for power only.
+with 5 fF. The minimum external delay of every input is 0, so the block meets
+hold at its inputs on its own and the parent needs no hold delay on the paths
+into the block. Signal pins are on M4 to M7 and the supply pins on M9, and the
+block uses M8 and M9 for power only.
 
 The block takes the whole static IR-drop limit of 3% on its own rails,
 measured from its M9 pins. The parent grid's drop adds to it, so at the chip

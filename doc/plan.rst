@@ -674,9 +674,16 @@ The forward ports are the tightest. The ready path has about 54 ps left at the
 slow corner, and the forward outputs leave no room for logic between the output
 register and the pin. Inside the block the tightest stage is E3 to E4 (macro
 read, bank mux, byte merge), which has 1,250 - 40 - 240 - 30 = 940 ps, or
-895 ps after derate. The inputs have a minimum external delay of 0, so every
-input path must be longer than the port register's hold time plus its clock
-offset and 8 ps. The flow repairs this at the fast corner.
+895 ps after derate.
+
+The inputs have a minimum external delay of 0. At FF an input then changes on
+the reference register's early clock and is sampled on the port register's
+late clock. The 5% derates on about 160 ps of clock latency put these two
+about 24 ps apart for a register at the mean, because no common-path credit
+applies between a reference pin and another register. Every input path must
+be longer than that gap, plus the port register's own offset from the mean,
+the 8 ps hold uncertainty and the register's hold time (about 6 ps). The flow
+repairs this at the fast corner.
 
 The flow repairs hold to 8 ps beyond each check. The margin covers the gap
 between the flow's extraction and the sign-off command's, which was 5.3 ps at
@@ -684,6 +691,15 @@ the worst end of run 07 and 3.5 ps at the widest end of run 08, with 99% of
 the ends within 30 ps of their limit under 2.5 ps apart. It is not meant to
 cover anything else, so the sign-off hold slack sits a few picoseconds above
 zero.
+
+We keep at least 60 ps of setup at SS at sign-off, about 5% of the period, and
+hold repair may not spend it. A hold buffer that would take the worst setup
+slack below 60 ps is not placed, and the repair goes on to the next pin of the
+path. The delay that a short branch needs then lands on the branch's own pins,
+not on a net that it shares with a long path. The floor is the target itself.
+The flow's extracted setup slack has been at most 0.9 ps above the sign-off
+command's (runs 03, 08 and 10), and on estimated wires the repair keeps more
+than its floor (the flow ended 6.9 ps above it in run 10).
 
 The AXI4-Lite port has 1.25 ns of its 2.5 ns period, and ``cfg_clk`` arrives 0
 to 50 ps after ``clk``. ``clk`` to ``cfg_clk`` paths get a full ``clk`` period
