@@ -34,9 +34,9 @@ The macro's read clock-to-output is 218 ps in the kit's Liberty view of
 ``fakeregfile_32x46``, which is typical only (0.7 V, 25 C), and 240 ps with
 the 10% derate that the constraints and the sign-off command apply. The read
 stage is therefore an estimate. The bank mux adds one 2:1 level to the read
-path. With the derate in, the routed block met 1.25 ns at SS with +37.8 ps of
-setup slack in run 08 (commit caca5b2), whose worst path runs from
-``fwd1_ready`` and not through the macros.
+path. With the derate in, the routed block met 1.25 ns at SS with +66.0 ps of
+setup slack in run 10 (commit ad42431), whose worst path runs from
+``fwd0_ready`` and not through the macros.
 
 Measured latencies
 ------------------

@@ -18,12 +18,14 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 07   hold margin, release run         44        GDS        +66.2 s  0        +10.9 s    0         0     9,084 (60,330)
 08   hold at its cause, scan enable   44        GDS        +37.8 s  0        +6.9 s     0         0     8,800 (55,657)
 09   release 1.0                      44        GDS        +37.8 s  0        +6.9 s     0         0     8,800 (55,657)
+10   setup floor in hold repair       44        GDS        +66.0 s  0        +7.3 s     0         0 r   8,799 (55,646)
 ==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
 ``s`` from the sign-off command (extracted parasitics, propagated clocks,
 5% OCV, 10% on the macros). ``t`` from a trial global route after placement.
-DRC is the router's count and the sign-off deck's, which agreed.
+DRC is the router's count and the sign-off deck's, which agreed, and ``r``
+the router's count alone.
 
 Records
 -------
@@ -44,5 +46,8 @@ Records
 
 * `09_release.rst`: ``make signoff`` with the release bars in a clean clone
   of the release commit.
+* `10_hold_repair_setup.rst`: a setup floor for hold repair, and the hold
+  paths from the inputs read by interface; a minimum input delay tried and
+  refused by the constraint check.
 
-The picture ``ancona_lsq.png`` is the routed block of run 08.
+The picture ``ancona_lsq.png`` is the routed block of run 10.

@@ -26,8 +26,11 @@ check passing and each failing on its bad input
 The hand-off set is built by `make handoff` (part of `make all`) into
 build/handoff, with a manifest; the integration notes describe it.
 
-The commits after `v1.0` change documents only: the release record in runs/
-and this README.
+After `v1.0`, run 10 changed the layout flow so that hold repair keeps 60 ps
+of setup at SS ([runs/10_hold_repair_setup.rst](runs/10_hold_repair_setup.rst)).
+Its layout passed the sign-off command's slack group with +66.0 ps of setup
+at SS and +7.3 ps of hold at FF, and has 3,356 hold buffers. A whole sign-off
+run has not been made on it, so the table below keeps the release figures.
 
 ## Targets and results
 
@@ -66,7 +69,7 @@ minutes at commit ad1aaff.
 Closed:
 
 - specification, interface, integration notes with the hand-off section,
-  review table (R1 to R19), rebank note and protocol models in [doc/](doc/);
+  review table (R1 to R20), rebank note and protocol models in [doc/](doc/);
 - full RTL at `LQ_DEPTH` 44, frozen at commit fa8ac24 (the depth nearest the
   planned 47,000 cells, [runs/01_depth_sweep.rst](runs/01_depth_sweep.rst));
   the outline is fixed at die 191.916 x 119.880 um and core 187.596 x 115.560
@@ -100,7 +103,13 @@ Known weaknesses, listed so that they are not lost:
   rests on a measured gap of at most 5.3 ps between the flow's extraction and
   the sign-off's;
 - setup at SS fell from +66.2 to +37.8 ps in run 08, because a 56 ps hold
-  buffer sits on the shared part of the `fwd1_ready` input paths;
+  buffer sits on the shared part of the `fwd1_ready` input paths (mended in
+  run 10, see above);
+- about 500 hold buffers sit on the input paths: every input has a minimum
+  external delay of 0, and the derates put the two clocks of an input's hold
+  check about 24 ps apart at FF; a 21 ps minimum, the fastest flop's clock to
+  output, took out 286 of them in a trial, but the limits allow no minimum
+  above 0;
 - the IR check counts each memory at its Liberty power plus the
   specification's 1.2 mW (about 5.6 mW for a 32x46 macro), where the
   requirements assume 1.2 mW; the limit holds under that load;
