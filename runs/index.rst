@@ -19,6 +19,7 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 08   hold at its cause, scan enable   44        GDS        +37.8 s  0        +6.9 s     0         0     8,800 (55,657)
 09   release 1.0                      44        GDS        +37.8 s  0        +6.9 s     0         0     8,800 (55,657)
 10   scan chains along the clock tree 44        GDS        +29.5 s  0        +4.7 s     0         0 r   8,638 (53,003)
+11   setup floor in hold repair       44        GDS        +66.0 s  0        +7.3 s     0         0 r   8,799 (55,646)
 ==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
@@ -48,5 +49,8 @@ Records
   of the release commit.
 * `10_scan_order.rst`: the scan chains stitched again along the clock tree,
   and the hold buffers that remain.
+* `11_hold_repair_setup.rst`: a setup floor for hold repair, and the hold
+  paths from the inputs read by interface; a minimum input delay tried and
+  refused by the constraint check.
 
-The picture ``ancona_lsq.png`` is the routed block of run 08.
+The picture ``ancona_lsq.png`` is the routed block of run 10.
