@@ -19,6 +19,10 @@ fixes say, and run 08 shows the result.
 R20 comes from the setup slack of run 08. The flow was changed as its fix says,
 and run 11 shows the result.
 
+R21 to R24 come from the power report of the release 1.0 sign-off and the hold
+buffers of run 08. R21 is an RTL change after the freeze. Runs 10 and 12 show
+the results.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 12 30 20
@@ -203,6 +207,44 @@ and run 11 shows the result.
      - Hold repair leaves at least 60 ps of setup at SS, so the buffer goes on
        the short branch's own pins.
      - run 11, sign-off setup in ``func`` at SS
+   * - R21
+     - The plan clocks every memory port at every edge. The Liberty view of the
+       32x46 macro charges 1.345 pJ on each edge of ``rclk`` and ``wclk``
+       whatever the enables, so the twelve macros took about 52 of the
+       block's 86.15 mW, while a write uses one bank of each copy and a read
+       one bank of one copy.
+     - serious, power
+     - Each memory port's clock is gated with its enable in the wrapper,
+       with ``scan_en`` as test enable.
+     - run 12, sign-off power; the memory clock-gate check
+   * - R22
+     - Scan chains are stitched by location before the clock tree exists, so
+       a hop often runs from an earlier clock leaf to a later one. Run 08 had
+       2,774 hold buffers on scan inputs.
+     - minor, area
+     - Each chain keeps its flops and is stitched again along the built tree,
+       latest subtree first.
+     - run 10, hold buffers by class; scan shift check
+   * - R23
+     - A clock gate with a buffer behind it, hung where the memory clock
+       buffers were, clocks the macro about 85 ps after the gate at SS, at the
+       registers' mean arrival. Hung one level higher, all 25 gates shared one
+       net near the root with 200 ps of clock slew.
+     - minor, hold
+     - Each memory gate is placed at its pin as the x5 gate, with no buffer,
+       two levels above the nearest leaf.
+     - run 12, memory clock arrivals and hold buffers
+   * - R24
+     - The plan put the input hold padding down to port registers clocked up
+       to 30 ps after the mean. They lie within 13 ps of it. The gap is the
+       5% derate on about 160 ps of clock latency at FF, between the early
+       clock of the reference register that launches an input and the late
+       clock of the port register, with no common path between them.
+     - minor, area
+     - None within the specification, whose limits allow no minimum input
+       delay above 0. The plan states the cause, and about 560 input hold
+       buffers stay.
+     - run 11, input hold paths read by interface
 
 The review also worked these cases through the plan and found them consistent:
 a store-data write against a forward read of the same entry, a drained entry

@@ -215,7 +215,7 @@ replaces the SDC's ``cfg_clk`` latency and uncertainty with its own divider
 timing. We read the set of run 07 (commit 4f29bf7) flat in OpenSTA, one corner
 per session. It gave +63.4 ps of setup at SS and +10.8 ps of hold at FF, on
 the same worst endpoints as the sign-off command's +66.2 ps and +10.9 ps.
-That read was not repeated for the set of run 08.
+That read was not repeated for the sets of runs 08 and 12.
 
 Estimates
 ~~~~~~~~~
@@ -224,7 +224,8 @@ Both memory types have typical-only Liberty views. Every figure that passes a
 memory uses that view with a 10% derate, at FF as well as at SS, and is an
 estimate. This covers the block's own sign-off slack and, in the Liberty views,
 one input: ``drain_ready`` reaches the read enables of the four drain-copy
-macros, so its setup and hold arcs include the memories' 50 ps setup and hold.
+macros and their read clock gates, so its setup and hold arcs are taken
+against those pins and carry their estimates.
 No output is timed through a memory, because every output comes from a
 flip-flop. We found this in a timing session on the routed netlist of run 07.
 
@@ -258,15 +259,18 @@ above. Beyond those, the parent must keep the following.
   ``cfg_clk``. The scan flops have only an inverted output, so a chain with
   an odd number of flops delivers its data inverted at ``scan_out``.
 
-The chains of the routed netlists of run 07 (commit 4f29bf7) and run 08
-(commit caca5b2), as the scan shift check traces them:
+The chains of the routed netlist of run 12 (commit b2df376), as the scan
+shift check traces them, are below. The chains are stitched again along the
+clock tree since run 10, so which chains invert differs from release 1.0.
 
 =================== ============= ======= =====================
 chains              clock         flops   ``scan_out`` inverted
 =================== ============= ======= =====================
-0 to 6, 8 to 13     ``clk``       760     no
-7, 14               ``clk``       761     yes
-15                  ``cfg_clk``   55      yes
+0 to 2, 6, 11 to 13 ``clk``       760     no
+3 to 5, 8 to 10     ``clk``       760     yes
+7                   ``clk``       761     no
+14                  ``clk``       761     yes
+15                  ``cfg_clk``   55      no
 =================== ============= ======= =====================
 
 Release set-up script

@@ -371,15 +371,22 @@ enable pin, so it opens exactly at the edges that access the macro. ``scan_en``
 is the test enable of every gate, so every flop shifts and every macro is
 clocked in ``shift`` mode.
 
-In run 08, which had no memory gates, the macro clock pins were joined to the
-register tree after clock tree synthesis, two levels above its leaves. The
-macros were then clocked about 50 ps at FF (85 ps at SS) ahead of the
-registers' mean arrival, which covered most of the 32x46 macro's 50 ps input
-hold, and their inputs kept over 200 ps of setup at SS.
+The memory gates are taken off the clock while the tree is built and hung
+on it afterwards beside their macros' clock pins, two levels above the leaf
+buffer nearest the pins. A macro clock pin loads its net like about fifty
+registers, so each memory gate is placed as the library's x5 gate and drives
+its pin directly. The macros are
+then clocked 17 to 43 ps at SS (23 to 40 ps at FF) ahead of the registers'
+mean arrival (run 12), the gates' clock slew is 50 to 100 ps at SS, and 19
+hold buffers mend the memory inputs, where run 08 needed 5 with its clock
+buffers at the pins and no gates.
 
-.. PLACEHOLDER: The gated memory clocks are built as ... (where the memory
-   gates sit on the tree, and the macros' clock lead and input hold that a
-   layout run of the gated design measures).
+A gate is clocked about 75 ps at SS before its macro, so its enable must be
+ready that much earlier than the macro's enable pin. The enables are the ones
+that the macros already took. The pipe copies' read enable comes from the decision register and the squash
+compare and the drain copy's from ``drain_ready``, and none of them lies on the
+forwarding chain. They keep at least 191 ps of setup at SS, the least on the
+drain copy's read gates (run 12).
 
 Clock gates
 ~~~~~~~~~~~
@@ -870,6 +877,13 @@ at position 3 or less, and entry 5 lies outside the range in both readings.
 The enable of that gate is therefore the same in every state reachable after
 a reset, and neither the testbench nor the gate check can see the mutant. The
 command's proof does not settle this within its time limit.
+
+Since the memory gates went in, the draw also holds a mutant that sticks the
+reset condition of ``retire.port_valid`` at 0. ``ret_ready`` and ``rst`` are
+both registered from ``rst_n``, so ``ret_ready`` is low whenever ``rst`` is
+high, and the register takes 0 at that edge with or without its reset. No
+input sequence tells the two apart, and the command's proof does not settle it
+within its time limit either (run 12).
 
 Figures still to be measured
 ----------------------------

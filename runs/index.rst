@@ -20,6 +20,7 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 09   release 1.0                      44        GDS        +37.8 s  0        +6.9 s     0         0     8,800 (55,657)
 10   scan chains along the clock tree 44        GDS        +29.5 s  0        +4.7 s     0         0 r   8,638 (53,003)
 11   setup floor in hold repair       44        GDS        +66.0 s  0        +7.3 s     0         0 r   8,799 (55,646)
+12   memory gates, scan order, floor  44        GDS        +67.9 s  0        +6.5 s     0         0     8,641 (53,185)
 ==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
@@ -52,5 +53,8 @@ Records
 * `11_hold_repair_setup.rst`: a setup floor for hold repair, and the hold
   paths from the inputs read by interface; a minimum input delay tried and
   refused by the constraint check.
+* `12_memory_clock_gates.rst`: the memory clocks gated with their enables,
+  the gates on the register tree, with the scan order and the setup floor;
+  power, hold buffers and setup before and after.
 
-The picture ``ancona_lsq.png`` is the routed block of run 10.
+The picture ``ancona_lsq.png`` is the routed block of run 12.
