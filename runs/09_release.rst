@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ad1aaff, tagged ``v1.0``. It holds the layout rules
+Release 1.0 is commit ad1aaff. The repository holds no tag, so the release
+is named by its commit. It holds the layout rules
 of run 08, the committed views of that run and the documents of the release.
 We cloned that commit into an empty folder, linked an empty build folder to
 it and ran::

@@ -21,6 +21,7 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 10   scan chains along the clock tree 44        GDS        +29.5 s  0        +4.7 s     0         0 r   8,638 (53,003)
 11   setup floor in hold repair       44        GDS        +66.0 s  0        +7.3 s     0         0 r   8,799 (55,646)
 12   memory gates, scan order, floor  44        GDS        +67.9 s  0        +6.5 s     0         0     8,641 (53,185)
+13   release 1.1                      44        GDS        +67.9 s  0        +6.5 s     0         0     8,641 (53,185)
 ==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
@@ -56,5 +57,7 @@ Records
 * `12_memory_clock_gates.rst`: the memory clocks gated with their enables,
   the gates on the register tree, with the scan order and the setup floor;
   power, hold buffers and setup before and after.
+* `13_release.rst`: ``make signoff`` with the release bars in a clean clone
+  of the release 1.1 commit.
 
 The picture ``ancona_lsq.png`` is the routed block of run 12.

@@ -18,9 +18,9 @@ at the north edge.
 
 ## Release 1.1
 
-Release 1.1 is the commit that brings this section. It is the same block as
-release 1.0, with the same limits, outline, macros, ports, latencies and
-throughput, and three changes:
+Release 1.1 is commit 4db75de. It is the same block as release 1.0, with the
+same limits, outline, macros, ports, latencies and throughput, and three
+changes:
 
 - each memory port's clock is gated with its enable in the memory wrappers
   (an RTL change after the freeze, whose reason is the release 1.0 power
@@ -33,12 +33,15 @@ throughput, and three changes:
   goes on its own pins
   ([runs/11_hold_repair_setup.rst](runs/11_hold_repair_setup.rst)).
 
-The release run is `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
-the release commit with an empty build folder; it must end in SIGNOFF PASS
-with the goals of power and setup, and every own check must pass and fail on
-its bad input. The hand-off set is built by `make handoff` (part of
-`make all`) into build/handoff, with a manifest; the integration notes
-describe it.
+`make signoff` with the release bars (`SIGNOFF_FLAGS=--release`), run in a
+clean clone of 4db75de with an empty build folder, ended in SIGNOFF PASS with
+30 checks passed, the lock and the goals of power and setup among them, and
+every own check passing and each failing on its bad input
+([runs/13_release.rst](runs/13_release.rst)). CI passed on the same commit.
+The hand-off set is built by `make handoff` (part of `make all`) into
+build/handoff, with a manifest; the integration notes describe it. The
+commits after 4db75de change documents only: the release record and this
+README.
 
 Release 1.0 is commit ad1aaff. No tag names it. It builds as it did: clone
 the repository, check out ad1aaff, and run
@@ -47,10 +50,11 @@ gives its figures.
 
 ## Targets and results
 
-Figures come from run 12, the recording run of `make signoff` in a clean
-clone of commit b2df376 (layout of commit 65db5c5)
-([runs/12_memory_clock_gates.rst](runs/12_memory_clock_gates.rst)). Sign-off
-figures are the command's own. Every figure that passes a memory rests on the
+Figures come from run 13, the release run at commit 4db75de, which repeated
+every recorded figure of run 12
+([runs/12_memory_clock_gates.rst](runs/12_memory_clock_gates.rst)) exactly.
+Release 1.0 figures come from its release run (run 09). Sign-off figures are
+the command's own. Every figure that passes a memory rests on the
 memories' typical-only Liberty views with a 10% derate and is an estimate.
 
 | target | specification | release 1.0 | release 1.1 | by |
@@ -77,9 +81,9 @@ memories' typical-only Liberty views with a 10% derate and is an estimate.
 
 ## Status
 
-Signed off: no sign-off item is pending. Run 12 ended in SIGNOFF PASS with
-the goals of power and setup, and CI (`.ci/run` in a clean clone with an
-empty HOME) passed at commit b2df376.
+Signed off: no sign-off item is pending, and release 1.1 passed with the
+release bars and the goals of power and setup. CI (`.ci/run` in a clean clone
+with an empty HOME) passed in 13 minutes at commit 4db75de.
 
 Closed:
 
