@@ -62,6 +62,19 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_SET) scripts/handoff_manifest.py FORCE
 handoff-update: $(HANDOFF_COMMITTED:%=$(HANDOFF)/%)
 	cp $^ views/
 
+# FLAT READ
+# The hand-off set read flat in OpenSTA, as a parent would read it, one
+# corner a session.
+.PHONY: flat-read
+flat-read: $(HANDOFF)/manifest.txt scripts/flat_read.tcl
+	mkdir -p build/flat
+	for corner in ss ff; do \
+	  PLATFORM_DIR=$(RELEASE_PLATFORM) FLOW_BUILD=$(FLOW_BUILD) HANDOFF_DIR=$(HANDOFF) FLAT_CORNER=$$corner \
+	    sta -no_init -no_splash -exit scripts/flat_read.tcl > build/flat/$$corner.log 2>&1 \
+	    || { tail -20 build/flat/$$corner.log; exit 1; }; \
+	  grep '^flat read' build/flat/$$corner.log || exit 1; \
+	done
+
 # SIGN-OFF
 # CI holds the sources and the placed design to the specification's limits;
 # make signoff rebuilds the whole layout and runs every check.

@@ -212,10 +212,14 @@ The Liberty views are made without the slow library's driving cells, whose
 delay would otherwise be counted into every arc of the clock port. For the
 most accurate timing the parent reads the netlist and SPEF flat, and then
 replaces the SDC's ``cfg_clk`` latency and uncertainty with its own divider
-timing. We read the set of run 07 (commit 4f29bf7) flat in OpenSTA, one corner
-per session. It gave +63.4 ps of setup at SS and +10.8 ps of hold at FF, on
-the same worst endpoints as the sign-off command's +66.2 ps and +10.9 ps.
-That read was not repeated for the sets of runs 08 and 12.
+timing. ``make flat-read`` reads the set that way in OpenSTA, one corner per
+session, with the functional SDC view. On the set of run 12 (commit b2df376)
+it gave +65.1 ps of setup at SS, on the sign-off command's worst endpoint
+(``result0.buffer.skid_count[2]``, +67.9 ps there), and +8.1 ps of hold at
+FF against the command's +6.5 ps. The SPEF of the set is the flow's own
+extraction, which reads hold up to 4.5 ps more generously than the sign-off's
+(run 12). The set of run 07 read +63.4 ps and +10.8 ps in the same way, and
+the set of run 08 was not read.
 
 Estimates
 ~~~~~~~~~

@@ -112,6 +112,13 @@ into ``load_queue.entry[1].rob_tag[5]``. Shift setup is now set by
 ``scan_en`` to a memory gate's test enable. The clone had no lock to compare
 with, so the lock check was not applicable here.
 
+``make hold-correlation``, on the sign-off's FF parasitics of this run, gave
+the flow's extraction at most 4.5 ps above the sign-off's over the 12,556
+ends within 30 ps of hold at FF, and 2.2 ps or less at 99% of them, so the
+8 ps hold margin still covers the gap. The widest gaps are on ``cfg_clk``
+registers, and the tightest end by the sign-off is the scan hop into
+``load_queue.entry[1].rob_tag[5]`` (flow 10.0 ps, sign-off 6.5 ps).
+
 What failed or went unchecked
 -----------------------------
 

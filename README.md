@@ -183,6 +183,7 @@ and the early constraint check.
 | `make model`, `make model-bad` | the two Murphi models, and the pipeline model's failing copy (needs rumur; outside CI) |
 | `make own-checks` | the project's own checks and their bad-input runs, the hold-buffer count among them |
 | `make hold-classes`, `make hold-correlation` | hold buffers by class, and hold slack on the flow's against the sign-off's extraction |
+| `make flat-read` | the hand-off set read flat in OpenSTA at SS and at FF, as the parent reads it |
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools listed with their
