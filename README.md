@@ -40,8 +40,9 @@ every own check passing and each failing on its bad input
 ([runs/13_release.rst](runs/13_release.rst)). CI passed on the same commit.
 The hand-off set is built by `make handoff` (part of `make all`) into
 build/handoff, with a manifest; the integration notes describe it. The
-commits after 4db75de change documents only: the release record and this
-README.
+commits after 4db75de add the release record, this README and a flat read
+of the hand-off set (`make flat-read`); none changes the design, the layout
+or the sign-off configuration.
 
 Release 1.0 is commit ad1aaff. No tag names it. It builds as it did: clone
 the repository, check out ad1aaff, and run
