@@ -67,3 +67,13 @@ this run: ``make model`` passed (ports 379 s, pipeline 408 s, slower than at
 commit 5be69e4 because the release run shared the machine) and
 ``make model-bad`` failed its copy on the flush register, as it must. A flat
 read of the hand-off set was not made for this release.
+
+Release 1.0 was built again after this run, from commit ad1aaff in a clean
+clone beside the lock with an empty build folder and the same command. It
+ended in SIGNOFF PASS with 30 checks passed, the lock among them, and its
+recorded figures (86.15 mW, setup +37.8 ps at SS, hold +6.9 ps at FF), so
+it still builds from its commit::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS ancona_lsq: 30 passed; not applicable: frozen, antenna, levels, faults

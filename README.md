@@ -47,7 +47,10 @@ or the sign-off configuration.
 Release 1.0 is commit ad1aaff. No tag names it. It builds as it did: clone
 the repository, check out ad1aaff, and run
 `make signoff SIGNOFF_FLAGS=--release` with an empty build folder; its README
-gives its figures.
+gives its figures. Built that way beside the lock after release 1.1, it
+passed again with 30 checks, the lock among them, and the same figures
+(86.15 mW, setup +37.8 ps at SS, hold +6.9 ps at FF; see the release 1.1
+record).
 
 ## Targets and results
 
