@@ -214,6 +214,7 @@ module ancona_lsq
   logic                              event_train;
   logic                              forward_enable;
   logic                              predictor_enable;
+  logic                              train_disable;
 
   // DRAIN
   logic                              drain_read_valid;
@@ -514,6 +515,7 @@ module ancona_lsq
     .flush_lq_index(flush_lq_index),
     .held_valid(held_valid),
     .train_allowed(train_allowed),
+    .train_disable(train_disable),
     .train_pending_next(train_pending_next),
     .train_valid(train_valid),
     .train_ready(train_ready),
@@ -682,6 +684,7 @@ module ancona_lsq
     .axi_rresp(axi_rresp),
     .forward_enable(forward_enable),
     .predictor_enable(predictor_enable),
+    .train_disable(train_disable),
     .event_flush(event_flush),
     .event_replay_count({1'b0, event_replay[0]} + {1'b0, event_replay[1]}),
     .event_forward_count({1'b0, event_forward[0]} + {1'b0, event_forward[1]}),

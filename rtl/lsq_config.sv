@@ -30,6 +30,7 @@ module lsq_config #(
 
   output logic        forward_enable,
   output logic        predictor_enable,
+  output logic        train_disable,
 
   input  logic        event_flush,
   input  logic [1:0]  event_replay_count,
@@ -119,6 +120,15 @@ module lsq_config #(
     else if (write_fire && aw_control && w_byte0) begin
       forward_enable <= w_bits[0];
       predictor_enable <= w_bits[1];
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      train_disable <= 1'b0;
+    end
+    else if (write_fire && aw_control && w_byte0) begin
+      train_disable <= w_bits[2];
     end
   end
 
@@ -222,7 +232,7 @@ module lsq_config #(
       read_value = {8'd0, 8'd128, 8'd48, 8'(LQ_DEPTH)};
     end
     if (read_word == CONTROL_WORD) begin
-      read_value = {30'd0, predictor_enable, forward_enable};
+      read_value = {29'd0, train_disable, predictor_enable, forward_enable};
     end
     for (int index = 0; index < COUNTERS; index++) begin
       if (!rst && read_word == COUNTER_WORD + 10'(index)) begin

@@ -41,6 +41,7 @@ module lsq_violation_check
   output logic                          held_valid,           // flush register holds a load, sent or not
 
   input  logic                          train_allowed,        // no dispatch lookup can meet the training
+  input  logic                          train_disable,        // CONTROL bit 2, on cfg_clk
   output logic                          train_pending_next,
   output logic                          train_valid,
   input  logic                          train_ready,
@@ -103,6 +104,7 @@ module lsq_violation_check
   // TRAINING REGISTER
   logic                     train_pending;
   logic                     train_clk;
+  logic                     train_off;               // CONTROL bit 2, carried to clk
 
   // PORT
   lsq_clock_gate port_gate (
@@ -283,9 +285,14 @@ module lsq_violation_check
   end
 
   // TRAINING REGISTER
-  // One training per sent flush. A new flush is not offered while a training waits.
+  // One training per sent flush, unless CONTROL bit 2 is set when the flush transfers. A new flush
+  // is not offered while a training waits.
+  always_ff @(posedge clk) begin
+    train_off <= train_disable;
+  end
+
   assign train_valid = train_pending & train_allowed;
-  assign train_pending_next = transfer | (train_pending & ~(train_valid & train_ready));
+  assign train_pending_next = (transfer & ~train_off) | (train_pending & ~(train_valid & train_ready));
 
   lsq_clock_gate train_gate (
     .clk(clk),
