@@ -4,7 +4,7 @@ Protocol models
 The queue's ordering and replay rules are checked in two Murphi models before
 the queue RTL is written. Both run at two LQ and two SQ entries with 2-bit
 indices (wrap bit and entry), which is the smallest size at which a store
-meets two younger loads and a load meets two older stores. We run them with
+meets two younger loads and a load meets two older stores. They run in
 rumur outside CI::
 
    make model
@@ -390,8 +390,8 @@ load average near 10. With branch squashes at every input combination and
 the flush register's store, the pipeline model took 2,083,745 states in
 361 s, so the branch squash lost its load issue and store data inputs.
 
-To show that the checks catch the faults the design review found, we ran
-copies of the models with one rule broken each. These runs are not part of
+To show that the checks catch the faults the design review found, copies of
+the models were run with one rule broken each. These runs are not part of
 ``make model``.
 
 .. list-table::

@@ -22,8 +22,8 @@ before any repair. The synthesis layout estimate met 1,250 ps at every depth.
 
 * An LQ entry costs about 355 cells and 53 um2, against the plan's 330 cells
   and 55 um2.
-* Depth 44 is 143 cells under 47,000 and 48 is 740 over, so we set
-  ``LQ_DEPTH`` to 44 (commit feeb336).
+* Depth 44 is 143 cells under 47,000 and 48 is 740 over, so ``LQ_DEPTH``
+  was set to 44 (commit feeb336).
 * The worst paths at 44 were the load search's select stage (from the 6-bit
   boundary register through a 48-way compare), ``disp_ready`` from the
   ``drain_ready`` input and ``ret_load_limit`` through the pointer wrap

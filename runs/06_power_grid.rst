@@ -4,8 +4,8 @@ Power grid above the memories
 Run 05 failed the static IR-drop limit at the memories (3.59% on VDD, 3.51%
 on VSS, against 3%), while no standard cell saw more than 1.9%. The memories
 take their current from M4 supply bars through 0.12 um M5 straps, and the M7
-level above them had one strap pair every 21.6 um. We changed two settings
-(commit 041f6a3) and rebuilt the same netlist from the floorplan:
+level above them had one strap pair every 21.6 um. Two settings were
+changed (commit 041f6a3) and the same netlist was rebuilt from the floorplan:
 
 * M7 straps at the 10.8 um pitch of M8 and M9, twice as many;
 * memory M5 straps 0.216 um wide, the next legal width above 0.12 um.

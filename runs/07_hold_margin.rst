@@ -5,8 +5,8 @@ Run 06 signed off with 3.5 ps of hold at the fast corner, on an input path
 (``ld1_addr`` to the load port register). The flow had repaired hold to 8 ps
 on its own extraction, and the sign-off extraction read about 4.5 ps less.
 Timed flat inside a top, hold in a block also reads a few picoseconds worse
-than alone. We raised the flow's hold repair margin from 8 to 16 ps (commit
-f2e4de0) and rebuilt the same netlist from the floorplan. Nothing else in the
+than alone. The flow's hold repair margin was raised from 8 to 16 ps
+(commit f2e4de0) and the same netlist was rebuilt from the floorplan. Nothing else in the
 flow changed.
 
 This run is the first made by ``make signoff`` in a clean clone with an empty

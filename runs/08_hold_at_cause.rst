@@ -121,7 +121,7 @@ apart at SS and 5.4 ps at FF, and its bad input (the ``cfg_clk`` tree taken
 out) still fails. The sign-off command's own mean arrivals put ``cfg_clk``
 8.3 ps after ``clk`` at SS in run 07 and 8.6 ps before it in run 08. The
 three measures differ by a few picoseconds in how they take derates and
-macros, which we have not traced further.
+macros, which has not been traced further.
 
 Results
 -------
@@ -173,8 +173,8 @@ Setup at SS fell by 28.4 ps. The worst path, from ``fwd1_ready`` to
 ``result1.buffer.count[2]``, now passes a 56 ps hold buffer
 (``HB3xp67``) that the clock-tree stage put ahead of an AND gate whose other
 loads include a short path to a late register. The buffer serves that short
-path and delays the long one as well. We left it, since setup still has
-+37.8 ps.
+path and delays the long one as well. It was left in place, since setup still
+has +37.8 ps.
 
 The sign-off run failed one check, ``rebuilt``, because the committed LEF,
 Liberty and SDC views were still run 07's; they were renewed from this
@@ -190,8 +190,8 @@ What failed or went unchecked
 -----------------------------
 
 - The own clock check, the flow's stage reports and the sign-off command
-  measure the balance of the two trees a few picoseconds apart; we did not
-  trace the difference.
+  measure the balance of the two trees a few picoseconds apart. The
+  difference has not been traced.
 - The CTS-stage figures above are the flow's estimates. The own check is not
   comparable there, because it estimates wires another way.
 - The scan shift simulation still runs without cell delays. Shift timing,

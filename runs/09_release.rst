@@ -4,8 +4,8 @@ Release 1.0
 Release 1.0 is commit ad1aaff. The repository holds no tag, so the release
 is named by its commit. It holds the layout rules
 of run 08, the committed views of that run and the documents of the release.
-We cloned that commit into an empty folder, linked an empty build folder to
-it and ran::
+The run used a clone of that commit in an empty folder, with an empty build
+folder linked to it::
 
     make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release
 

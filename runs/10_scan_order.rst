@@ -2,7 +2,7 @@ Scan chains ordered along the clock tree
 ========================================
 
 Run 08 closed with 3,373 hold buffers, and 2,802 of them were register to
-register on ``clk``. We rebuilt run 08 at commit 18adb98 and got the same
+register on ``clk``. Run 08 rebuilt at commit 18adb98 gave the same
 figures. Of those buffers 2,774 end on a scan input. The chains were
 stitched by location after global placement, before the clock tree existed,
 so more than half of the hops ran from one clock leaf to another, and many
@@ -27,8 +27,8 @@ capture side, below the last net that both clock paths share. Two leaves
 that part at the root have about 150 ps of unshared tree at FF each, and
 5% on each side costs about 15 ps. Sorting a chain by clock arrival alone would
 change subtree at almost every hop, since the tree is balanced and the
-leaves of one chain fall within about 20 ps at FF. We therefore walk each
-chain down the tree, so that it changes subtree as seldom as its flops
+leaves of one chain fall within about 20 ps at FF. Each chain is
+therefore walked down the tree, so that it changes subtree as seldom as its flops
 allow.
 
 Change

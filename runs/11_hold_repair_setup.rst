@@ -55,7 +55,7 @@ floor    setup at SS    hold at FF    hold buffers
 At 70 ps the repair left ``fwd0_ready`` to ``search0.ld_ready`` 1.5 ps inside
 the hold margin. That path is also one of the worst setup paths (+91.7 ps
 without a buffer), so a buffer anywhere on it would have taken setup below
-70 ps. We kept the target itself as the floor.
+70 ps. The target itself is the floor.
 
 Hold paths from the inputs
 --------------------------
@@ -92,8 +92,8 @@ Add the 8 ps hold uncertainty and a hold time of about 6 ps, and an input
 path of about 10 ps (the input buffer and the wire) must be delayed by about
 28 ps. Clocking the port registers at the mean would take out at most the 4%,
 and the latest of them (``fwd0_``, ``fwd1_``) are the capture registers of the
-worst setup paths, where an earlier clock costs setup one for one. We did not
-change the tree.
+worst setup paths, where an earlier clock costs setup one for one. The tree
+was not changed.
 
 A minimum external delay taken from the sending register was tried on the
 same flow with a 64 ps floor. The fastest flop of the kit at FF is

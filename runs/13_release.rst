@@ -3,8 +3,8 @@ Release 1.1
 
 Release 1.1 is commit 4db75de. It holds the memory clock gates, the scan
 order, the setup floor in hold repair, the views of run 12 and the documents
-of the release. We cloned that commit into an empty folder beside the
-project's lock, linked an empty build folder to it and ran::
+of the release. The run used a clone of that commit in an empty folder
+beside the project's lock, with an empty build folder linked to it::
 
     make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release
 
