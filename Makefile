@@ -9,6 +9,7 @@ CI_TARGETS :=
 -include tools/layout.mk
 -include model/model.mk
 -include tb/bench.mk
+-include tests/train_disable/bench.mk
 -include tools/sim.mk
 -include tools/scan.mk
 
