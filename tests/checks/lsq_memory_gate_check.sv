@@ -22,6 +22,7 @@ module lsq_memory_gate_check (
   input logic [6:0] ret_squash_lq_index,
   input logic       flush_valid,
   input logic       flush_ready,
+  input logic       train_disable,      // CONTROL bit 2, on cfg_clk
   input logic       drain_valid,
   input logic       drain_ready
 );
@@ -189,9 +190,12 @@ module lsq_memory_gate_check (
   // PREDICTOR
   // A group reads its row at D1 unless a squash applies there. A training starts at the edge at
   // which the predictor takes the training register, and holds the macro for the next four edges.
+  // A flush asks for a training only while CONTROL bit 2 is clear. The bit is taken from its
+  // cfg_clk register and carried one clk edge, as in the block.
 
   logic group_held;
   logic lookup;
+  logic training_off;
   logic training_pending;
   logic training_start;
   int   training_left;
@@ -200,13 +204,17 @@ module lsq_memory_gate_check (
   assign training_start = store_set.train_valid & store_set.train_ready;
 
   always_ff @(posedge clk) begin
+    training_off <= train_disable;
+  end
+
+  always_ff @(posedge clk) begin
     group_held <= ~reset & dispatch_transfer;
     if (reset) begin
       training_pending <= 1'b0;
       training_left <= 0;
     end
     else begin
-      training_pending <= flush_transfer | (training_pending & ~training_start);
+      training_pending <= (flush_transfer & ~training_off) | (training_pending & ~training_start);
       if (training_start)
         training_left <= TRAINING_EDGES;
       else if (training_left != 0)
@@ -320,8 +328,8 @@ module lsq_memory_gate_check (
     predictor_judged = predictor_rises;
   end
 
-  // A training starts only for a flush that transferred, with the dispatch port register empty
-  // and disp_ready low, so that no lookup can meet it.
+  // A training starts only for a flush that transferred while bit 2 was clear, with the dispatch
+  // port register empty and disp_ready low, so that no lookup can meet it.
   always @(posedge clk) begin
     if (checking && !reset && training_start && !(training_pending && !group_held && !disp_ready)) begin
       errors++;
