@@ -73,13 +73,16 @@ gate-check-bad:
 	@echo "gate-check: the bad input was refused"
 
 # SIMULATOR: memory clock gates
-# Every bench run again, with the memory gate checker bound into the block.
-# It watches the macros' clock pins and passes with the bench's own pass line.
+# Every bench run again, with the memory gate checker bound into the block,
+# and then the runs of the CONTROL bit 2 bench. It watches the macros' clock
+# pins and passes with the bench's own pass line.
 
 MEMORY_GATE_DIR := build/tb/memory_gates
 MEMORY_GATE_RTL ?= $(BENCH_RTL)
 MEMORY_GATE_SIM = timeout $(GATE_TIMEOUT) poppy sim --threads 1 --cache $(MEMORY_GATE_DIR)/cache \
                   -f $(MEMORY_GATE_DIR)/files.f -v $(BENCH_CELLS) --top ancona_lsq_tb
+MEMORY_GATE_TRAIN_SIM = timeout $(GATE_TIMEOUT) poppy sim --threads 1 --cache $(MEMORY_GATE_DIR)/train_cache \
+                        -f $(MEMORY_GATE_DIR)/train_files.f -v $(BENCH_CELLS) --top train_disable_tb
 
 CI_TARGETS += memory-gate-check memory-gate-check-bad
 
@@ -87,14 +90,19 @@ CI_TARGETS += memory-gate-check memory-gate-check-bad
 memory-gate-check:
 	mkdir -p $(MEMORY_GATE_DIR)/logs
 	printf '%s\n' $(MEMORY_GATE_RTL) $(BENCH_SOURCES) tests/checks/lsq_memory_gate_check.sv > $(MEMORY_GATE_DIR)/files.f
+	printf '%s\n' $(MEMORY_GATE_RTL) $(TRAIN_BENCH_SOURCES) tests/checks/lsq_memory_gate_check.sv \
+	  > $(MEMORY_GATE_DIR)/train_files.f
 	@failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  name=$${run%%.*}; seed=$${run#*.}; args="+test=$$name"; \
-	  [ "$$seed" != "$$run" ] && args="$$args +seed=$$seed"; \
-	  log=$(MEMORY_GATE_DIR)/logs/$$run.log; \
-	  $(MEMORY_GATE_SIM) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	for run in $(BENCH_RUNS) $(TRAIN_BENCH_RUNS:%=train_disable/%); do \
+	  case $$run in \
+	    train_disable/*) sim="$(MEMORY_GATE_TRAIN_SIM)"; args="+test=$${run#*/}";; \
+	    *) sim="$(MEMORY_GATE_SIM)"; name=$${run%%.*}; seed=$${run#*.}; args="+test=$$name"; \
+	       [ "$$seed" != "$$run" ] && args="$$args +seed=$$seed";; \
+	  esac; \
+	  log=$(MEMORY_GATE_DIR)/logs/$${run/\//.}.log; \
+	  $$sim $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  verdict=$$(grep -E '^(BENCH|MEMORY GATE CHECK) ' $$log | tr '\n' ' '); \
-	  printf '%-14s exit %-3d %s\n' "$$run" "$$status" "$${verdict:-no verdict}"; \
+	  printf '%-22s exit %-3d %s\n' "$$run" "$$status" "$${verdict:-no verdict}"; \
 	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^MEMORY GATE CHECK PASS' $$log; then \
 	    grep -m 5 -A 1 '^ERROR' $$log; failed=1; \
 	  fi; \
@@ -113,6 +121,25 @@ memory-gate-check-bad:
 	! $(MAKE) --no-print-directory memory-gate-check MEMORY_GATE_DIR=$(MEMORY_GATE_BAD_DIR) \
 	    MEMORY_GATE_RTL="$(patsubst rtl/%,$(MEMORY_GATE_BAD_DIR)/rtl/%,$(BENCH_RTL))" > $(MEMORY_GATE_BAD_DIR)/make.log 2>&1
 	grep -q 'write gate opens' $(MEMORY_GATE_BAD_DIR)/logs/*.log
-	test $$(grep -l '^BENCH PASS' $(MEMORY_GATE_BAD_DIR)/logs/*.log | wc -l) -eq $(words $(BENCH_RUNS))
-	grep -E '^[a-z_.0-9]+ +exit ' $(MEMORY_GATE_BAD_DIR)/make.log
-	@echo "memory-gate-check: the bad input was refused"
+	test $$(grep -l '^BENCH PASS' $(MEMORY_GATE_BAD_DIR)/logs/*.log | wc -l) -eq $(words $(BENCH_RUNS) $(TRAIN_BENCH_RUNS))
+	grep -E '^[a-z_./0-9]+ +exit ' $(MEMORY_GATE_BAD_DIR)/make.log
+	$(MAKE) --no-print-directory memory-gate-check-train-bad
+	@echo "memory-gate-check: the bad inputs were refused"
+
+# The second bad input lets every flush start a training with CONTROL bit 2
+# set. The checker must find a training start that no flush asked for.
+MEMORY_GATE_TRAIN_BAD_DIR := build/tb/memory_gates_train_bad
+
+.PHONY: memory-gate-check-train-bad
+memory-gate-check-train-bad:
+	mkdir -p $(MEMORY_GATE_TRAIN_BAD_DIR)/rtl
+	cp $(filter rtl/%,$(BENCH_RTL)) $(MEMORY_GATE_TRAIN_BAD_DIR)/rtl/
+	sed -i -f tests/cases/train_off_ignored.sed $(MEMORY_GATE_TRAIN_BAD_DIR)/rtl/lsq_violation_check.sv
+	! cmp -s rtl/lsq_violation_check.sv $(MEMORY_GATE_TRAIN_BAD_DIR)/rtl/lsq_violation_check.sv
+	printf '%s\n' $(patsubst rtl/%,$(MEMORY_GATE_TRAIN_BAD_DIR)/rtl/%,$(BENCH_RTL)) $(TRAIN_BENCH_SOURCES) \
+	  tests/checks/lsq_memory_gate_check.sv > $(MEMORY_GATE_TRAIN_BAD_DIR)/files.f
+	! timeout $(GATE_TIMEOUT) poppy sim --threads 1 --cache $(MEMORY_GATE_TRAIN_BAD_DIR)/cache \
+	    -f $(MEMORY_GATE_TRAIN_BAD_DIR)/files.f -v $(BENCH_CELLS) --top train_disable_tb +test=training \
+	    +period_ns=$(BENCH_PERIOD_NS) > $(MEMORY_GATE_TRAIN_BAD_DIR)/training.log 2>&1
+	grep -q 'a predictor training starts with pending 0' $(MEMORY_GATE_TRAIN_BAD_DIR)/training.log
+	grep '^MEMORY GATE CHECK FAIL' $(MEMORY_GATE_TRAIN_BAD_DIR)/training.log
