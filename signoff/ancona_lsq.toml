@@ -103,3 +103,12 @@ built = "build/handoff/ancona_lsq.lef"
 [[rebuilt]]
 committed = "views/ancona_lsq_*.sdc"
 built = "build/handoff/ancona_lsq_*.sdc"
+
+# CONTROL BIT 2
+# The train_disable bench. It counts for coverage and mutants.
+
+[[extra_bench]]
+top = "train_disable_tb"
+files = ["tests/train_disable/train_disable_tb.sv"]
+plusargs = ["+test=apply", "+test=training", "+test=reset"]
+timescale = "1ns/1ps"
