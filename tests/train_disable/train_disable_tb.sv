@@ -539,7 +539,8 @@ module train_disable_tb;
     while (flush_edge.size() == 0)
       step();
     flush.transfer_edge = flush_edge.pop_front();
-    check(flush_index.pop_front() == flush.load_index, $sformatf("flush names LQ entry other than %h", flush.load_index));
+    check(flush_index.pop_front() == flush.load_index,
+          $sformatf("flush names LQ entry other than %h", flush.load_index));
     check(flush_tag.pop_front() == flush.load_tag, $sformatf("flush carries a ROB tag other than %h", flush.load_tag));
   endtask
 
@@ -556,8 +557,8 @@ module train_disable_tb;
     wait_edge(transfer_edge + TRAINING_EDGES);
     trained = !ready_seen[transfer_edge + 1];
     if (trained) begin
-      check(ready_seen[transfer_edge + TRAINING_EDGES], $sformatf("disp_ready still low %0d edges after a training began",
-                                                                 TRAINING_EDGES));
+      check(ready_seen[transfer_edge + TRAINING_EDGES],
+            $sformatf("disp_ready still low %0d edges after a training began", TRAINING_EDGES));
       return;
     end
     for (int offset = 1; offset <= TRAINING_EDGES; offset++)
@@ -603,10 +604,13 @@ module train_disable_tb;
   endtask
 
   task automatic probe(logic [10:0] store_entry, logic [10:0] load_entry, bit expected, string what);
-    bit waited;
+    bit    waited;
+    string outcome;
     probe_wait(store_entry, load_entry, what, waited);
-    check(waited == expected, $sformatf("%s: load %h %s for store %h", what, load_entry,
-                                        waited ? "waits" : "does not wait", store_entry));
+    outcome = "does not wait";
+    if (waited)
+      outcome = "waits";
+    check(waited == expected, $sformatf("%s: load %h %s for store %h", what, load_entry, outcome, store_entry));
   endtask
 
   // START
@@ -685,17 +689,18 @@ module train_disable_tb;
 
     steps(QUIET_EDGES);
     axi_read(REG_TRAININGS, trainings_after);
-    check(trainings_after - trainings_before == 32'(trained), $sformatf("TRAININGS went from %0d to %0d, disp_ready shows %0d trainings",
-                                                    trainings_before, trainings_after, trained));
+    check(trainings_after - trainings_before == 32'(trained),
+          $sformatf("TRAININGS went from %0d to %0d, disp_ready shows %0d trainings", trainings_before, trainings_after,
+                    trained));
     probe(flush.pair.store_entry, flush.pair.load_entry, trained, "table after a swept flush");
   endtask
 
   task automatic test_apply();
-    int split [3][3] = '{'{0, 0, 0}, '{0, 3, 4}, '{3, 0, 1}};
+    int delays [3][3] = '{'{0, 0, 0}, '{0, 3, 4}, '{3, 0, 1}};   // AW, W and B, in steps
     for (int turn_off = 1; turn_off >= 0; turn_off--) begin
       for (int variant = 0; variant < 3; variant++) begin
         for (int release_delay = 0; release_delay < 21; release_delay++)
-          apply_point(turn_off[0], release_delay, split[variant][0], split[variant][1], split[variant][2]);
+          apply_point(turn_off[0], release_delay, delays[variant][0], delays[variant][1], delays[variant][2]);
       end
     end
     $display("apply: flushes before the write %0d, in between %0d (%0d trained), at or after B %0d", rule_before,
@@ -873,8 +878,9 @@ module train_disable_tb;
       if (trained[link])
         check(!flush_seen[chain[link].transfer_edge + 1], "flush_valid high while a training waits");
       else
-        check(chain[link - 1].transfer_edge == due, $sformatf("flush at %0d after one that started no training, due at %0d",
-                                                              chain[link - 1].transfer_edge, due));
+        check(chain[link - 1].transfer_edge == due,
+              $sformatf("flush at %0d after one that started no training, due at %0d", chain[link - 1].transfer_edge,
+                        due));
     end
     violations += 3;
     trainings += int'(trained[0]) + int'(trained[1]) + int'(trained[2]);
@@ -966,8 +972,9 @@ module train_disable_tb;
     probe(first.store_entry, fresh.load_entry, 1'b0, "untrained pair after a lap");
     expect_counter(REG_TRAININGS, trainings, "TRAININGS");
     expect_read(REG_VIOLATIONS, 32'(violations), "VIOLATIONS");
-    $display("training: %0d flushes, %0d trainings, %0d new sets, %0d predictor entries, %0d of 36 chained flushes trained",
-             violations, trainings, new_sets, 2 * pairs_used, chain_trained);
+    $display("training: %0d flushes, %0d trainings, %0d new sets, %0d predictor entries", violations, trainings,
+             new_sets, 2 * pairs_used);
+    $display("training: %0d of 36 flushes in chains trained", chain_trained);
   endtask
 
   // RESETS
