@@ -123,12 +123,13 @@ memory-gate-check-bad:
 	grep -q 'write gate opens' $(MEMORY_GATE_BAD_DIR)/logs/*.log
 	test $$(grep -l '^BENCH PASS' $(MEMORY_GATE_BAD_DIR)/logs/*.log | wc -l) -eq $(words $(BENCH_RUNS) $(TRAIN_BENCH_RUNS))
 	grep -E '^[a-z_./0-9]+ +exit ' $(MEMORY_GATE_BAD_DIR)/make.log
-	$(MAKE) --no-print-directory memory-gate-check-train-bad
-	@echo "memory-gate-check: the bad inputs were refused"
+	@echo "memory-gate-check: the bad input was refused"
 
 # The second bad input lets every flush start a training with CONTROL bit 2
 # set. The checker must find a training start that no flush asked for.
 MEMORY_GATE_TRAIN_BAD_DIR := build/tb/memory_gates_train_bad
+
+CI_TARGETS += memory-gate-check-train-bad
 
 .PHONY: memory-gate-check-train-bad
 memory-gate-check-train-bad:
@@ -143,3 +144,4 @@ memory-gate-check-train-bad:
 	    +period_ns=$(BENCH_PERIOD_NS) > $(MEMORY_GATE_TRAIN_BAD_DIR)/training.log 2>&1
 	grep -q 'a predictor training starts with pending 0' $(MEMORY_GATE_TRAIN_BAD_DIR)/training.log
 	grep '^MEMORY GATE CHECK FAIL' $(MEMORY_GATE_TRAIN_BAD_DIR)/training.log
+	@echo "memory-gate-check-train-bad: the bad input was refused"
