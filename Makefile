@@ -93,7 +93,8 @@ signoff-ci:
 
 own-checks: check-withdrawn check-withdrawn-layout scan-shift scan-shift-bad check-vt check-vt-bad \
     check-clocks check-clocks-bad xcheck xcheck-bad gate-check gate-check-bad \
-    memory-gate-check memory-gate-check-bad check-hold-buffers check-hold-buffers-bad
+    memory-gate-check memory-gate-check-bad memory-gate-check-train-bad train-disable train-disable-bad \
+    check-hold-buffers check-hold-buffers-bad
 
 # HOLD BUFFERS
 # The routed block holds at most 1,500 hold buffers. The bad input is a
