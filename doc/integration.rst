@@ -75,6 +75,29 @@ Reorder buffer
   load holds ``ret_load_limit``.
 * ``ret_ready`` is low only in reset, so a squash is never held back.
 
+Predictor training
+------------------
+
+CONTROL bit 2 (``train_disable``) stops the store-set predictor from training
+while flushes go on. A flush that transfers with the bit set leaves the ID
+table and its set counter as they are, and dispatch is not held for a
+training. We expect two uses:
+
+* Debug. The table is frozen in a known state, so the waits that dispatch is
+  told follow from that state alone while the workload runs and flushes.
+* Measurement. A training holds dispatch for the six cycles after its flush
+  when no other training waits (run ``training`` of the CONTROL bit 2 bench).
+  With the bit set a run shows the cost of the flushes without those stalls,
+  and VIOLATIONS still counts every flush while TRAININGS stays still.
+
+The bit is independent of ``predictor_enable``. With the predictor off and
+training on, the table learns while no load waits, so it can be warmed before
+the waits are turned on. The bit is 0 after a configuration reset. A core
+reset keeps it but clears the table. A write of the bit applies to every
+flush that transfers at or after its B transfer, so software that measures
+across the change waits for the write response first. A training that is
+already pending or running when the bit is set still completes.
+
 Results of discarded entries
 ----------------------------
 
@@ -252,8 +275,9 @@ above. Beyond those, the parent must keep the following.
   asserted.
 * At power-up, assert ``rst_n`` and ``cfg_rst_n`` together. Keep ``rst_n`` low
   until ``cfg_clk`` has passed the edge after the first one that sampled
-  ``cfg_rst_n`` low. CONTROL takes its reset value (1 and 1) at that edge, so
-  the core never starts on an unknown CONTROL. The order in which the two
+  ``cfg_rst_n`` low. CONTROL takes its reset value (forwarding and the
+  predictor on, training on) at that edge, so the core never starts on an
+  unknown CONTROL. The order in which the two
   resets are released is then free. The testbench holds both low for six
   ``clk`` cycles, releases ``cfg_rst_n`` and releases ``rst_n`` two cycles
   later. After that either reset can be asserted alone, as the interface

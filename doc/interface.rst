@@ -412,7 +412,8 @@ ignored. ``disp_resp_wait`` is zero for store slots and empty slots.
   register by k. The response buffer follows the rule of the forward results
   (output register, five-entry skid buffer, gaps for discarded groups) with
   D0 + 4 in place of E0 + 4.
-* No predictor training is pending or running.
+* No predictor training is pending or running. A flush that starts no
+  training (see Store-set prediction) does not lower ``disp_ready``.
 
 With ``disp_resp_ready`` high and free entries, one group transfers every
 cycle.
@@ -459,9 +460,9 @@ address had not transferred at the edge at which the response transfers (see
 the integration notes). An address that transfers at that same edge counts as
 transferred.
 
-Training runs once for every flush transfer, on the ID table entries of the
-flushed load and of the store whose check found it. Both entries end up valid
-with the same ID.
+Training runs once for every flush transfer while ``train_disable`` (CONTROL
+bit 2) is 0, on the ID table entries of the flushed load and of the store whose
+check found it. Both entries end up valid with the same ID.
 
 .. list-table::
    :header-rows: 1
@@ -479,6 +480,14 @@ with the same ID.
 
 Training reads and writes both rows, holds the macro for four cycles, and runs
 whether or not ``predictor_enable`` is set.
+
+A flush that transfers while ``train_disable`` is 1 starts no training. The ID
+table and the set counter keep their values, TRAININGS does not count, and
+neither ``disp_ready`` nor ``flush_valid`` waits for a training. The flush
+itself, its check, VIOLATIONS, the lookups and the waits are unchanged, and
+``predictor_enable`` keeps its meaning. A training that is already pending or
+running when the bit is set completes, with the usual waits. Which value of the
+bit a flush takes is given under Configuration registers.
 
 Load forward
 ------------
@@ -583,10 +592,10 @@ A sent flush stays in the register until a squash discards its load. A squash
 that discards the held load empties the register at R1, whether the flush is
 still pending, transfers at R0 or R1, or was sent before. From R1 the register
 takes any match again, so a load allocated on the new path is flushed like any
-other. Each flush transfer writes a one-entry training request, and
-``flush_valid`` stays low while that request is waiting. ``sta_ready`` is low
-only in reset, and a check runs for every store address whatever the state of
-the flush port.
+other. Each flush transfer that starts a training writes a one-entry training
+request, and ``flush_valid`` stays low while that request is waiting.
+``sta_ready`` is low only in reset, and a check runs for every store address
+whatever the state of the flush port.
 
 A store's check finishes at S3 when it found no match, or its match merged or
 was dropped. Otherwise it finishes at the edge at which its flush transfers, at
@@ -676,7 +685,8 @@ writes are ignored, and every response is OKAY.
      - CONTROL
      - RW
      - bit 0 ``forward_enable``, bit 1 ``predictor_enable``, both 1 after a
-       configuration reset, other bits read 0
+       configuration reset, bit 2 ``train_disable``, 0 after a configuration
+       reset, other bits read 0
    * - 0x008
      - COUNTER_CLEAR
      - WO
@@ -718,9 +728,11 @@ both have transferred, ``axi_bvalid`` is high from that edge, and
 taken at the edge at which AR transfers, ``axi_rvalid`` is high from that edge,
 and ``axi_arready`` stays low until R transfers.
 
-A new CONTROL value applies to every load and every group that transfers at or
-after the B transfer. Loads and groups that transfer before the later of the AW
-and W transfers use the old value. For those in between the order is free.
+A new CONTROL value applies to every load, group and flush that transfers at
+or after the B transfer. Loads, groups and flushes that transfer before the
+later of the AW and W transfers use the old value. For those in between the
+order is free. A flush in between either starts a training, with all that a
+training does, or starts none.
 
 Resets
 ------
@@ -738,7 +750,8 @@ the first edge that samples it high again.
   first transfer, while every valid, every ready and ``ret_load_limit`` are
   known from R+1.
 * Every ``clk`` port can transfer again at X+1.
-* The configuration registers keep their values, and AXI transfers go on.
+* The configuration registers keep their values, CONTROL bit 2 included, and
+  AXI transfers go on.
   A counter read whose address transfers from R+1 to X returns 0, and counting
   restarts from 0.
 
@@ -748,9 +761,11 @@ first that samples it high again. K+1 is the next ``cfg_clk`` edge after K.
 * ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low from K to Y.
 * A write or read that has not completed by K is lost. A B or R transfer can
   still happen at K+1, never later.
-* At K+1 CONTROL returns to 1 and 1. The core keeps
-  running and sees both settings at 1 from then on, and the counters keep
-  counting.
+* At K+1 CONTROL returns to its reset value, with bits 0 and 1 at 1 and bit 2
+  at 0. The core keeps running and sees bits 0 and 1 at 1 from then on, and
+  the counters keep counting. A flush that transfers before K+2 takes the
+  value that bit 2 had before the reset, and one that transfers from K+2 on
+  takes 0.
 * AXI transfers can happen again at the ``cfg_clk`` edge after Y.
 
 Where requests meet
@@ -833,6 +848,10 @@ Where requests meet
        group that has transferred is never refused.
    * - training request waiting
      - ``flush_valid`` stays low
+   * - flush with ``train_disable`` set
+     - no training, and no wait on ``disp_ready`` or ``flush_valid``
+   * - ``train_disable`` set while a training is pending or running
+     - the training completes with its usual waits
    * - queue full
      - ``disp_ready`` is low by its rule. Loads, store addresses, store data,
        retire and drain go on.

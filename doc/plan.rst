@@ -203,8 +203,9 @@ flush register update take a cycle each, which keeps margin in both.
      - first possible transfer on ``flush_``
 
 The store-set unit sees the resolved store in the cycle after S0. Each flush
-transfer writes a one-entry training register, and ``flush_valid`` is held low
-while that register is full.
+transfer writes a one-entry training register, which is marked full unless
+CONTROL bit 2 is set, and ``flush_valid`` is held low while that register is
+full.
 
 Dispatch and predictor
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -237,6 +238,16 @@ invalid through 256 row valid flops, so the macro needs no initialization.
 Training is a read-modify-write of the load's row and the store's row. It holds
 the macro for four cycles, and dispatch is held while it is pending or running.
 A flush always empties the front end, so this cost is hidden.
+
+CONTROL bit 2 (``train_disable``) turns training off while flushes go on, for
+debug and for measurements without the training stalls. A flush that
+transfers while it is set asks for no training, so the ID table and the set
+counter keep their values and neither dispatch nor the flush port waits. A
+training already asked for completes. The bit is 0 after a configuration
+reset and is kept over a core reset. It is held on ``cfg_clk`` in
+``lsq_config`` and registered once on ``clk`` in ``lsq_violation_check``,
+beside the training register, where it gates the training request and nothing
+else.
 
 Store data, retire and drain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,7 +342,9 @@ The counters run on ``clk``, so no one-cycle event is lost, and the AXI side
 reads them straight from their flops. That is safe because every ``cfg_clk``
 edge coincides with a ``clk`` edge. ``forward_enable`` and ``predictor_enable``
 come from ``cfg_clk`` flops and are read by ``clk`` logic as ordinary
-synchronous signals.
+synchronous signals. ``train_disable`` passes through one ``clk`` register
+before it gates the training request, which moves its application point one
+``clk`` edge later, inside the rule of the interface document.
 
 ``rst_n`` (core) and ``cfg_rst_n`` (configuration) are active low and
 synchronous to their own clocks. Each is registered once, and the registered
@@ -835,6 +848,55 @@ The bench prints the throughput as load lookups, store-address searches,
 store-data writes and drains per thousand cycles (at least 2,000, 1,000, 1,000
 and 1,000) and the largest latencies (at most 5 each).
 
+CONTROL bit 2 (``train_disable``) came after the bench, which is locked, so
+the bit has a bench of its own, ``train_disable_tb``. It drives only the ports
+and checks every outcome from them, the ID table through the waits of later
+probe groups. The sign-off counts it for coverage and mutants as an extra
+bench, and ``make train-disable`` runs it. Its three runs take about a second
+together in Verilator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - what it exercises
+   * - ``+test=apply``
+     - a write that sets or clears bit 2, with a held flush released at each
+       of 21 edges around it, for three timings of AW, W and B. A flush
+       before the later of AW and W must take the old value and one at or
+       after B the new value. For every flush, ``disp_ready``, TRAININGS and
+       the table must agree on whether it trained.
+   * - ``+test=training``
+     - training off for a new set, for two valid entries and for one, with
+       the table and TRAININGS kept and VIOLATIONS counting. Two flushes on
+       consecutive edges with no wait on ``disp_ready`` or ``flush_valid``,
+       and with both waits once training is on again. Chains of three
+       flushes around a write of the bit, so that it lands while a training
+       is pending or running. The bit against ``predictor_enable``. A whole
+       lap of the set counter, which shows that no flush without training
+       moved it.
+   * - ``+test=reset``
+     - read-back, and a write without strobe bit 0. A core reset with a flush
+       pending keeps the bit, and dispatch transfers at X+1. A configuration
+       reset with a flush released at eight edges around K, where flushes
+       from K+2 on must train, and an AXI read at Y+1.
+
+``make train-disable-bad`` runs the bench on a copy of the RTL whose flushes
+ignore the bit, and requires it to fail.
+
+The locked case ``axi`` was written when CONTROL had two bits. It writes
+0xFFFFFFFE to CONTROL with every strobe and expects it to read 0x2. The block
+now reads 0x6, since bit 2 takes the 1, so ``+test=axi`` fails with 4 errors,
+all on that read-back. The other eleven runs pass. The case and the bench stay
+as they are and so does the RTL, so the run stays in as a failing run. While
+it fails, the sign-off command reports the bench check as failed and gives no
+score for coverage or mutants (it reports both as errors on their item
+``run``). ``make gate-check`` and ``make memory-gate-check`` fail on the same
+run, and ``make memory-gate-check-bad`` stops at its count of passing runs.
+The checkers themselves pass on every run. The read-back of bit 2 is checked
+by the new bench instead.
+
 The ordering rules and the port protocol are model-checked in Murphi before the
 queue RTL is written, by ``make model`` outside CI. Model ``lsq_ports`` covers
 the messages at the ports, and model ``lsq_pipeline`` covers the pipeline
@@ -865,9 +927,13 @@ and the predictor lookups are predicted from the port events alone. A pipe
 copy's read takes the forward decision and the forwarding store from the
 pipe's decision register, because finding them would repeat the search. A
 training is taken from the edge at which the predictor accepts the training
-register, and that edge is held to its conditions above. The check must fail
-on a copy of the RTL in which every write gate also opens at a read of its
-macro, which the testbench passes.
+register, and that edge is held to its conditions above. A flush asks for a
+training only while CONTROL bit 2 is clear, so the checker reads the bit from
+its register in ``lsq_config`` and carries it one ``clk`` edge as the block
+does. It runs on the three runs of the bit's own bench as well. The check
+must fail on a copy of the RTL in which every write gate also opens at a read of its
+macro, which the testbench passes, and on a copy whose flushes ask for a
+training with bit 2 set, which the checker's earlier rule passed.
 
 One control mutant of the sign-off command survives and stays counted as a
 survivor. It holds the wrap compare of the allocation range of SQ entry 5
