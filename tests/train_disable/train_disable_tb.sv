@@ -984,6 +984,8 @@ module train_disable_tb;
     logic [31:0] value;
     int          release_edge;
     int          split_edge;
+    int          early = 0;
+    int          late = 0;
 
     // read back
     axi_write(REG_CONTROL, 32'h4);
@@ -1035,6 +1037,10 @@ module train_disable_tb;
       take_flush(flush);
       squash_to(flush.load_position, flush.store_position);
       split_edge = cfg_reset_edge + 4;
+      if (flush.transfer_edge < split_edge)
+        early++;
+      else
+        late++;
       expect_training(flush.transfer_edge, flush.transfer_edge >= split_edge,
                       $sformatf("configuration reset at %0d", cfg_reset_edge));
       wait_edge(cfg_reset_edge + 12);
@@ -1048,6 +1054,8 @@ module train_disable_tb;
       probe(flush.pair.store_entry, flush.pair.load_entry, flush.transfer_edge >= split_edge,
             "configuration reset");
     end
+    $display("reset: flushes around a configuration reset, %0d before K+2 and %0d from K+2 on", early, late);
+    check(early > 0 && late > 0, "the sweep missed one side of K+2");
   endtask
 
   // RUN
