@@ -488,6 +488,11 @@ module train_disable_tb;
     return {store_entry, load_entry};
   endfunction
 
+  // The pair that takes set ID id in the lap of the set counter, in a row of its own from 128 on.
+  function automatic pair_t lap_pair(int id);
+    return pair_of({8'(128 + id), 3'd0}, {8'(128 + id), 3'd1});
+  endfunction
+
   function automatic pair_t fresh_pair();
     pair_t pair;
     pair.store_entry = 11'(2 * pairs_used);
@@ -611,6 +616,50 @@ module train_disable_tb;
     if (waited)
       outcome = "waits";
     check(waited == expected, $sformatf("%s: load %h %s for store %h", what, load_entry, outcome, store_entry));
+  endtask
+
+  // A store and a load in one group, so that the same-set compare within the group decides. Both
+  // entries lie in one row.
+  task automatic probe_group(logic [10:0] store_entry, logic [10:0] load_entry, bit expected, string what);
+    int         store_position;
+    int         load_position;
+    logic [6:0] store_index;
+    logic [6:0] load_index;
+    response_t  response;
+    check(store_entry[10:3] == load_entry[10:3], $sformatf("%s: entries %h and %h in different rows", what,
+                                                           store_entry, load_entry));
+    store_position = sq_tail;
+    load_position = lq_tail;
+    store_index = index_of(sq_tail, SQ_DEPTH);
+    load_index = index_of(lq_tail, lq_depth);
+    disp_slot_valid = 4'b0011;
+    disp_slot_store = 4'b0001;
+    disp_row = store_entry[10:3];
+    disp_slot_column = {6'd0, load_entry[2:0], store_entry[2:0]};
+    disp_slot_rob_tag = {16'd0, next_tag + 8'd1, next_tag};
+    next_tag += 8'd2;
+    disp_valid = 1'b1;
+    step();
+    while (!dispatched)
+      step();
+    disp_valid = 1'b0;
+    sq_tail++;
+    lq_tail++;
+    while (responses.size() == 0)
+      step();
+    response = responses.pop_front();
+    check(response.slot_index[13:0] == {load_index, store_index},
+          $sformatf("%s: group response names %h, expected %h", what, response.slot_index[13:0],
+                    {load_index, store_index}));
+    if (expected)
+      check(response.wait_slots == 4'b0010 && response.wait_sq_index == {14'd0, store_index, 7'd0},
+            $sformatf("%s: slots wait %b for %h, expected the load to wait for slot 0", what, response.wait_slots,
+                      response.wait_sq_index[13:0]));
+    else
+      check(response.wait_slots == 4'b0000 && response.wait_sq_index == 28'd0,
+            $sformatf("%s: slots wait %b for %h, expected no wait", what, response.wait_slots,
+                      response.wait_sq_index[13:0]));
+    squash_to(load_position, store_position);
   endtask
 
   // START
@@ -896,6 +945,9 @@ module train_disable_tb;
     pair_t later;
     pair_t last;
     pair_t mixed;
+    int    lap_start;
+    int    set_id;
+    logic [10:0] copy;
 
     // training on, two sets
     first = fresh_pair();
@@ -964,16 +1016,27 @@ module train_disable_tb;
 
     // The set counter wraps at 128. A new set after a whole lap gets the ID of the first pair,
     // which it would miss if a flush without training had moved the counter.
+    lap_start = new_sets % 128;
+    check(lap_start <= 38, $sformatf("the lap starts at set %0d, past the sets that the compare needs", lap_start));
     while (new_sets % 128 != 0)
-      train_pair(fresh_pair(), 1'b1, 1'b1, "set counter lap");
+      train_pair(lap_pair(new_sets % 128), 1'b1, 1'b1, "set counter lap");
     last = fresh_pair();
     train_pair(last, 1'b1, 1'b1, "set counter lap");
     probe(first.store_entry, last.load_entry, 1'b1, "set counter after a lap");
     probe(first.store_entry, fresh.load_entry, 1'b0, "untrained pair after a lap");
+
+    // Same-set compare on each ID bit. A fresh entry beside set 96 + b takes, through a training with
+    // one valid entry, the ID that differs from it in bit b.
+    for (int id_bit = 0; id_bit < 7; id_bit++) begin
+      set_id = 96 + id_bit;
+      copy = {8'(128 + set_id), 3'd2};
+      train_pair(pair_of(lap_pair(set_id ^ (1 << id_bit)).store_entry, copy), 1'b1, 1'b0, "ID copied");
+      probe_group(lap_pair(set_id).store_entry, copy, 1'b0, $sformatf("sets differing in bit %0d", id_bit));
+      probe_group(lap_pair(set_id).store_entry, lap_pair(set_id).load_entry, 1'b1, "one set in one group");
+    end
     expect_counter(REG_TRAININGS, trainings, "TRAININGS");
     expect_read(REG_VIOLATIONS, 32'(violations), "VIOLATIONS");
-    $display("training: %0d flushes, %0d trainings, %0d new sets, %0d predictor entries", violations, trainings,
-             new_sets, 2 * pairs_used);
+    $display("training: %0d flushes, %0d trainings, %0d new sets", violations, trainings, new_sets);
     $display("training: %0d of 36 flushes in chains trained", chain_trained);
   endtask
 
