@@ -875,7 +875,7 @@ together in Verilator:
        flushes around a write of the bit, so that it lands while a training
        is pending or running. The bit against ``predictor_enable``. A whole
        lap of the set counter, which shows that no flush without training
-       moved it.
+       moved it, and the same-set compare within a group on each ID bit.
    * - ``+test=reset``
      - read-back, and a write without strobe bit 0. A core reset with a flush
        pending keeps the bit, and dispatch transfers at X+1. A configuration
