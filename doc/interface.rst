@@ -751,9 +751,8 @@ the first edge that samples it high again.
   known from R+1.
 * Every ``clk`` port can transfer again at X+1.
 * The configuration registers keep their values, CONTROL bit 2 included, and
-  AXI transfers go on.
-  A counter read whose address transfers from R+1 to X returns 0, and counting
-  restarts from 0.
+  AXI transfers go on. A counter read whose address transfers from R+1 to X
+  returns 0, and counting restarts from 0.
 
 Let K be the first ``cfg_clk`` edge that samples ``cfg_rst_n`` low and Y the
 first that samples it high again. K+1 is the next ``cfg_clk`` edge after K.
