@@ -9,6 +9,7 @@ CI_TARGETS :=
 -include tools/layout.mk
 -include model/model.mk
 -include tb/bench.mk
+-include tests/train_disable/bench.mk
 -include tools/sim.mk
 -include tools/scan.mk
 
@@ -92,7 +93,8 @@ signoff-ci:
 
 own-checks: check-withdrawn check-withdrawn-layout scan-shift scan-shift-bad check-vt check-vt-bad \
     check-clocks check-clocks-bad xcheck xcheck-bad gate-check gate-check-bad \
-    memory-gate-check memory-gate-check-bad check-hold-buffers check-hold-buffers-bad
+    memory-gate-check memory-gate-check-bad memory-gate-check-train-bad train-disable train-disable-bad \
+    check-hold-buffers check-hold-buffers-bad
 
 # HOLD BUFFERS
 # The routed block holds at most 1,500 hold buffers. The bad input is a
