@@ -94,7 +94,21 @@ signoff-ci:
 own-checks: check-withdrawn check-withdrawn-layout scan-shift scan-shift-bad check-vt check-vt-bad \
     check-clocks check-clocks-bad xcheck xcheck-bad gate-check gate-check-bad \
     memory-gate-check memory-gate-check-bad memory-gate-check-train-bad train-disable train-disable-bad \
-    check-hold-buffers check-hold-buffers-bad
+    check-hold-buffers check-hold-buffers-bad bench-outcome-bad
+
+# KNOWN BENCH MISSES
+# The bad input is a log of the known miss with one more error, which the
+# judge of the checker runs must refuse.
+.PHONY: bench-outcome-bad
+CI_TARGETS += bench-outcome-bad
+
+bench-outcome-bad:
+	mkdir -p build/own
+	printf '%s\n' 'ERROR edge 81: AXI read of 004 returned 00000006, expected 2 to 2' \
+	  'ERROR edge 90: flush of LQ index 3 expected at edge 88' 'BENCH FAIL: 2 errors' 'CLOCK GATE CHECK PASS' \
+	  > build/own/bench_outcome_bad.log
+	python3 scripts/bench_outcome.py build/own/bench_outcome_bad.log --run axi --status 1 \
+	  --checker 'CLOCK GATE CHECK PASS' --known tests/known/bench_misses.txt; test $$? -eq 1
 
 # HOLD BUFFERS
 # The routed block holds at most 1,500 hold buffers. The bad input is a
