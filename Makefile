@@ -5,6 +5,14 @@ SHELL := /bin/bash
 # Each include adds the targets that CI runs.
 CI_TARGETS :=
 
+# BASE LAYERS
+# The layout is built from the release 1.1 RTL, which is rtl/ with the
+# release 1.2 patch taken back out. The metal-only ECO of that patch then
+# goes onto the base's spare cells.
+BASE_DIR := build/base
+BASE_PATCH := eco/train_disable.patch
+BASE_NETLIST := $(BASE_DIR)/synth/ancona_lsq.v
+
 -include tools/synth.mk
 -include tools/layout.mk
 -include model/model.mk
@@ -17,6 +25,46 @@ all: final handoff
 
 
 FORCE:
+
+# BASE RTL AND NETLIST
+# The patch is reversed on a fresh copy, and only files whose content
+# changed are replaced, so that synthesis reruns only on a real change.
+BASE_SOURCES := $(sort $(wildcard rtl/*.sv))
+BASE_RTL_FILES := $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(filter %_pkg.sv,$(BASE_SOURCES)) \
+    $(filter-out %_pkg.sv,$(BASE_SOURCES)))
+
+.PHONY: base-rtl base-synth
+base-rtl: $(BASE_DIR)/rtl.sum
+base-synth: $(BASE_NETLIST)
+
+$(BASE_DIR)/rtl.sum: $(BASE_SOURCES) $(BASE_PATCH)
+	rm -rf $(BASE_DIR)/rtl.new
+	mkdir -p $(BASE_DIR)/rtl.new/rtl $(BASE_DIR)/rtl
+	cp $(BASE_SOURCES) $(BASE_DIR)/rtl.new/rtl/
+	patch -R -p1 -s --no-backup-if-mismatch -d $(BASE_DIR)/rtl.new < $(BASE_PATCH)
+	for file in $(BASE_DIR)/rtl.new/rtl/*.sv; do \
+	  cmp -s $$file $(BASE_DIR)/rtl/$${file##*/} || cp $$file $(BASE_DIR)/rtl/; \
+	done
+	for file in $(BASE_DIR)/rtl/*.sv; do \
+	  test -e $(BASE_DIR)/rtl.new/rtl/$${file##*/} || rm $$file; \
+	done
+	rm -rf $(BASE_DIR)/rtl.new
+	cd $(BASE_DIR) && sha256sum rtl/*.sv > rtl.sum
+
+$(BASE_RTL_FILES): $(BASE_DIR)/rtl.sum ;
+
+# The base is synthesized by a make of its own, which follows the
+# synthesis inputs by itself. That make has the base folder as SYNTH_DIR
+# and takes the synthesis rule.
+ifneq ($(SYNTH_DIR),$(BASE_DIR)/synth)
+$(BASE_NETLIST): $(BASE_DIR)/rtl.sum FORCE
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(BASE_DIR)/synth RTL_FILES="$(BASE_RTL_FILES)"
+endif
+
+# The sign-off design of the base lists the base RTL in place of rtl/.
+$(BASE_DIR)/design.json: design.json $(BASE_DIR)/rtl.sum
+	sed 's|"rtl/|"$(BASE_DIR)/rtl/|' $< > $@
+	! grep -q '"rtl/' $@
 
 # HAND-OFF
 # The whole set is written to build/handoff from the final database, with a
