@@ -60,6 +60,32 @@ set place_density 0.60
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# SPARE CELLS
+# Islands for metal-only changes, on a grid of columns by rows over the
+# core. With a 26.8 by 23.1 um cell no point of the rows is more than
+# 17.7 um from a grid point, which leaves room for the islands that move
+# off the macros. Names are spare_ROW_COLUMN_KINDn (island spare_ROW_COLUMN,
+# row 0 at the south, column 0 at the west, n from 0). The kit has no
+# two-input multiplexer, so the mux kind is an AO22 whose select pair is
+# driven true and complemented through one of the island's inverters.
+# Drives are the x1 class in LVT, whose pins the router can reach.
+set spare_grid {7 5}                      ;# columns, rows
+set spare_island_width 3.24               ;# um, the longest row piece of an island
+set spare_cells {
+  flop SDFHx1_ASAP7_75t_L 2
+  tie  TIELOx1_ASAP7_75t_L 1
+  nand NAND2x1_ASAP7_75t_L 2
+  nor  NOR2x1_ASAP7_75t_L 2
+  inv  INVx1_ASAP7_75t_L 2
+  buf  BUFx2_ASAP7_75t_L 2
+  aoi  AOI22x1_ASAP7_75t_L 1
+  oai  OAI22x1_ASAP7_75t_L 1
+  xor  XOR2x1_ASAP7_75t_L 1
+  mux  AO22x1_ASAP7_75t_L 1
+}
+set spare_config_cells {cfgflop SDFHx1_ASAP7_75t_L 2}   ;# islands next to the cfg_clk registers
+set spare_flop_clocks {flop clk cfgflop cfg_clk}
+
 # SCAN
 set scan_flop_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_clock_chains {clk 15 cfg_clk 1}  ;# clock and chain count, in chain order
