@@ -8,8 +8,8 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 GDS_RUN = klayout -zz -r scripts/stream_gds.py
 
 RELEASE_PLATFORM ?= build/platform/asap7
-SYNTH_NETLIST ?= build/synth/ancona_lsq.v
-FLOW_BUILD ?= build/flow
+LAYOUT_NETLIST ?= $(BASE_NETLIST)
+FLOW_BUILD ?= build/base
 FINAL = $(FLOW_BUILD)/final
 FLOW_SDC ?= constraints/ancona_lsq_func.sdc
 FLOW_HOOKS = tools/layout_hooks.tcl
@@ -29,14 +29,15 @@ define run_stage
 	$(FLOW_ENV) $(1) $(LAYOUT_RUN) $(2) 2>&1 | tee $(FLOW_BUILD)/logs/$(notdir $(basename $@)).log
 endef
 
-$(FLOW_BUILD)/1_floorplan.sum: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl \
+$(FLOW_BUILD)/1_floorplan.sum: $(LAYOUT_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl \
     flow/pins.tcl flow/macros.tcl FORCE
 	$(stage_sum)
 
 $(FLOW_BUILD)/2_pdn.sum: $(FLOW_BUILD)/1_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl FORCE
 	$(stage_sum)
 
-$(FLOW_BUILD)/3_gplace.sum: $(FLOW_BUILD)/2_pdn.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl FORCE
+$(FLOW_BUILD)/3_gplace.sum: $(FLOW_BUILD)/2_pdn.odb $(FLOW_COMMON) flow/global_place.tcl flow/spares.tcl \
+    flow/scan_stitch.tcl FORCE
 	$(stage_sum)
 
 $(FLOW_BUILD)/4_place.sum: $(FLOW_BUILD)/3_gplace.odb $(FLOW_COMMON) flow/place.tcl FORCE
@@ -58,7 +59,7 @@ $(FINAL)/ancona_lsq.sum: $(FLOW_BUILD)/7_eco.odb $(FLOW_COMMON) flow/reports.tcl
 # STAGES
 
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.sum
-	$(call run_stage,FLOW_NETLIST=$(SYNTH_NETLIST),flow/floorplan.tcl)
+	$(call run_stage,FLOW_NETLIST=$(LAYOUT_NETLIST),flow/floorplan.tcl)
 
 $(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/2_pdn.sum
 	$(call run_stage,FLOW_INPUT=$(FLOW_BUILD)/1_floorplan.odb,flow/pdn.tcl)
@@ -142,12 +143,14 @@ $(VIEWS)/ancona_lsq_%.sdc: $(FINAL)/ancona_lsq.odb constraints/ancona_lsq_%.sdc 
 
 # CHECKS
 
-# The placed netlist, with its scan chains, is proved equal to the RTL.
+# The placed netlist, with its scan chains, is proved equal to the RTL
+# that it was synthesized from, which is the base RTL.
 .PHONY: equivalence-placed
 CI_TARGETS += equivalence-placed
 
 equivalence-placed: $(FLOW_BUILD)/3_gplace.v
-	$(MAKE) equivalence EQ_NETLIST=$(FLOW_BUILD)/3_gplace.v EQ_SCAN=1 EQ_WORK=$(FLOW_BUILD)/equivalence
+	$(MAKE) equivalence EQ_NETLIST=$(FLOW_BUILD)/3_gplace.v EQ_SCAN=1 EQ_WORK=$(FLOW_BUILD)/equivalence \
+	    SYNTH_DIR=$(BASE_DIR)/synth RTL_FILES="$(BASE_RTL_FILES)"
 
 .PHONY: ci-flow check-floorplan check-floorplan-bad early
 CI_TARGETS += ci-flow check-floorplan check-floorplan-bad
@@ -155,9 +158,12 @@ CI_TARGETS += ci-flow check-floorplan check-floorplan-bad
 ci-flow: $(FLOW_BUILD)/3_gplace.odb
 	$(call run_stage,FLOW_INPUT=$<,flow/ci_checks.tcl)
 
-# Constraints and taps of the placed design, by the sign-off command.
-early: $(FLOW_BUILD)/3_gplace.def
-	signoff run signoff/ancona_lsq.toml --early $< -j 4
+# Constraints and taps of the placed design, by the sign-off command, in
+# the configuration of the base that it was placed from.
+EARLY_CONFIG ?= signoff/ancona_lsq_base.toml
+
+early: $(FLOW_BUILD)/3_gplace.def $(BASE_DIR)/design.json
+	signoff run $(EARLY_CONFIG) --early $< -j 4
 
 check-floorplan: $(FLOW_BUILD)/1_floorplan.def $(FLOW_BUILD)/3_gplace.def
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(RELEASE_PLATFORM) \
