@@ -140,7 +140,7 @@ signoff-ci:
 
 own-checks: check-withdrawn check-withdrawn-layout scan-shift scan-shift-bad check-vt check-vt-bad \
     check-clocks check-clocks-bad xcheck xcheck-bad gate-check gate-check-bad \
-    memory-gate-check memory-gate-check-bad check-hold-buffers check-hold-buffers-bad
+    memory-gate-check memory-gate-check-bad check-hold-buffers check-hold-buffers-bad check-spares check-spares-bad
 
 # HOLD BUFFERS
 # The routed block holds at most 1,500 hold buffers. The bad input is a
@@ -155,6 +155,25 @@ check-hold-buffers-bad:
 	    echo "- hold$$index HB1xp67_ASAP7_75t_L + PLACED ( 0 0 ) N ;"; done; echo 'END COMPONENTS'; } \
 	  > $(OWN_DIR)/hold_buffers_bad.def
 	python3 scripts/check_hold_buffers.py $(OWN_DIR)/hold_buffers_bad.def --settings flow/settings.tcl; test $$? -eq 1
+
+# SPARE CELLS
+# The islands of spare cells in the layout, with their reach over the rows.
+# After a metal-only ECO, SPARES_USED names the spares that it took, which
+# then count as used and not as tied. The bad input is the same layout with
+# the centre island renamed away and one XOR2 taken from another.
+SPARES_USED ?=
+SPARES_BAD := $(OWN_DIR)/spares_bad.def
+
+.PHONY: check-spares check-spares-bad
+check-spares: $(OWN_DEF)
+	python3 scripts/check_spares.py $< --lef $(OWN_LEFS) $(if $(SPARES_USED),--used $(SPARES_USED))
+
+check-spares-bad: $(OWN_DEF)
+	mkdir -p $(OWN_DIR)
+	sed -e 's/\bspare_2_3_/moved_2_3_/g' -e 's/\bspare_1_1_xor0\b/moved_1_1_xor0/g' $< > $(SPARES_BAD)
+	python3 scripts/check_spares.py $(SPARES_BAD) --lef $(OWN_LEFS) > $(OWN_DIR)/spares_bad.log; \
+	  status=$$?; grep '^FAIL\|^check_spares' $(OWN_DIR)/spares_bad.log; test $$status -eq 1
+	grep -q '^FAIL reach' $(OWN_DIR)/spares_bad.log && grep -q '^FAIL spare_1_1: no XOR2' $(OWN_DIR)/spares_bad.log
 
 signoff: all own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

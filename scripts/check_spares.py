@@ -1,0 +1,275 @@
+#!/usr/bin/env python3
+"""Hold the spare islands of a placed DEF to the spare-cell rules and list them."""
+
+import argparse
+import math
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+from check_floorplan import Netlist, read_def, read_lefs
+
+MAX_REACH_UM = 20.0
+MIN_FLOPS = 2
+MIN_GATES = 12
+SAMPLE_STEP_UM = 0.5
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_([a-z]+)(\d+)$")
+
+# The kit has no two-input multiplexer, so AO22 with an inverter on its
+# select pair stands in for one.
+GATE_FUNCTIONS = {
+    "NAND2": "NAND2", "NOR2": "NOR2", "INV": "inverter", "BUF": "buffer", "AOI22": "AOI22",
+    "OAI22": "OAI22", "XOR2": "XOR2", "AO22": "mux (AO22)",
+}
+MASTER_KIND = re.compile(r"^(SDFH|TIELO|TIEHI|NAND2|NOR2|INV|BUF|AOI22|OAI22|XOR2|AO22)x(\d+)_ASAP7_75t_(\w+)$")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_used(path):
+    if path is None:
+        return set()
+    if not path.is_file():
+        raise Unreadable(f"{path}: missing")
+    used = set()
+    for line in path.read_text().splitlines():
+        name = line.split("#")[0].strip()
+        if name:
+            used.add(name.split()[0])
+    return used
+
+
+def cell_centre(design, masters, name):
+    component = design["components"][name]
+    if not component["place"]:
+        raise Unreadable(f"{name} is not placed")
+    x, y, orient = component["place"]
+    width, height = masters[component["master"]]["size"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x / design["dbu"] + width / 2, y / design["dbu"] + height / 2
+
+
+def driver(netlist, net):
+    for owner, pin in netlist.design["nets"][net]["terminals"]:
+        if owner != "PIN" and netlist.direction(owner, pin) == "OUTPUT":
+            return owner
+    return None
+
+
+def is_tie(netlist, net):
+    owner = driver(netlist, net)
+    return owner is not None and netlist.design["components"][owner]["master"].startswith("TIE")
+
+
+def trace_chains(netlist):
+    """Chain number of every scan flop that a scan input reaches."""
+    chain_of = {}
+    for chain in range(16):
+        net = netlist.port_net.get(f"scan_in[{chain}]")
+        while net is not None:
+            cells, _ = netlist.reached(net)
+            following = [inst for inst, pin in cells if pin == "SI" and inst not in chain_of]
+            if len(following) != 1:
+                break
+            chain_of[following[0]] = chain
+            net = netlist.pin_net[following[0]].get("QN")
+    return chain_of
+
+
+def sample_points(design):
+    dbu = design["dbu"]
+    heights = sorted({y for _, y, _ in design["rows"]})
+    row_height = (heights[1] - heights[0]) / dbu if len(heights) > 1 else 0.27
+    for x, y, length in design["rows"]:
+        x0, x1, centre = x / dbu, (x + length) / dbu, y / dbu + row_height / 2
+        count = max(1, math.ceil((x1 - x0) / SAMPLE_STEP_UM))
+        for index in range(count + 1):
+            yield x0 + (x1 - x0) * index / count, centre
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("design", type=Path, help="a placed or routed DEF")
+    parser.add_argument("--lef", type=Path, nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--used", type=Path, help="spares taken by an ECO, one name a line")
+    parser.add_argument("--max-reach", type=float, default=MAX_REACH_UM, help="um")
+    arguments = parser.parse_args()
+
+    try:
+        for path in [arguments.design] + arguments.lef:
+            if not path.is_file():
+                raise Unreadable(f"{path}: missing")
+        masters, _ = read_lefs(arguments.lef)
+        design = read_def(arguments.design)
+        if not design["rows"] or "dbu" not in design:
+            raise Unreadable(f"{arguments.design}: no rows")
+        # A routed net's points that repeat a coordinate ("( * y )") read
+        # as terminals, and are dropped.
+        for record in design["nets"].values():
+            record["terminals"] = [terminal for terminal in record["terminals"] if terminal[0] != "*"]
+        netlist = Netlist(design, masters)
+        used = read_used(arguments.used)
+    except (Unreadable, OSError, UnicodeDecodeError, KeyError, ValueError, IndexError) as error:
+        print(error)
+        print(f"check_spares: FAIL, can't run on {arguments.design}")
+        sys.exit(2)
+
+    failures = []
+
+    # INVENTORY
+    islands = defaultdict(list)
+    kinds = {}
+    for name, component in design["components"].items():
+        match = SPARE_NAME.match(name)
+        if not match:
+            continue
+        master = component["master"]
+        kind = MASTER_KIND.match(master)
+        if master not in masters:
+            failures.append(f"{name}: master {master} is in no LEF")
+            continue
+        if not kind:
+            failures.append(f"{name}: {master} is no spare kind")
+            continue
+        if kind.group(3) != "L":
+            failures.append(f"{name}: {master} is not LVT")
+        islands[f"spare_{match.group(1)}_{match.group(2)}"].append(name)
+        kinds[name] = kind.group(1)
+    if not islands:
+        print(f"check_spares: FAIL, no spare cells in {arguments.design}")
+        sys.exit(1)
+    for name in sorted(used - set(kinds)):
+        failures.append(f"used list: {name} is not a spare cell of this layout")
+
+    # FLOPS
+    chain_of = trace_chains(netlist)
+    clock_of = {}
+    for name, kind in kinds.items():
+        if kind != "SDFH":
+            continue
+        pins = netlist.pin_net[name]
+        clock = netlist.source(pins["CLK"]) if "CLK" in pins else None
+        clock_of[name] = clock
+        if clock not in ("clk", "cfg_clk"):
+            failures.append(f"{name}: clocked from {clock}, not from the clk or cfg_clk tree")
+            continue
+        expected = range(15) if clock == "clk" else (15,)
+        if chain_of.get(name) not in expected:
+            where = "no chain" if name not in chain_of else f"chain {chain_of[name]}"
+            failures.append(f"{name}: on {where}, not on a {clock} chain")
+        if "SE" not in pins or netlist.source(pins["SE"]) != "scan_en":
+            failures.append(f"{name}: SE is not on scan_en")
+        if name not in used and ("D" not in pins or not is_tie(netlist, pins["D"])):
+            failures.append(f"{name}: D is not tied")
+
+    # GATES
+    for name, kind in kinds.items():
+        if kind == "SDFH" or name in used:
+            continue
+        pins = netlist.pin_net[name]
+        for pin, properties in netlist.master(name)["pins"].items():
+            if properties["use"] in ("POWER", "GROUND"):
+                continue
+            net = pins.get(pin)
+            if properties["direction"] == "OUTPUT":
+                if kind.startswith("TIE"):
+                    continue
+                if net is not None and len(design["nets"][net]["terminals"]) > 1:
+                    failures.append(f"{name}: output {pin} is loaded ({net})")
+            elif net is None or not is_tie(netlist, net):
+                failures.append(f"{name}: input {pin} is not tied")
+
+    # ISLANDS
+    places = {}
+    island_counts = {}
+    for island, members in sorted(islands.items()):
+        centres = [cell_centre(design, masters, name) for name in members]
+        places[island] = (sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres))
+        count = Counter(kinds[name] for name in members)
+        flops = sum(1 for name in members if clock_of.get(name) == "clk")
+        gates = sum(number for kind, number in count.items() if kind in GATE_FUNCTIONS)
+        if flops < MIN_FLOPS:
+            failures.append(f"{island}: {flops} clk flops, at least {MIN_FLOPS} needed")
+        if gates < MIN_GATES:
+            failures.append(f"{island}: {gates} gates, at least {MIN_GATES} needed")
+        missing = [label for kind, label in GATE_FUNCTIONS.items() if not count[kind]]
+        if missing:
+            failures.append(f"{island}: no {', '.join(missing)}")
+        if not (count["TIELO"] or count["TIEHI"]):
+            failures.append(f"{island}: no tie cell")
+        island_counts[island] = count
+
+    # REACH
+    worst, worst_point = 0.0, None
+    centres = list(places.values())
+    for x, y in sample_points(design):
+        distance = min(math.hypot(x - cx, y - cy) for cx, cy in centres)
+        if distance > worst:
+            worst, worst_point = distance, (x, y)
+    if worst > arguments.max_reach:
+        failures.append(f"reach: ({worst_point[0]:.1f}, {worst_point[1]:.1f}) is {worst:.1f} um from the "
+                        f"nearest island, limit {arguments.max_reach:g} um")
+
+    # CONFIGURATION ISLANDS
+    # The island nearest each cfg_clk register must carry cfg_clk spare
+    # flops on chain 15.
+    config_islands = set()
+    for name, component in design["components"].items():
+        if name in kinds or not component["master"].startswith("SDFH"):
+            continue
+        pins = netlist.pin_net[name]
+        if "CLK" in pins and netlist.source(pins["CLK"]) == "cfg_clk":
+            x, y = cell_centre(design, masters, name)
+            config_islands.add(min(places, key=lambda island: math.hypot(places[island][0] - x, places[island][1] - y)))
+    if not config_islands:
+        failures.append("configuration: no cfg_clk register found")
+    for island in sorted(config_islands):
+        carried = [name for name in islands[island] if clock_of.get(name) == "cfg_clk" and chain_of.get(name) == 15]
+        if len(carried) < MIN_FLOPS:
+            failures.append(f"{island}: nearest island of cfg_clk registers with {len(carried)} cfg_clk flops "
+                            f"on chain 15, at least {MIN_FLOPS} needed")
+
+    # REPORT
+    spares = len(kinds)
+    cells = sum(1 for component in design["components"].values()
+                if masters.get(component["master"], {}).get("class") != "BLOCK"
+                and not component["master"].startswith(("FILLER", "TAPCELL")))
+    by_master = Counter(design["components"][name]["master"] for name in kinds)
+    used_by_master = Counter(design["components"][name]["master"] for name in kinds if name in used)
+    print("spare cells by type:")
+    for master, count in sorted(by_master.items()):
+        print(f"  {master:24s} {count:4d}  used {used_by_master[master]}")
+    print(f"{'island':12s} {'x um':>7s} {'y um':>7s} {'clk':>4s} {'cfg':>4s} {'gates':>6s} {'tie':>4s} {'used':>5s}")
+    for island in sorted(islands, key=lambda name: tuple(int(part) for part in name.split("_")[1:])):
+        members = islands[island]
+        count = island_counts[island]
+        print(f"{island:12s} {places[island][0]:7.2f} {places[island][1]:7.2f} "
+              f"{sum(1 for name in members if clock_of.get(name) == 'clk'):4d} "
+              f"{sum(1 for name in members if clock_of.get(name) == 'cfg_clk'):4d} "
+              f"{sum(number for kind, number in count.items() if kind in GATE_FUNCTIONS):6d} "
+              f"{count['TIELO'] + count['TIEHI']:4d} {sum(1 for name in members if name in used):5d}")
+    print(f"islands {len(islands)}, spare cells {spares} of {cells} ({100.0 * spares / cells:.2f} %), "
+          f"used {len(used & set(kinds))}")
+    print(f"largest distance from the rows to an island {worst:.1f} um at ({worst_point[0]:.1f}, "
+          f"{worst_point[1]:.1f}), limit {arguments.max_reach:g} um")
+    print(f"islands next to the cfg_clk registers: {', '.join(sorted(config_islands)) or 'none'}")
+    for failure in failures[:60]:
+        print(f"FAIL {failure}")
+    if len(failures) > 60:
+        print(f"FAIL and {len(failures) - 60} more")
+    verdict = "FAIL" if failures else "PASS"
+    print(f"check_spares: {verdict}, {len(islands)} islands, {spares} spare cells, {len(failures)} broken rules")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (KeyError, ValueError, IndexError, ZeroDivisionError) as error:
+        # Exit 2, not 1, so that a broken input is never taken for a verdict.
+        print(f"check_spares: FAIL, can't read the layout: {error!r}")
+        sys.exit(2)
