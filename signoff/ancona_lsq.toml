@@ -1,4 +1,4 @@
-include = "signoff/ancona_lsq.limits.toml"
+include = ["signoff/ancona_lsq.limits.toml", "signoff/ancona_lsq_common.toml"]
 design = "design.json"
 patience = 3
 
@@ -9,86 +9,6 @@ layout = "build/flow/final"
 synth = "build/synth/ancona_lsq.v"
 def = "$layout/ancona_lsq.def"
 gds = "$layout/ancona_lsq.gds"
-
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ancona_lsq_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ancona_lsq_shift.sdc"]
-
-# MACROS
-
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["tb/macros/fakeregfile_32x46.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.v"]
-
-# SCAN
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan, stitched into 16 chains after global placement and ordered along the clock tree after clock tree synthesis"
-
-# INPUTS AND OUTPUTS THAT CARRY NO INFORMATION
-
-[[allow]]
-what = "unread_input"
-names = ["ld0_addr[0]", "ld0_addr[1]", "ld0_addr[2]", "ld1_addr[0]", "ld1_addr[1]", "ld1_addr[2]",
-         "sta_addr[0]", "sta_addr[1]", "sta_addr[2]"]
-reason = "accesses arrive split at 8-byte boundaries, so the byte mask carries the offset and address bits 2 to 0 are not used"
-
-[[allow]]
-what = "unread_input"
-names = ["std_sq_index[6]"]
-reason = "the store-data write selects its buffer word by entry alone; the wrap bit only orders entries, which the store-address side does"
-
-[[allow]]
-what = "unread_input"
-names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
-reason = "the registers are 32-bit words at word addresses"
-
-[[allow]]
-what = "unread_input"
-names = ["axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]",
-         "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]",
-         "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]",
-         "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]",
-         "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
-reason = "the writable fields (CONTROL bits 1 and 0, COUNTER_CLEAR bits 4 to 0) all lie in the lowest byte"
-
-[[allow]]
-what = "constant_output"
-names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]"]
-reason = "every access completes with OKAY: unmapped addresses read zero and ignore writes"
-
-# TARGETS OF RELEASE 1.1
-# Power after the memory clocks were gated, and the setup margin that run 07
-# had before hold repair gave part of it away.
-
-[[goal]]
-figure = "power_mw"
-max = 65
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.060
-
-# POWER
-# The workload's steady-state window, where every port moves at full rate.
-
-[power]
-workload = "test=workload"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
 
 # HAND-OFF VIEWS
 
