@@ -178,5 +178,18 @@ check-spares-bad: $(OWN_DEF)
 signoff: all own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# BASE SIGN-OFF
+# The base layers alone, with the own checks on the base layout and the
+# simulator's checks on the base RTL. The base is not handed off, so its
+# configuration has no rebuilt views.
+BASE_SIGNOFF_CONFIG := signoff/ancona_lsq_base.toml
+BASE_BENCH_RTL = $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(BENCH_RTL))
+
+.PHONY: signoff-base
+signoff-base: final $(BASE_DIR)/design.json
+	$(MAKE) --no-print-directory own-checks XCHECK_RTL="$(BASE_BENCH_RTL)" GATE_RTL="$(BASE_BENCH_RTL)" \
+	    MEMORY_GATE_RTL="$(BASE_BENCH_RTL)"
+	$(SIGNOFF) run $(BASE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/base $(SIGNOFF_FLAGS)
+
 # CI runs every target that the includes and the sections above added.
 ci: $(CI_TARGETS)
