@@ -639,6 +639,79 @@ There are 839 signal pins. On the west edge, 278 pins at four M4 tracks
 (0.192 um) take 53 um of the 114 um edge, so the pins of each interface are
 grouped opposite the unit that uses them. The supply pins are on M9.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 on, functional changes go in on metal only, so the base
+layers carry islands of spare cells. Every point of the standard-cell rows
+must lie within 20 um of an island, and the spares take about 1% of the cells.
+
+The islands stand on a grid of 7 columns by 5 rows over the core. Each grid
+cell is 187.596 / 7 = 26.80 um by 115.560 / 5 = 23.11 um, so no point of the
+core is more than half its diagonal, 17.7 um, from a grid point. An island
+whose grid point falls on a macro or its halo is moved to the nearest point of
+the rows, which costs part of the remaining 2.3 um. The rows' farthest point
+from an island is 18.8 um, at the south edge just east of the pipe 1 copy,
+whose column has its island in the copy's channel (run 14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 10 50
+
+   * - kind
+     - cell
+     - count
+     - connections in the base
+   * - ``flop``
+     - ``SDFHx1``
+     - 2
+     - ``clk`` tree, D tied, in chains 0 to 14
+   * - ``cfgflop``
+     - ``SDFHx1``
+     - 2
+     - ``cfg_clk`` tree, D tied, in chain 15; islands next to the
+       configuration unit only
+   * - ``tie``
+     - ``TIELOx1``
+     - 1
+     - drives every tied input of the island
+   * - ``nand``, ``nor``
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - inputs tied, output open
+   * - ``inv``, ``buf``
+     - ``INVx1``, ``BUFx2``
+     - 2 each
+     - inputs tied, output open
+   * - ``aoi``, ``oai``, ``xor``
+     - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+     - 1 each
+     - inputs tied, output open
+   * - ``mux``
+     - ``AO22x1``
+     - 1
+     - inputs tied, output open
+
+The kit has no two-input multiplexer, so a multiplexer is made from the
+``AO22x1`` with one of the island's inverters on its select pair. The cells
+are LVT and of the x1 class, because the router reaches their pins more
+easily than those of the smaller sizes. An island that is the nearest island
+of any ``cfg_clk`` register also carries the two ``cfgflop`` cells, so that
+a new configuration register has a spare flop on its own clock close by.
+
+Cells are named ``spare_ROW_COLUMN_KINDn``, with row 0 at the south, column 0
+at the west and n from 0, and the island is ``spare_ROW_COLUMN``. The islands
+are placed after the first global placement and fixed, and the later
+placement, legalization and repair leave them where they are. Gates and tie
+cells are dont_touch. The flops are not, because the tree builder must reach
+their clock pins. The spare flops are stitched with the others by location,
+which keeps chains 0 to 14 within one flop of each other.
+
+Our spare check (``make check-spares``) lists the islands and fails on any
+island that breaks these rules, or on a point of the rows beyond 20 um. After
+an ECO it takes the list of spares used, which count as used and are no longer
+held to the tie rules.
+
 Power grid and IR drop
 ----------------------
 
@@ -844,7 +917,8 @@ counterexample becomes a bench case.
 Sign-off adds coverage, mutants, gate-level runs, equivalence, timing in both
 modes at both corners, the power grid and IR drop, DRC and LVS. Our own scripts
 cover a scan shift simulation through every chain, a four-state simulation
-in which no control output is unknown after reset, and the clock-gate rule.
+in which no control output is unknown after reset, the clock-gate rule and
+the spare islands.
 
 The sign-off command does not let the testbench reach inside the block, and
 the same testbench runs on netlists that have no RTL hierarchy. The clock-gate
