@@ -1,7 +1,7 @@
 # INPUTS
 
 RELEASE_PLATFORM ?= build/platform/asap7
-FINAL ?= build/flow/final
+FINAL ?= build/base/final
 OWN_DIR := build/own
 OWN_NETLIST ?= $(FINAL)/ancona_lsq.v
 OWN_DEF ?= $(FINAL)/ancona_lsq.def
