@@ -1,3 +1,9 @@
+# SIMULATOR: bad inputs
+# A bad input is a copy of the RTL under check, which is rtl/ or the base
+# RTL. $(1) is that check's file list, $(2) the bad input's folder.
+rtl_sources = $(filter-out tb/%,$(1))
+rtl_copies = $(foreach file,$(1),$(if $(filter tb/%,$(file)),$(file),$(2)/rtl/$(notdir $(file))))
+
 # SIMULATOR: four-state reset check
 
 XCHECK_DIR := build/tb/xcheck
@@ -19,11 +25,11 @@ XCHECK_BAD_DIR := build/tb/xcheck_bad
 .PHONY: xcheck-bad
 xcheck-bad:
 	mkdir -p $(XCHECK_BAD_DIR)/rtl
-	cp $(filter rtl/%,$(BENCH_RTL)) $(XCHECK_BAD_DIR)/rtl/
+	cp $(call rtl_sources,$(XCHECK_RTL)) $(XCHECK_BAD_DIR)/rtl/
 	sed -i "s/port_valid <= 1'b0;/port_valid <= 1'bx;/" $(XCHECK_BAD_DIR)/rtl/lsq_retire.sv
 	grep -q "port_valid <= 1'bx;" $(XCHECK_BAD_DIR)/rtl/lsq_retire.sv
 	! $(MAKE) --no-print-directory xcheck XCHECK_DIR=$(XCHECK_BAD_DIR) \
-	    XCHECK_RTL="$(patsubst rtl/%,$(XCHECK_BAD_DIR)/rtl/%,$(BENCH_RTL))" > $(XCHECK_BAD_DIR)/make.log 2>&1
+	    XCHECK_RTL="$(call rtl_copies,$(XCHECK_RTL),$(XCHECK_BAD_DIR))" > $(XCHECK_BAD_DIR)/make.log 2>&1
 	grep -v '^make' $(XCHECK_BAD_DIR)/make.log | tail -3
 	@echo "xcheck: the bad input was refused"
 
@@ -63,11 +69,11 @@ GATE_BAD_DIR := build/tb/gates_bad
 
 gate-check-bad:
 	mkdir -p $(GATE_BAD_DIR)/rtl
-	cp $(filter rtl/%,$(BENCH_RTL)) $(GATE_BAD_DIR)/rtl/
+	cp $(call rtl_sources,$(GATE_RTL)) $(GATE_BAD_DIR)/rtl/
 	sed -i -f tests/cases/gate_free_entry.sed $(GATE_BAD_DIR)/rtl/lsq_store_queue.sv
-	! cmp -s rtl/lsq_store_queue.sv $(GATE_BAD_DIR)/rtl/lsq_store_queue.sv
+	! cmp -s $(filter %/lsq_store_queue.sv,$(GATE_RTL)) $(GATE_BAD_DIR)/rtl/lsq_store_queue.sv
 	! $(MAKE) --no-print-directory gate-check GATE_DIR=$(GATE_BAD_DIR) \
-	    GATE_RTL="$(patsubst rtl/%,$(GATE_BAD_DIR)/rtl/%,$(BENCH_RTL))" > $(GATE_BAD_DIR)/make.log 2>&1
+	    GATE_RTL="$(call rtl_copies,$(GATE_RTL),$(GATE_BAD_DIR))" > $(GATE_BAD_DIR)/make.log 2>&1
 	grep -q 'SQ allocation opens' $(GATE_BAD_DIR)/logs/*.log
 	grep -E '^[a-z_.0-9]+ +exit ' $(GATE_BAD_DIR)/make.log
 	@echo "gate-check: the bad input was refused"
@@ -107,11 +113,11 @@ MEMORY_GATE_BAD_DIR := build/tb/memory_gates_bad
 
 memory-gate-check-bad:
 	mkdir -p $(MEMORY_GATE_BAD_DIR)/rtl
-	cp $(filter rtl/%,$(BENCH_RTL)) $(MEMORY_GATE_BAD_DIR)/rtl/
+	cp $(call rtl_sources,$(MEMORY_GATE_RTL)) $(MEMORY_GATE_BAD_DIR)/rtl/
 	sed -i -f tests/cases/memory_gate_write_on_read.sed $(MEMORY_GATE_BAD_DIR)/rtl/lsq_sram_2p_32x46.sv
-	! cmp -s rtl/lsq_sram_2p_32x46.sv $(MEMORY_GATE_BAD_DIR)/rtl/lsq_sram_2p_32x46.sv
+	! cmp -s $(filter %/lsq_sram_2p_32x46.sv,$(MEMORY_GATE_RTL)) $(MEMORY_GATE_BAD_DIR)/rtl/lsq_sram_2p_32x46.sv
 	! $(MAKE) --no-print-directory memory-gate-check MEMORY_GATE_DIR=$(MEMORY_GATE_BAD_DIR) \
-	    MEMORY_GATE_RTL="$(patsubst rtl/%,$(MEMORY_GATE_BAD_DIR)/rtl/%,$(BENCH_RTL))" > $(MEMORY_GATE_BAD_DIR)/make.log 2>&1
+	    MEMORY_GATE_RTL="$(call rtl_copies,$(MEMORY_GATE_RTL),$(MEMORY_GATE_BAD_DIR))" > $(MEMORY_GATE_BAD_DIR)/make.log 2>&1
 	grep -q 'write gate opens' $(MEMORY_GATE_BAD_DIR)/logs/*.log
 	test $$(grep -l '^BENCH PASS' $(MEMORY_GATE_BAD_DIR)/logs/*.log | wc -l) -eq $(words $(BENCH_RUNS))
 	grep -E '^[a-z_.0-9]+ +exit ' $(MEMORY_GATE_BAD_DIR)/make.log
