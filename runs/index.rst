@@ -22,6 +22,7 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 11   setup floor in hold repair       44        GDS        +66.0 s  0        +7.3 s     0         0 r   8,799 (55,646)
 12   memory gates, scan order, floor  44        GDS        +67.9 s  0        +6.5 s     0         0     8,641 (53,185)
 13   release 1.1                      44        GDS        +67.9 s  0        +6.5 s     0         0     8,641 (53,185)
+14   spare islands, base layers       44        GDS        +92.2 s  0        +4.4 s     0         0     8,658 (53,508)
 ==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
@@ -59,5 +60,8 @@ Records
   power, hold buffers and setup before and after.
 * `13_release.rst`: ``make signoff`` with the release bars in a clean clone
   of the release 1.1 commit.
+* `14_spare_base.rst`: the base layers of release 1.2, built from the
+  release 1.1 RTL with 35 spare islands, signed off with the release bars in
+  a clean clone.
 
 The picture ``ancona_lsq.png`` is the routed block of run 12.
