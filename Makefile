@@ -5,6 +5,14 @@ SHELL := /bin/bash
 # Each include adds the targets that CI runs.
 CI_TARGETS :=
 
+# BASE LAYERS
+# The layout is built from the release 1.1 RTL, which is rtl/ with the
+# release 1.2 patch taken back out. The metal-only ECO of that patch then
+# goes onto the base's spare cells.
+BASE_DIR := build/base
+BASE_PATCH := eco/train_disable.patch
+BASE_NETLIST := $(BASE_DIR)/synth/ancona_lsq.v
+
 -include tools/synth.mk
 -include tools/layout.mk
 -include model/model.mk
@@ -18,6 +26,46 @@ all: final handoff
 
 
 FORCE:
+
+# BASE RTL AND NETLIST
+# The patch is reversed on a fresh copy, and only files whose content
+# changed are replaced, so that synthesis reruns only on a real change.
+BASE_SOURCES := $(sort $(wildcard rtl/*.sv))
+BASE_RTL_FILES := $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(filter %_pkg.sv,$(BASE_SOURCES)) \
+    $(filter-out %_pkg.sv,$(BASE_SOURCES)))
+
+.PHONY: base-rtl base-synth
+base-rtl: $(BASE_DIR)/rtl.sum
+base-synth: $(BASE_NETLIST)
+
+$(BASE_DIR)/rtl.sum: $(BASE_SOURCES) $(BASE_PATCH)
+	rm -rf $(BASE_DIR)/rtl.new
+	mkdir -p $(BASE_DIR)/rtl.new/rtl $(BASE_DIR)/rtl
+	cp $(BASE_SOURCES) $(BASE_DIR)/rtl.new/rtl/
+	patch -R -p1 -s --no-backup-if-mismatch -d $(BASE_DIR)/rtl.new < $(BASE_PATCH)
+	for file in $(BASE_DIR)/rtl.new/rtl/*.sv; do \
+	  cmp -s $$file $(BASE_DIR)/rtl/$${file##*/} || cp $$file $(BASE_DIR)/rtl/; \
+	done
+	for file in $(BASE_DIR)/rtl/*.sv; do \
+	  test -e $(BASE_DIR)/rtl.new/rtl/$${file##*/} || rm $$file; \
+	done
+	rm -rf $(BASE_DIR)/rtl.new
+	cd $(BASE_DIR) && sha256sum rtl/*.sv > rtl.sum
+
+$(BASE_RTL_FILES): $(BASE_DIR)/rtl.sum ;
+
+# The base is synthesized by a make of its own, which follows the
+# synthesis inputs by itself. That make has the base folder as SYNTH_DIR
+# and takes the synthesis rule.
+ifneq ($(SYNTH_DIR),$(BASE_DIR)/synth)
+$(BASE_NETLIST): $(BASE_DIR)/rtl.sum FORCE
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(BASE_DIR)/synth RTL_FILES="$(BASE_RTL_FILES)"
+endif
+
+# The sign-off design of the base lists the base RTL in place of rtl/.
+$(BASE_DIR)/design.json: design.json $(BASE_DIR)/rtl.sum
+	sed 's|"rtl/|"$(BASE_DIR)/rtl/|' $< > $@
+	! grep -q '"rtl/' $@
 
 # HAND-OFF
 # The whole set is written to build/handoff from the final database, with a
@@ -91,10 +139,13 @@ CI_TARGETS += signoff-ci early
 signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 
-own-checks: check-withdrawn check-withdrawn-layout scan-shift scan-shift-bad check-vt check-vt-bad \
+# The base layers carry the release 1.1 RTL, so their own checks leave out
+# those of CONTROL bit 2.
+BASE_OWN_CHECKS := check-withdrawn check-withdrawn-layout scan-shift scan-shift-bad check-vt check-vt-bad \
     check-clocks check-clocks-bad xcheck xcheck-bad gate-check gate-check-bad \
-    memory-gate-check memory-gate-check-bad memory-gate-check-train-bad train-disable train-disable-bad \
-    check-hold-buffers check-hold-buffers-bad bench-outcome-bad
+    memory-gate-check memory-gate-check-bad check-hold-buffers check-hold-buffers-bad \
+    check-spares check-spares-bad bench-outcome-bad
+own-checks: $(BASE_OWN_CHECKS) memory-gate-check-train-bad train-disable train-disable-bad
 
 # KNOWN BENCH MISSES
 # The bad input is a log of the known miss with one more error, which the
@@ -124,8 +175,40 @@ check-hold-buffers-bad:
 	  > $(OWN_DIR)/hold_buffers_bad.def
 	python3 scripts/check_hold_buffers.py $(OWN_DIR)/hold_buffers_bad.def --settings flow/settings.tcl; test $$? -eq 1
 
+# SPARE CELLS
+# The islands of spare cells in the layout, with their reach over the rows.
+# After a metal-only ECO, SPARES_USED names the spares that it took, which
+# then count as used and not as tied. The bad input is the same layout with
+# the centre island renamed away and one XOR2 taken from another.
+SPARES_USED ?=
+SPARES_BAD := $(OWN_DIR)/spares_bad.def
+
+.PHONY: check-spares check-spares-bad
+check-spares: $(OWN_DEF)
+	python3 scripts/check_spares.py $< --lef $(OWN_LEFS) $(if $(SPARES_USED),--used $(SPARES_USED))
+
+check-spares-bad: $(OWN_DEF)
+	mkdir -p $(OWN_DIR)
+	sed -e 's/\bspare_2_3_/moved_2_3_/g' -e 's/\bspare_1_1_xor0\b/moved_1_1_xor0/g' $< > $(SPARES_BAD)
+	python3 scripts/check_spares.py $(SPARES_BAD) --lef $(OWN_LEFS) > $(OWN_DIR)/spares_bad.log; \
+	  status=$$?; grep '^FAIL\|^check_spares' $(OWN_DIR)/spares_bad.log; test $$status -eq 1
+	grep -q '^FAIL reach' $(OWN_DIR)/spares_bad.log && grep -q '^FAIL spare_1_1: no XOR2' $(OWN_DIR)/spares_bad.log
+
 signoff: all own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# BASE SIGN-OFF
+# The base layers alone, with the own checks on the base layout and the
+# simulator's checks on the base RTL. The base is not handed off, so its
+# configuration has no rebuilt views.
+BASE_SIGNOFF_CONFIG := signoff/ancona_lsq_base.toml
+BASE_BENCH_RTL = $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(BENCH_RTL))
+
+.PHONY: signoff-base
+signoff-base: final $(BASE_DIR)/design.json
+	$(MAKE) --no-print-directory $(BASE_OWN_CHECKS) XCHECK_RTL="$(BASE_BENCH_RTL)" GATE_RTL="$(BASE_BENCH_RTL)" \
+	    MEMORY_GATE_RTL="$(BASE_BENCH_RTL)" TRAIN_BENCH_RUNS=
+	$(SIGNOFF) run $(BASE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/base $(SIGNOFF_FLAGS)
 
 # CI runs every target that the includes and the sections above added.
 ci: $(CI_TARGETS)
