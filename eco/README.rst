@@ -8,3 +8,13 @@ Functional ECO of release 1.2
 The base layers of release 1.2 are built from the release 1.1 RTL, which is
 the RTL of this checkout with the patch taken back out (``patch -R -p1``).
 The metal-only ECO then maps the patch onto the spare cells of that base.
+
+``train_disable.tcl`` maps the patch onto the spare cells of the routed base.
+It names the base nets that the patch reads, each with the cell that drives
+it, the spare gates and registers with their connections, and the base pins
+that move to a patch net. Each gate takes the nearest free spare of its kind
+(a register also of its clock), and the edit only reconnects pins, so no
+cell is added, removed, moved or resized. It writes the patch table and the
+list of spares used, which the spare-cell check takes. ``make metal-eco``
+runs it on ``build/base`` and writes the release layout to
+``build/eco/final``.
