@@ -7,6 +7,7 @@ CI_TARGETS :=
 
 -include tools/synth.mk
 -include tools/layout.mk
+-include tools/eco.mk
 -include model/model.mk
 -include tb/bench.mk
 -include tools/sim.mk
