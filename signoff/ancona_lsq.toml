@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [vars]
-layout = "build/flow/final"
+layout = "build/eco/final"
 
 [files]
 synth = "build/synth/ancona_lsq.v"
@@ -103,3 +103,15 @@ built = "build/handoff/ancona_lsq.lef"
 [[rebuilt]]
 committed = "views/ancona_lsq_*.sdc"
 built = "build/handoff/ancona_lsq_*.sdc"
+
+# METAL-ONLY ECO
+# Release 1.2 is the base layers of release 1.1 with CONTROL bit 2 wired
+# onto their spare cells. Only M1 to M5 and V0 to V4 may differ from the
+# base, and the synthesis netlist of the new RTL is the reference of the
+# equivalence check.
+
+[frozen]
+start = "build/base/final/ancona_lsq.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
+reason = "the CONTROL bit 2 patch of release 1.2 is metal only: it reconnects spare cells of the base layers and routes on M5 and below"
