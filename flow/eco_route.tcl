@@ -75,6 +75,27 @@ detailed_route -bottom_routing_layer [lindex [split $eco_layers -] 0] \
   -output_drc $report/drc.rpt
 puts "2_route: antenna violations [check_antennas -report_file $report/antennas.rpt]"
 
+# ROUTED NETS
+set out [open $report/nets.rpt w]
+puts $out [format "%-40s %-9s %s" net um "wire by layer (shapes)"]
+foreach name [dict keys $routed] {
+  set net [$block findNet $name]
+  set layers {}
+  set length 0
+  if {[$net getWire] ne "NULL"} {
+    set length [[$net getWire] getLength]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {![$shape isVia]} {
+        dict incr layers [[$shape getTechLayer] getName]
+      }
+    }
+  }
+  puts $out [format "%-40s %-9.1f %s" $name [expr {double($length) / [$block getDbUnitsPerMicron]}] \
+    [lsort -stride 2 $layers]]
+}
+close $out
+
 # The routes are spliced into the edited DEF, so this step must not add a
 # cell (a repeater or diode for an antenna).
 if {[llength [$block getInsts]] != $cells} {

@@ -16,11 +16,13 @@ set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 set high {}
 set out [open $report/nets.rpt w]
-puts $out [format "%-40s %-6s %s" net pins "base wire by layer (shapes)"]
+puts $out [format "%-40s %-6s %-9s %s" net pins "base um" "base wire by layer (shapes)"]
 foreach name $patch_touched {
   set net [$block findNet $name]
   set layers {}
+  set length 0
   if {[$net getWire] ne "NULL"} {
+    set length [[$net getWire] getLength]
     $shapes begin [$net getWire]
     while {[$shapes next $shape]} {
       if {[$shape isVia]} {
@@ -31,15 +33,16 @@ foreach name $patch_touched {
         set layer [$via getTopLayer]
       } else {
         set layer [$shape getTechLayer]
+        dict incr layers [$layer getName]
       }
-      dict incr layers [$layer getName]
       if {[$layer getRoutingLevel] > $top_level} {
         lappend high $name
       }
     }
     odb::dbWire_destroy [$net getWire]
   }
-  puts $out [format "%-40s %-6d %s" $name [$net getITermCount] [lsort -stride 2 $layers]]
+  puts $out [format "%-40s %-6d %-9.1f %s" $name [$net getITermCount] \
+    [expr {double($length) / [$block getDbUnitsPerMicron]}] [lsort -stride 2 $layers]]
 }
 close $out
 if {$high ne {}} {
