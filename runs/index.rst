@@ -22,6 +22,7 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 11   setup floor in hold repair       44        GDS        +66.0 s  0        +7.3 s     0         0 r   8,799 (55,646)
 12   memory gates, scan order, floor  44        GDS        +67.9 s  0        +6.5 s     0         0     8,641 (53,185)
 13   release 1.1                      44        GDS        +67.9 s  0        +6.5 s     0         0     8,641 (53,185)
+15   metal-only ECO, release 1.2      44        GDS        +94.8 s  0        +4.2 s     0         0     8,658 (53,508)
 ==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
@@ -59,5 +60,8 @@ Records
   power, hold buffers and setup before and after.
 * `13_release.rst`: ``make signoff`` with the release bars in a clean clone
   of the release 1.1 commit.
+* `15_metal_eco.rst`: CONTROL bit 2 of release 1.2 on the spare cells of the
+  base layers, routed on M5 and below with every other net held; frozen,
+  equivalence, DRC, LVS and slack of the sign-off command.
 
 The picture ``ancona_lsq.png`` is the routed block of run 12.
