@@ -64,8 +64,22 @@ $(ECO_BUILD)/reports/timing_after.tsv: $(ECO_FINAL)/ancona_lsq.odb $(ECO_FINAL)/
     $(ECO_BUILD)/reports/timing_before.tsv flow/eco_timing.tcl
 	$(call run_eco,$(TIMING_AFTER) ECO_TIMING=$@,flow/eco_timing.tcl,timing_after)
 
+# BAD INPUTS
+# The edit must stop on a patch that touches a net with wire above M5, and
+# the splice on routes above the metals that it is given.
+ECO_BAD := build/eco_bad
+
+.PHONY: metal-eco-bad
+metal-eco-bad: $(ECO_BUILD)/3_merge.def
+	mkdir -p $(ECO_BAD)
+	! $(ECO_ENV) FLOW_BUILD=$(ECO_BAD) FLOW_INPUT=$(BASE_LAYOUT).odb ECO_SCRIPT=tests/cases/eco_high_tap.tcl \
+	    $(ECO_RUN) flow/metal_eco.tcl > $(ECO_BAD)/edit.log 2>&1
+	grep 'wire above M5 on _013517_' $(ECO_BAD)/edit.log
+	python3 scripts/splice_nets.py $(ECO_BUILD)/1_edit.def $(ECO_BUILD)/2_route.def $(ECO_BUILD)/1_edit.nets \
+	    $(ECO_BAD)/3_merge.def --layers M1,M2,M3,VIA12,VIA23; test $$? -eq 1
+
 .PHONY: metal-eco clean-eco
 metal-eco: $(ECO_FINAL)/ancona_lsq.gds $(ECO_FINAL)/ancona_lsq.png $(ECO_BUILD)/reports/timing_after.tsv
 
 clean-eco:
-	rm -rf $(ECO_BUILD)
+	rm -rf $(ECO_BUILD) $(ECO_BAD)
