@@ -49,6 +49,8 @@ if {$high ne {}} {
   error "metal_eco: wire above M5 on [lsort -unique $high]; choose other taps"
 }
 
+save_stage 1_edit
+
 set out [open $build_dir/1_edit.nets w]
 puts $out [join $patch_touched \n]
 close $out
@@ -67,5 +69,3 @@ foreach net [$block getNets] {
   }
 }
 close $out
-
-save_stage 1_edit
