@@ -8,12 +8,14 @@ were built from the release 1.1 RTL with 35 spare islands, by reconnecting
 spare cells and routing on M5 and below. No cell is added, removed, moved or
 resized.
 
-This run was made in a clean clone of commit COMMIT with the base layout of
-run 14 (commit 85605e2) copied into ``build/base``. ``make synth`` gave the
-netlist of the new RTL, ``make metal-eco`` wrote ``build/eco/final``, and
-the sign-off command ran
-``--only frozen,equiv,rtl,drc,lvs,slack -j 4``. The whole ECO stage takes
-about two minutes on four threads.
+This run was made in a clean clone of commit ba5c547 (the ECO flow of
+48ca76c) with the base layout of run 14 (commit 85605e2) copied into
+``build/base``. ``make synth`` gave the netlist of the new RTL,
+``make metal-eco`` wrote ``build/eco/final``, and the sign-off command ran
+``--only frozen,equiv,rtl,drc,lvs,slack -j 4`` on it. The whole ECO stage
+takes about two minutes on four threads. Three runs of the stage on the same
+base, the last at 27c94ae, which only reorders the stage's file writes,
+wrote the same final DEF.
 
 The patch
 ---------
@@ -60,6 +62,10 @@ that stays pending (``train_pending & ~(train_valid & train_ready)``)::
 which equals the RTL's ``(transfer & ~train_off) | held``. It costs two
 spare gates more than the direct mapping. Every touched net of the base now
 lies on M5 and below, which the edit step checks before it removes a wire.
+``make metal-eco-bad`` gives it the direct mapping's move
+(``tests/cases/eco_high_tap.tcl``), and it stops::
+
+    Error: metal_eco.tcl, 50 metal_eco: wire above M5 on _013517_; choose other taps
 
 Routing
 -------
@@ -71,7 +77,8 @@ Their wires are removed and they are routed again on M2 to M5. The router
 also moves wires of nets that it was not asked to route, so the routing
 step reads the edited layout from DEF and makes the other 54,282 nets
 special, with their wires copied as special shapes. Only the 21 nets are
-then taken from that step into the edited DEF.
+then taken from that step into the edited DEF, and only if their routes lie
+on M1 to M5 and V1 to V4 (the same target fails them when given M1 to M3).
 
 ::
 
@@ -80,10 +87,42 @@ then taken from that step into the edited DEF.
     Total wire length = 505 um.
     Total number of vias = 450.
 
-The new routes lie mostly on M4 and M5 (254 and 230 um), because the held
-wires fill much of M2 and M3. The longest is ``train_disable`` from the
-configuration unit to the ``train_off`` flop (98 um), a path from
-``cfg_clk`` to ``clk`` with over 900 ps of setup to spare.
+The touched nets, from ``build/eco/reports/1_edit/nets.rpt`` and
+``2_route/nets.rpt`` (pins after the edit, wire length and the metals that
+carry it):
+
+============================ ==== ======= =========== ====== ===========
+net                          pins base um base layers ECO um ECO layers
+============================ ==== ======= =========== ====== ===========
+``_007397_``                 5    1.6     M2 M3       38.5   M2 M3 M4 M5
+``_010873_``                 5    23.0    M2 M3 M4 M5 32.3   M2 M3 M4 M5
+``_014037_``                 11   58.4    M2 M3 M4 M5 63.1   M2 M3 M4 M5
+``_040102_``                 4    11.5    M2 M3 M4 M5 32.1   M2 M3 M4 M5
+``_040127_``                 3    5.3     M2 M3       26.4   M2 M3 M4 M5
+``_040862_``                 7    4.8     M2 M3 M4    39.7   M2 M3 M4 M5
+``_044358_``                 5    1.6     M2 M3       36.5   M2 M3 M4 M5
+``_044359_``                 4    0.4     M2 M3       35.8   M2 M3 M4 M5
+``_046011_``                 2    8.9     M2 M3       9.6    M2 M3 M4 M5
+``eco_pending_next_base``    3    0.0     -           0.4    M2 M3
+``eco_pending_next_n``       3    0.0     -           18.6   M2 M3 M4 M5
+``eco_read_bit2_new``        2    0.0     -           31.8   M2 M3 M4 M5
+``eco_train_disable``        3    0.0     -           97.9   M2 M3 M4 M5
+``eco_train_disable_keep_n`` 2    0.0     -           1.9    M2 M3 M4
+``eco_train_disable_next``   2    0.0     -           1.0    M2 M3 M4
+``eco_train_held``           2    0.0     -           1.2    M2 M3 M4
+``spare_0_3_cfgflop0_scan``  4    0.7     M2 M3       2.6    M2 M3 M4 M5
+``spare_0_3_tie``            23   7.7     M2 M3       6.4    M2 M3 M4 M5
+``spare_0_4_tie``            27   7.4     M2 M3       6.8    M2 M3 M4
+``spare_3_4_flop0_scan``     3    15.8    M2 M3 M4 M5 18.5   M2 M3 M4 M5
+``spare_3_4_tie``            21   5.8     M2 M3       4.5    M2 M3 M4
+============================ ==== ======= =========== ====== ===========
+
+The new routes lie mostly on M4 and M5 (254 and 230 um of 505 um), because
+the held wires fill much of M2 and M3, and they are longer than the base's
+(153 um on the same nets) since every tap now also reaches a spare island
+up to 29 um away. The longest is ``train_disable`` from the configuration
+unit to the ``train_off`` flop (98 um), a path from ``cfg_clk`` to ``clk``
+with over 900 ps of setup to spare.
 
 Timing of the touched paths
 ---------------------------
@@ -154,18 +193,17 @@ modes.
 
 ::
 
-    PASS  frozen       15 of 15 items passed, 320 s
-    PASS  lvs          7 of 7 items passed, 451 s
-    PASS  equiv        6 of 6 items passed, 578 s
-    PASS  rtl          6 of 6 items passed, 846 s
-    PASS  slack        36 of 36 items passed, 849 s
-    PASS  drc          3 of 3 items passed, 1611 s
+    PASS  frozen       15 of 15 items passed, 531 s
+    PASS  equiv        6 of 6 items passed, 565 s
+    PASS  lvs          7 of 7 items passed, 718 s
+    PASS  rtl          6 of 6 items passed, 852 s
+    PASS  slack        36 of 36 items passed, 854 s
+    PASS  drc          3 of 3 items passed, 1943 s
     figures: period_ns=1.25 setup_slack_ns=0.094801 hold_slack_ns=0.003778
 
 The spare-cell check of run 14 took the list of spares used
 (``build/eco/reports/1_edit/spares_used.txt``) on the ECO layout and passed,
-with 9 of 531 spares counted as used. A second run of ``make metal-eco`` on
-the same base wrote the same nets to the final DEF.
+with 9 of 531 spares counted as used.
 
 What failed or went unchecked
 -----------------------------
@@ -178,8 +216,8 @@ What failed or went unchecked
   sets it again, and the final database gets the base's marks back from a
   list, since the DEF carries none.
 - The sign-off DRC deck ran on 48 of the die's 240 windows, drawn by the
-  command, so not every new wire was under it. The router's check on the
-  whole final layout found no violation.
+  command, so not every new wire need have been under it. The router's check
+  on the whole final layout found no violation.
 - Not run here, and left to the full sign-off: the remaining sign-off
   checks (antenna, clocks, electrical, crossings, power, IR drop and the
   rest), the bench on the routed netlist, the scan shift simulation through

@@ -188,7 +188,7 @@ and the early constraint check.
 | `make own-checks` | the project's own checks and their bad-input runs, the hold-buffer count among them |
 | `make hold-classes`, `make hold-correlation` | hold buffers by class, and hold slack on the flow's against the sign-off's extraction |
 | `make flat-read` | the hand-off set read flat in OpenSTA at SS and at FF, as the parent reads it |
-| `make metal-eco` | the metal-only ECO of release 1.2 (CONTROL bit 2 on spare cells) on the base layout in build/base, written to build/eco/final |
+| `make metal-eco`, `make metal-eco-bad` | the metal-only ECO of release 1.2 (CONTROL bit 2 on spare cells) on the base layout in build/base, written to build/eco/final, and its two guards failing on bad inputs |
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools listed with their
