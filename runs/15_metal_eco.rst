@@ -203,7 +203,12 @@ modes.
 
 The spare-cell check of run 14 took the list of spares used
 (``build/eco/reports/1_edit/spares_used.txt``) on the ECO layout and passed,
-with 9 of 531 spares counted as used.
+with 9 of 531 spares counted as used. The scan shift simulation of the ECO
+netlist (``make scan-shift FINAL=build/eco/final``) passed through the
+chains that hold the two used flops::
+
+    scan chains: PASS, 11533 flops, chains 0 to 14 of 764 to 765 (0.13% apart, limit 1%), chain 15 of 61 on cfg_clk
+    SCAN SHIFT PASS, 16 chains, 26528 bits through 61 to 765 flops, 2423 cycles
 
 What failed or went unchecked
 -----------------------------
@@ -220,9 +225,8 @@ What failed or went unchecked
   on the whole final layout found no violation.
 - Not run here, and left to the full sign-off: the remaining sign-off
   checks (antenna, clocks, electrical, crossings, power, IR drop and the
-  rest), the bench on the routed netlist, the scan shift simulation through
-  the chains that now hold the two used flops, and the own checks other than
-  the spare-cell check.
+  rest), the bench on the routed netlist, and the own checks other than the
+  spare-cell check and the scan shift.
 - The taps are named by the base's synthesis names, each with the cell that
   drives it. A base rebuilt from another synthesis stops the edit with a
   message rather than patching the wrong net, and the ECO has to be mapped
