@@ -15,7 +15,8 @@ This run was made in a clean clone of commit ba5c547 (the ECO flow of
 ``--only frozen,equiv,rtl,drc,lvs,slack -j 4`` on it. The whole ECO stage
 takes about two minutes on four threads. Three runs of the stage on the same
 base, the last at 27c94ae, which only reorders the stage's file writes,
-wrote the same final DEF.
+wrote the same final DEF. The base that run 14's sign-off rebuilt in a clean
+clone from an empty build folder has the same DEF as the one used here.
 
 The patch
 ---------
@@ -233,6 +234,7 @@ What failed or went unchecked
   again.
 - The routing step reads the edited layout from DEF, because held nets made
   special in a session read from the database are known to crash the
-  router. That order was not tried the other way here.
+  router. Converting them in a session read from the database was not tried
+  here.
 - The ECO stages rerun by file date, not by the content sums of the layout
   stages.
