@@ -15,6 +15,7 @@ BASE_NETLIST := $(BASE_DIR)/synth/ancona_lsq.v
 
 -include tools/synth.mk
 -include tools/layout.mk
+-include tools/eco.mk
 -include model/model.mk
 -include tb/bench.mk
 -include tests/train_disable/bench.mk

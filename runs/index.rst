@@ -23,6 +23,7 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 12   memory gates, scan order, floor  44        GDS        +67.9 s  0        +6.5 s     0         0     8,641 (53,185)
 13   release 1.1                      44        GDS        +67.9 s  0        +6.5 s     0         0     8,641 (53,185)
 14   spare islands, base layers       44        GDS        +92.2 s  0        +4.4 s     0         0     8,658 (53,508)
+15   metal-only ECO, release 1.2      44        GDS        +94.8 s  0        +4.2 s     0         0     8,658 (53,508)
 ==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
@@ -63,5 +64,8 @@ Records
 * `14_spare_base.rst`: the base layers of release 1.2, built from the
   release 1.1 RTL with 35 spare islands, signed off with the release bars in
   a clean clone.
+* `15_metal_eco.rst`: CONTROL bit 2 of release 1.2 on the spare cells of the
+  base layers, routed on M5 and below with every other net held; frozen,
+  equivalence, DRC, LVS and slack of the sign-off command.
 
 The picture ``ancona_lsq.png`` is the routed block of run 12.
