@@ -6,7 +6,7 @@
 
 ECO_BASE ?= build/base
 ECO_BUILD := build/eco
-ECO_FINAL := $(ECO_BUILD)/final
+ECO_FINAL := $(RELEASE_FINAL)
 ECO_SCRIPT := eco/train_disable.tcl
 ECO_CPUS ?= $(LAYOUT_CPUS)
 ECO_THREADS := 4

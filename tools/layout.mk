@@ -115,7 +115,7 @@ clean-flow:
 # The timing views are written from constraints without driving cells, whose
 # delay would otherwise be counted into every arc of the clock port.
 VIEWS ?= build/views
-VIEW_INPUT = FLOW_CLOCKED=1 FLOW_INPUT=$(FINAL)/ancona_lsq.odb FLOW_SPEF=$(FINAL)/ancona_lsq.spef
+VIEW_INPUT = FLOW_CLOCKED=1 FLOW_INPUT=$(RELEASE_FINAL)/ancona_lsq.odb FLOW_SPEF=$(RELEASE_FINAL)/ancona_lsq.spef
 VIEW_FILES = $(addprefix $(VIEWS)/ancona_lsq,.gds .lef .v .spef _ss.lib _ff.lib _func.sdc _shift.sdc)
 
 .PHONY: views
@@ -123,11 +123,11 @@ views: $(VIEW_FILES)
 
 # The final stage writes these beside its database. Reached only through the
 # copies below, they would count as intermediate and be deleted after the run.
-.SECONDARY: $(FINAL)/ancona_lsq.lef $(FINAL)/ancona_lsq.spef
+.SECONDARY: $(RELEASE_FINAL)/ancona_lsq.lef $(RELEASE_FINAL)/ancona_lsq.spef
 
 # GDS, LEF, netlist and SPEF are copied as written. The kit's extraction
 # rules hold one model, so one SPEF serves the SS and FF timing alike.
-$(VIEWS)/ancona_lsq.%: $(FINAL)/ancona_lsq.%
+$(VIEWS)/ancona_lsq.%: $(RELEASE_FINAL)/ancona_lsq.%
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -135,10 +135,10 @@ $(VIEWS)/timing_func.sdc: $(FLOW_SDC)
 	@mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/ancona_lsq_%.lib: $(FINAL)/ancona_lsq.odb $(VIEWS)/timing_func.sdc flow/views.tcl
+$(VIEWS)/ancona_lsq_%.lib: $(RELEASE_FINAL)/ancona_lsq.odb $(VIEWS)/timing_func.sdc flow/views.tcl
 	$(call run_stage,$(VIEW_INPUT) FLOW_CORNER=$* FLOW_SDC=$(VIEWS)/timing_func.sdc VIEW_LIBERTY=$@,flow/views.tcl)
 
-$(VIEWS)/ancona_lsq_%.sdc: $(FINAL)/ancona_lsq.odb constraints/ancona_lsq_%.sdc flow/views.tcl
+$(VIEWS)/ancona_lsq_%.sdc: $(RELEASE_FINAL)/ancona_lsq.odb constraints/ancona_lsq_%.sdc flow/views.tcl
 	$(call run_stage,$(VIEW_INPUT) FLOW_CORNER=ss FLOW_SDC=constraints/ancona_lsq_$*.sdc VIEW_SDC=$@,flow/views.tcl)
 
 # CHECKS
@@ -182,26 +182,26 @@ check-floorplan-bad:
 LAYOUT_CHECKS = placement,macros,grid,routing,antenna,slack,clocks,electrical
 
 .PHONY: signoff-layout signoff-decks
-signoff-layout: $(FINAL)/ancona_lsq.def $(FINAL)/ancona_lsq.gds
-	signoff run signoff/ancona_lsq.toml --only $(LAYOUT_CHECKS) --out $(FLOW_BUILD)/signoff_layout -j 4
+signoff-layout: $(RELEASE_FINAL)/ancona_lsq.def $(RELEASE_FINAL)/ancona_lsq.gds
+	signoff run signoff/ancona_lsq.toml --only $(LAYOUT_CHECKS) --out build/signoff/layout -j 4
 
-signoff-decks: $(FINAL)/ancona_lsq.def $(FINAL)/ancona_lsq.gds
-	signoff run signoff/ancona_lsq.toml --only drc,lvs --out $(FLOW_BUILD)/signoff_decks -j 4
+signoff-decks: $(RELEASE_FINAL)/ancona_lsq.def $(RELEASE_FINAL)/ancona_lsq.gds
+	signoff run signoff/ancona_lsq.toml --only drc,lvs --out build/signoff/decks -j 4
 
 # The withdrawn macro must not come back through the layout either. CI
 # checks the netlist alone, since it stops at global placement.
 .PHONY: check-withdrawn-layout
-check-withdrawn-layout: $(FINAL)/ancona_lsq.def $(FINAL)/ancona_lsq.gds $(FINAL)/ancona_lsq.v
+check-withdrawn-layout: $(OWN_LAYOUT)/ancona_lsq.def $(OWN_LAYOUT)/ancona_lsq.gds $(OWN_LAYOUT)/ancona_lsq.v
 	python3 scripts/check_withdrawn.py $^
 
 # HOLD BUFFER CLASSES
 # The hold buffers of the final layout, classed by the paths that they mend.
 .PHONY: hold-classes
-hold-classes: $(FINAL)/ancona_lsq.odb
-	$(call run_stage,$(VIEW_INPUT) HOLD_REPORT=$(FLOW_BUILD)/reports/final/hold_classes.rpt,scripts/hold_classes.tcl)
+hold-classes: $(RELEASE_FINAL)/ancona_lsq.odb
+	$(call run_stage,$(VIEW_INPUT) HOLD_REPORT=$(RELEASE_FINAL)/hold_classes.rpt,scripts/hold_classes.tcl)
 
 # The hold slack of the final layout on the flow's extraction against the
 # sign-off's (SIGNOFF_SPEF, from a sign-off run's parasitics).
 .PHONY: hold-correlation
-hold-correlation: $(FINAL)/ancona_lsq.odb
-	$(call run_stage,$(VIEW_INPUT) SIGNOFF_SPEF=$(SIGNOFF_SPEF) HOLD_REPORT=$(FLOW_BUILD)/reports/final/hold_correlation.rpt,scripts/hold_correlation.tcl)
+hold-correlation: $(RELEASE_FINAL)/ancona_lsq.odb
+	$(call run_stage,$(VIEW_INPUT) SIGNOFF_SPEF=$(SIGNOFF_SPEF) HOLD_REPORT=$(RELEASE_FINAL)/hold_correlation.rpt,scripts/hold_correlation.tcl)

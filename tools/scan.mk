@@ -1,11 +1,10 @@
 # INPUTS
 
 RELEASE_PLATFORM ?= build/platform/asap7
-FINAL ?= build/base/final
 OWN_DIR := build/own
-OWN_NETLIST ?= $(FINAL)/ancona_lsq.v
-OWN_DEF ?= $(FINAL)/ancona_lsq.def
-OWN_SPEF ?= $(FINAL)/ancona_lsq.spef
+OWN_NETLIST ?= $(OWN_LAYOUT)/ancona_lsq.v
+OWN_DEF ?= $(OWN_LAYOUT)/ancona_lsq.def
+OWN_SPEF ?= $(OWN_LAYOUT)/ancona_lsq.spef
 OWN_SDC ?= constraints/ancona_lsq_func.sdc
 
 OWN_LEFS = $(addprefix $(RELEASE_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
