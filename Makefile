@@ -13,6 +13,11 @@ BASE_DIR := build/base
 BASE_PATCH := eco/train_disable.patch
 BASE_NETLIST := $(BASE_DIR)/synth/ancona_lsq.v
 
+# The release layout is the base after the metal-only ECO. The views, the
+# hand-off set and the own checks are taken from it.
+RELEASE_FINAL := build/eco/final
+OWN_LAYOUT ?= $(RELEASE_FINAL)
+
 -include tools/synth.mk
 -include tools/layout.mk
 -include tools/eco.mk
@@ -23,7 +28,7 @@ BASE_NETLIST := $(BASE_DIR)/synth/ancona_lsq.v
 -include tools/scan.mk
 
 .PHONY: all ci FORCE
-all: final handoff
+all: final metal-eco $(SYNTH_NETLIST) handoff
 
 
 FORCE:
@@ -181,7 +186,7 @@ check-hold-buffers-bad:
 # After a metal-only ECO, SPARES_USED names the spares that it took, which
 # then count as used and not as tied. The bad input is the same layout with
 # the centre island renamed away and one XOR2 taken from another.
-SPARES_USED ?=
+SPARES_USED ?= $(ECO_BUILD)/reports/1_edit/spares_used.txt
 SPARES_BAD := $(OWN_DIR)/spares_bad.def
 
 .PHONY: check-spares check-spares-bad
@@ -208,7 +213,7 @@ BASE_BENCH_RTL = $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(BENCH_RTL))
 .PHONY: signoff-base
 signoff-base: final $(BASE_DIR)/design.json
 	$(MAKE) --no-print-directory $(BASE_OWN_CHECKS) XCHECK_RTL="$(BASE_BENCH_RTL)" GATE_RTL="$(BASE_BENCH_RTL)" \
-	    MEMORY_GATE_RTL="$(BASE_BENCH_RTL)" TRAIN_BENCH_RUNS=
+	    MEMORY_GATE_RTL="$(BASE_BENCH_RTL)" TRAIN_BENCH_RUNS= OWN_LAYOUT=$(FINAL) SPARES_USED=
 	$(SIGNOFF) run $(BASE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/base $(SIGNOFF_FLAGS)
 
 # CI runs every target that the includes and the sections above added.

@@ -51,7 +51,7 @@ names = ["axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wd
          "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]",
          "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]",
          "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
-reason = "the writable fields (CONTROL bits 1 and 0, COUNTER_CLEAR bits 4 to 0) all lie in the lowest byte"
+reason = "the writable fields (CONTROL bits 2 to 0, of which bit 2 from release 1.2, and COUNTER_CLEAR bits 4 to 0) all lie in the lowest byte"
 
 [[allow]]
 what = "constant_output"
