@@ -23,6 +23,9 @@ R21 to R24 come from the power report of the release 1.0 sign-off and the hold
 buffers of run 08. R21 is an RTL change after the freeze. Runs 10 and 12 show
 the results.
 
+R25 to R30 come from the work on release 1.2: the CONTROL bit 2 bench, the
+base layers with spare islands (run 14) and the metal-only ECO (run 15).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 12 30 20
@@ -245,6 +248,57 @@ the results.
        delay above 0. The plan states the cause, and about 560 input hold
        buffers stay.
      - run 11, input hold paths read by interface
+   * - R25
+     - The locked ``axi`` case writes 0xFFFFFFFE to CONTROL and expects it to
+       read 0x2 afterwards. With CONTROL bit 2 read-write, the block reads
+       0x6, and the case fails with four read-back errors. The sign-off's
+       coverage and mutant checks need every bench run to pass, so they give
+       no score on the release 1.2 RTL.
+     - serious, verification
+     - None in the design, whose register follows its specification, and none
+       in the bench, which is locked. The miss is listed as open for the
+       bench, coverage, mutant and gate-level checks. The clock-gate checkers
+       accept that run only with those four errors.
+     - CONTROL bit 2 bench, runs ``apply``, ``training``, ``reset``; bench
+       run ``axi`` (fails)
+   * - R26
+     - The memory gate checker counted every flush as a training request, so
+       with bit 2 set a training that no flush asked for would have passed.
+     - minor, verification
+     - The checker carries the bit to ``clk`` as the block does and asks for
+       a training only for a flush that transferred with the bit clear.
+     - ``make memory-gate-check-train-bad``
+   * - R27
+     - The kit has no two-input multiplexer cell, which each spare island
+       must carry.
+     - minor, ECO
+     - An ``AO22x1`` with one of the island's inverters on its select pair
+       stands in for it.
+     - spare check, run 14
+   * - R28
+     - The direct mapping of the bit's patch gates the flush transfer into
+       the base's training gate. Both nets of the transfer run on M6 and M7
+       in the base, so rerouting either would change the upper masks.
+     - major, ECO
+     - The patch taps the gate's output, which lies on M2 and M3, for two
+       spare gates more. The edit refuses any tap above M5.
+     - ``make metal-eco-bad``, run 15
+   * - R29
+     - The open rows of release 1.2 are keyed by the block's name, and a row
+       under which nothing fails is an error. The base, which carries the
+       release 1.1 RTL and passes the locked bench, failed on them.
+     - minor, sign-off
+     - The base is signed off under a name of its own. Its configuration
+       includes the block's limits, which the lock then does not judge.
+     - base sign-off, run 16
+   * - R30
+     - The flow's extraction read the base's worst hold path at SS
+       (``scan_in[6]`` to the head of chain 6) at +8.9 ps, the sign-off at
+       +1.2 ps. The 8 ps hold margin was set from a gap of 5.3 ps at FF.
+     - minor, hold
+     - None in the base, which is built once. Hold at SS passes, and the ECO
+       layout reads +3.8 ps there.
+     - run 14, run 15
 
 The review also worked these cases through the plan and found them consistent:
 a store-data write against a forward read of the same entry, a drained entry

@@ -81,7 +81,7 @@ Predictor training
 CONTROL bit 2 (``train_disable``) stops the store-set predictor from training
 while flushes go on. A flush that transfers with the bit set leaves the ID
 table and its set counter as they are, and dispatch is not held for a
-training. We expect two uses:
+training. It has two uses:
 
 * Debug. The table is frozen in a known state, so the waits that dispatch is
   told follow from that state alone while the workload runs and flushes.
@@ -254,7 +254,7 @@ one input: ``drain_ready`` reaches the read enables of the four drain-copy
 macros and their read clock gates, so its setup and hold arcs are taken
 against those pins and carry their estimates.
 No output is timed through a memory, because every output comes from a
-flip-flop. We found this in a timing session on the routed netlist of run 07.
+flip-flop. A timing session on the routed netlist of run 07 showed this.
 
 Pins and supplies
 ~~~~~~~~~~~~~~~~~

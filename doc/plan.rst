@@ -21,7 +21,7 @@ address and a finished check, which is the load-buffer retire condition in the a
 coloring in "Can some of the load instructions be never globally visible due to
 store load forwarding?". The same document, in the answer that works through
 where load data comes from, describes a narrow store merged with cache bytes
-into a wider load. We forward in that way, and the cache supplies the lanes that
+into a wider load. The block forwards in that way, and the cache supplies the lanes that
 no store covers. Stores leave the queue in program order only after they retire,
 as the opening of "how are barriers/fences and acquire, release semantics
 implemented microarchitecturally?" describes for store ordering. Fences are
@@ -720,7 +720,7 @@ cells are dont_touch. The flops are not, because the tree builder must reach
 their clock pins. The spare flops are stitched with the others by location,
 which keeps chains 0 to 14 within one flop of each other.
 
-Our spare check (``make check-spares``) lists the islands and fails on any
+The spare check (``make check-spares``) lists the islands and fails on any
 island that breaks these rules, or on a point of the rows beyond 20 um. After
 an ECO it takes the list of spares used, which count as used and are no longer
 held to the tie rules.
@@ -834,7 +834,7 @@ the ends within 30 ps of their limit under 2.5 ps apart. It is not meant to
 cover anything else, so the sign-off hold slack sits a few picoseconds above
 zero.
 
-We keep at least 60 ps of setup at SS at sign-off, about 5% of the period, and
+At least 60 ps of setup at SS is kept at sign-off, about 5% of the period, and
 hold repair may not spend it. A hold buffer that would take the worst setup
 slack below 60 ps is not placed, and the repair goes on to the next pin of the
 path. The delay that a short branch needs then lands on the branch's own pins,
@@ -874,6 +874,49 @@ Latency and throughput
 The block sustains two load lookups, one store-address search, one store-data
 write and one drain every cycle. The forward latency sits at its bound, so any
 stage added to the forward path later must come out of another stage.
+
+Metal-only ECO
+--------------
+
+From release 1.2 on, a functional change after release goes in on the metals
+alone, on spare cells that the base layers carry. The base layers are built
+once, from the release 1.1 RTL, which is ``rtl/`` with the release 1.2 patch
+(``eco/train_disable.patch``) taken back out. Their spare islands are set
+out under Spare cells: a 7 by 5 grid, every row point within 20 um of an
+island, two ``clk`` scan flops and twelve gates in each island, ``cfg_clk``
+scan flops on chain 15 beside the configuration unit, and about 1% of the
+cells. The spare flops are in the chains, so chains 0 to 14 stay within one
+flop of each other. The base is signed off on its own, in a configuration
+of its own name with the block's limits and the release 1.1 bars.
+
+The ECO stage (``make metal-eco``) starts from the base's final database and
+runs in four steps:
+
+#. The edit (``eco/train_disable.tcl``) maps the patch onto the nearest
+   spares of the right kind by reconnecting pins. It adds, removes, moves
+   and resizes no cell. It taps only nets whose wires in the base lie on M5
+   and below, and stops on any other.
+#. The touched nets lose their wires and are routed again on M2 to M5, in a
+   session where every other net is held as fixed wiring.
+#. Only the touched nets' routes are spliced into the edited layout, and
+   only if they lie on M1 to M5 and the vias between them.
+#. The final stage extracts and writes the views, and the GDS is streamed
+   as for the base. The fill cells are those of the base.
+
+The ECO's masks are therefore M1 to M5 and V0 to V4 at most. M6 to M9 and V5
+to V9 stay as the base has them, and the sign-off's ``[frozen]`` table holds
+the release layout to that: its start is the base's final DEF, it keeps the
+base layers, ports, pins, pin order, outline and clock tree, and it lists M6
+to M9 and V5 to V9. The reference of the equivalence and RTL checks is the
+synthesis of the new RTL, so the patched layout is proved against the
+release 1.2 RTL.
+
+Timing repair in an ECO uses spare cells too: an island's buffers serve as
+delay, and its inverters as drivers. The CONTROL bit 2 patch needed none
+(run 15). A tap whose net runs above M5 is mapped again at another point of
+the same logic, at the cost of more spare gates: the bit's patch taps the
+output of the base's training gate rather than the flush transfer, whose
+nets run on M6 and M7.
 
 Verification
 ------------
@@ -977,14 +1020,14 @@ cycle by cycle with two LQ and two SQ entries and two addresses. Each
 counterexample becomes a bench case.
 
 Sign-off adds coverage, mutants, gate-level runs, equivalence, timing in both
-modes at both corners, the power grid and IR drop, DRC and LVS. Our own scripts
+modes at both corners, the power grid and IR drop, DRC and LVS. The project's own scripts
 cover a scan shift simulation through every chain, a four-state simulation
 in which no control output is unknown after reset, the clock-gate rule and
 the spare islands.
 
 The sign-off command does not let the testbench reach inside the block, and
 the same testbench runs on netlists that have no RTL hierarchy. The clock-gate
-rule is therefore checked by our own simulation (``make gate-check``), which
+rule is therefore checked by an own simulation (``make gate-check``), which
 repeats all twelve runs with a checker bound into the block. The checker
 follows the port events, predicts every gate of the table under Clock gates
 and compares them at every edge. The flush register is held only to its bound

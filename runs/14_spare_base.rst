@@ -19,7 +19,7 @@ each, which chain 15 takes. The islands are placed after the first global
 placement and locked, gates and ties are dont_touch, and the flops are left
 free for the tree builder. Every spare stayed where it was placed through
 placement, tree, routing and the ECO stage. Repair warned that it left the 35
-tie nets alone (RSZ-9918), since each tie drives up to 30 pins and is
+tie nets alone, since each tie drives up to 30 pins and is
 dont_touch.
 
 We built and signed off the base in a clean clone of commit 714890d with an

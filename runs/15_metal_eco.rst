@@ -81,12 +81,8 @@ special, with their wires copied as special shapes. Only the 21 nets are
 then taken from that step into the edited DEF, and only if their routes lie
 on M1 to M5 and V1 to V4 (the same target fails them when given M1 to M3).
 
-::
-
-    [INFO GRT-0014] Routed nets: 21
-    [INFO DRT-0199]   Number of violations = 0.
-    Total wire length = 505 um.
-    Total number of vias = 450.
+The router's log reports 21 nets routed, no violation after the first
+iteration, 505 um of wire and 450 vias.
 
 The touched nets, from ``build/eco/reports/1_edit/nets.rpt`` and
 ``2_route/nets.rpt`` (pins after the edit, wire length and the metals that
@@ -218,7 +214,7 @@ What failed or went unchecked
   would have rerouted a net with M6 and M7 wire. It was replaced before any
   layout was written, as described above.
 - The base's spare gates and ties are dont_touch, which refused the first
-  reconnection (ODB-0369). The edit lifts the mark for each reconnection and
+  reconnection. The edit lifts the mark for each reconnection and
   sets it again, and the final database gets the base's marks back from a
   list, since the DEF carries none.
 - The sign-off DRC deck ran on 48 of the die's 240 windows, drawn by the
