@@ -213,7 +213,8 @@ BASE_BENCH_RTL = $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(BENCH_RTL))
 .PHONY: signoff-base
 signoff-base: final $(BASE_DIR)/design.json
 	$(MAKE) --no-print-directory $(BASE_OWN_CHECKS) XCHECK_RTL="$(BASE_BENCH_RTL)" GATE_RTL="$(BASE_BENCH_RTL)" \
-	    MEMORY_GATE_RTL="$(BASE_BENCH_RTL)" TRAIN_BENCH_RUNS= OWN_LAYOUT=$(FINAL) SPARES_USED=
+	    MEMORY_GATE_RTL="$(BASE_BENCH_RTL)" MEMORY_GATE_BIND=tests/checks/lsq_memory_gate_bind_base.sv \
+	    TRAIN_BENCH_RUNS= OWN_LAYOUT=$(FINAL) SPARES_USED=
 	$(SIGNOFF) run $(BASE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/base $(SIGNOFF_FLAGS)
 
 # CI runs every target that the includes and the sections above added.

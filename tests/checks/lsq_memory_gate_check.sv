@@ -352,4 +352,3 @@ module lsq_memory_gate_check (
 
 endmodule
 
-bind ancona_lsq lsq_memory_gate_check memory_gate_check (.*);
