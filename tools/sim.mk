@@ -87,6 +87,7 @@ gate-check-bad:
 
 MEMORY_GATE_DIR := build/tb/memory_gates
 MEMORY_GATE_RTL ?= $(BENCH_RTL)
+MEMORY_GATE_BIND ?= tests/checks/lsq_memory_gate_bind.sv
 MEMORY_GATE_SIM = timeout $(GATE_TIMEOUT) poppy sim --threads 1 --cache $(MEMORY_GATE_DIR)/cache \
                   -f $(MEMORY_GATE_DIR)/files.f -v $(BENCH_CELLS) --top ancona_lsq_tb
 MEMORY_GATE_TRAIN_SIM = timeout $(GATE_TIMEOUT) poppy sim --threads 1 --cache $(MEMORY_GATE_DIR)/train_cache \
@@ -97,8 +98,8 @@ CI_TARGETS += memory-gate-check memory-gate-check-bad
 .PHONY: memory-gate-check memory-gate-check-bad
 memory-gate-check:
 	mkdir -p $(MEMORY_GATE_DIR)/logs
-	printf '%s\n' $(MEMORY_GATE_RTL) $(BENCH_SOURCES) tests/checks/lsq_memory_gate_check.sv > $(MEMORY_GATE_DIR)/files.f
-	printf '%s\n' $(MEMORY_GATE_RTL) $(TRAIN_BENCH_SOURCES) tests/checks/lsq_memory_gate_check.sv \
+	printf '%s\n' $(MEMORY_GATE_RTL) $(BENCH_SOURCES) tests/checks/lsq_memory_gate_check.sv $(MEMORY_GATE_BIND) > $(MEMORY_GATE_DIR)/files.f
+	printf '%s\n' $(MEMORY_GATE_RTL) $(TRAIN_BENCH_SOURCES) tests/checks/lsq_memory_gate_check.sv $(MEMORY_GATE_BIND) \
 	  > $(MEMORY_GATE_DIR)/train_files.f
 	@failed=0; \
 	for run in $(BENCH_RUNS) $(TRAIN_BENCH_RUNS:%=train_disable/%); do \
@@ -143,7 +144,7 @@ memory-gate-check-train-bad:
 	sed -i -f tests/cases/train_off_ignored.sed $(MEMORY_GATE_TRAIN_BAD_DIR)/rtl/lsq_violation_check.sv
 	! cmp -s rtl/lsq_violation_check.sv $(MEMORY_GATE_TRAIN_BAD_DIR)/rtl/lsq_violation_check.sv
 	printf '%s\n' $(patsubst rtl/%,$(MEMORY_GATE_TRAIN_BAD_DIR)/rtl/%,$(BENCH_RTL)) $(TRAIN_BENCH_SOURCES) \
-	  tests/checks/lsq_memory_gate_check.sv > $(MEMORY_GATE_TRAIN_BAD_DIR)/files.f
+	  tests/checks/lsq_memory_gate_check.sv $(MEMORY_GATE_BIND) > $(MEMORY_GATE_TRAIN_BAD_DIR)/files.f
 	! timeout $(GATE_TIMEOUT) poppy sim --threads 1 --cache $(MEMORY_GATE_TRAIN_BAD_DIR)/cache \
 	    -f $(MEMORY_GATE_TRAIN_BAD_DIR)/files.f -v $(BENCH_CELLS) --top train_disable_tb +test=training \
 	    +period_ns=$(BENCH_PERIOD_NS) > $(MEMORY_GATE_TRAIN_BAD_DIR)/training.log 2>&1
