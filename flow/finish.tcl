@@ -9,7 +9,11 @@ file mkdir $final $build_dir/reports/final
 write_db $final/$design.odb
 write_def $final/$design.def
 write_verilog -remove_cells [concat $fill_cells $tap_master] $final/$design.v
-write_abstract_lef -bloat_occupied_layers $final/$design.lef
+# A layout read back from DEF gains its supply pins in the abstract, so the
+# metal-only ECO writes its abstract from the edited database instead.
+if {![info exists ::env(FLOW_NO_ABSTRACT)]} {
+  write_abstract_lef -bloat_occupied_layers $final/$design.lef
+}
 
 # ROUTER CHECK
 drt::check_drc -output_file $build_dir/reports/final/drc.rpt
