@@ -44,10 +44,12 @@ $(ECO_BUILD)/3_merge.odb: $(ECO_BUILD)/3_merge.def $(ECO_BUILD)/1_edit.dont_touc
 
 # RELEASE LAYOUT
 $(ECO_FINAL)/ancona_lsq.odb: $(ECO_BUILD)/3_merge.odb flow/finish.tcl flow/reports.tcl $(FLOW_COMMON)
-	$(call run_eco,FLOW_INPUT=$<,flow/finish.tcl,final)
+	$(call run_eco,FLOW_INPUT=$< FLOW_NO_ABSTRACT=1,flow/finish.tcl,final)
 
-$(ECO_FINAL)/ancona_lsq.def $(ECO_FINAL)/ancona_lsq.v $(ECO_FINAL)/ancona_lsq.spef $(ECO_FINAL)/ancona_lsq.lef: \
-    $(ECO_FINAL)/ancona_lsq.odb ;
+$(ECO_FINAL)/ancona_lsq.def $(ECO_FINAL)/ancona_lsq.v $(ECO_FINAL)/ancona_lsq.spef: $(ECO_FINAL)/ancona_lsq.odb ;
+
+$(ECO_FINAL)/ancona_lsq.lef: $(ECO_FINAL)/ancona_lsq.odb $(ECO_BUILD)/1_edit.odb flow/eco_abstract.tcl
+	$(call run_eco,FLOW_INPUT=$(ECO_BUILD)/1_edit.odb ECO_LEF=$@,flow/eco_abstract.tcl,abstract)
 
 $(ECO_FINAL)/ancona_lsq.gds: $(ECO_FINAL)/ancona_lsq.def scripts/stream_gds.py
 	$(GDS_RUN) -rd def_file=$< -rd gds_file=$@ -rd platform=$(RELEASE_PLATFORM) -rd 'allow_empty=fake.*' \
