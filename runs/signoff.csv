@@ -8,15 +8,15 @@ ancona_lsq,bench_store_searches_per_kcycle,1000
 ancona_lsq,bench_store_writes_per_kcycle,1000
 ancona_lsq,bench_window_end_ns,1648
 ancona_lsq,bench_window_start_ns,398
-ancona_lsq,cell_area_um2,8641.06
+ancona_lsq,cell_area_um2,8657.52
 ancona_lsq,core_area_um2,21678.6
 ancona_lsq,die_area_um2,23006.9
 ancona_lsq,excepted_endpoints,0
 ancona_lsq,exceptions,1
-ancona_lsq,hold_slack_ns,0.006453
+ancona_lsq,hold_slack_ns,0.003778
 ancona_lsq,period_ns,1.25
-ancona_lsq,power_mw,53.6917
-ancona_lsq,setup_slack_ns,0.067945
-ancona_lsq,synth_cells,47138
-ancona_lsq,timed_endpoints,60286
-ancona_lsq,wire_length_um,480092
+ancona_lsq,power_mw,53.4647
+ancona_lsq,setup_slack_ns,0.094801
+ancona_lsq,synth_cells,47326
+ancona_lsq,timed_endpoints,60518
+ancona_lsq,wire_length_um,482134
