@@ -24,6 +24,7 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 13   release 1.1                      44        GDS        +67.9 s  0        +6.5 s     0         0     8,641 (53,185)
 14   spare islands, base layers       44        GDS        +92.2 s  0        +4.4 s     0         0     8,658 (53,508)
 15   metal-only ECO, release 1.2      44        GDS        +94.8 s  0        +4.2 s     0         0     8,658 (53,508)
+16   release 1.2 layout, sign-off     44        GDS        +94.8 s  0        +4.2 s     0         0     8,658 (53,508)
 ==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
@@ -67,5 +68,9 @@ Records
 * `15_metal_eco.rst`: CONTROL bit 2 of release 1.2 on the spare cells of the
   base layers, routed on M5 and below with every other net held; frozen,
   equivalence, DRC, LVS and slack of the sign-off command.
+* `16_release12_signoff.rst`: the release 1.2 layout through every check of
+  the sign-off command, with the figures recorded; the open rows of the
+  locked ``axi`` case and the views renewed after it.
 
-The picture ``ancona_lsq.png`` is the routed block of run 12.
+The picture ``ancona_lsq.png`` is the routed block of run 16, the release 1.2
+layout.

@@ -16,153 +16,174 @@ The routed block is 191.9 x 119.9 um. The two load-pipe store-data copies sit
 at the west edge, the drain copy at the south-east corner and the predictor
 at the north edge.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 4db75de. It is the same block as release 1.0, with the
-same limits, outline, macros, ports, latencies and throughput, and three
-changes:
+Release 1.2 is the release 1.1 block with one functional change made on the
+metals alone. CONTROL bit 2 (`train_disable`) is read-write and 0 after a
+configuration reset; while it is 1, a flush that transfers starts no
+predictor training, so the ID table and its set counter keep their state,
+TRAININGS does not count, and neither `disp_ready` nor `flush_valid` waits
+for a training ([doc/interface.rst](doc/interface.rst), register map and
+store-set prediction). The limits, outline, macros, ports, pin order,
+latencies and throughput are those of release 1.1.
 
-- each memory port's clock is gated with its enable in the memory wrappers
-  (an RTL change after the freeze, whose reason is the release 1.0 power
-  report: the 32x46 macro's Liberty view charges every clock edge;
-  [runs/12_memory_clock_gates.rst](runs/12_memory_clock_gates.rst));
-- each scan chain is stitched again along the clock tree once it is built,
-  so a scan hop's capture flop is clocked no later than its launch flop
-  within a subtree ([runs/10_scan_order.rst](runs/10_scan_order.rst));
-- hold repair keeps 60 ps of setup at SS, so a short branch's hold buffer
-  goes on its own pins
-  ([runs/11_hold_repair_setup.rst](runs/11_hold_repair_setup.rst)).
+The layout is built in two parts:
 
-`make signoff` with the release bars (`SIGNOFF_FLAGS=--release`), run in a
-clean clone of 4db75de with an empty build folder, ended in SIGNOFF PASS with
-30 checks passed, the lock and the goals of power and setup among them, and
-every own check passing and each failing on its bad input
-([runs/13_release.rst](runs/13_release.rst)). CI passed on the same commit.
-The hand-off set is built by `make handoff` (part of `make all`) into
-build/handoff, with a manifest; the integration notes describe it. The
-commits after 4db75de add the release record, this README and a flat read
-of the hand-off set (`make flat-read`); none changes the design, the layout
-or the sign-off configuration.
+- the base layers, from the release 1.1 RTL (`rtl/` with
+  `eco/train_disable.patch` taken back out), with 35 islands of spare cells
+  on a 7 by 5 grid: 531 cells, 0.99% of the block, every row point within
+  18.8 um of an island ([runs/14_spare_base.rst](runs/14_spare_base.rst));
+- the metal-only ECO (`make metal-eco`), which maps the patch onto nine
+  spares of three islands by reconnecting pins, routes the 21 touched nets
+  on M2 to M5 with every other net held, and writes the release layout to
+  build/eco/final ([runs/15_metal_eco.rst](runs/15_metal_eco.rst)).
 
-Release 1.0 is commit ad1aaff. No tag names it. It builds as it did: clone
-the repository, check out ad1aaff, and run
-`make signoff SIGNOFF_FLAGS=--release` with an empty build folder; its README
-gives its figures. Built that way beside the lock after release 1.1, it
-passed again with 30 checks, the lock among them, and the same figures
-(86.15 mW, setup +37.8 ps at SS, hold +6.9 ps at FF; see the release 1.1
-record).
+The sign-off configuration holds the release layout to the base with a
+`[frozen]` table (M6 to M9 and V5 to V9 listed) and proves it against the
+synthesis of the release 1.2 RTL. Run 16 passed every check of the layout
+([runs/16_release12_signoff.rst](runs/16_release12_signoff.rst)):
+
+| frozen figure | release 1.2 |
+|---|---|
+| cells added, removed, moved, resized | 0, 0, 0, 0 |
+| nets rerouted | 21 |
+| base layers, ports, pins, pin order, outline, clock tree | 0 changes |
+| M6, M7, M8, M9, V5, V6, V7, V8, V9 | 0 changes |
+
+Release 1.2 is not signed off. The locked bench's `axi` case writes
+0xFFFFFFFE to CONTROL and expects it to read 0x2, and the new bit reads
+back 1, so that run fails with four read-back errors on the RTL and on both
+netlists. The sign-off then gives no coverage or mutant score. These four
+items stand open in `signoff/pending` (review row R25): the register follows
+its specification, and the bench is locked. With them open, a run without
+`--release` ends in SIGNOFF OPEN at best, and a release run cannot pass.
+The bit has its own bench (`make train-disable`, three runs, and an
+`[[extra_bench]]` of the sign-off), which every other check passes.
+
+The base layers were signed off on their own in a clean clone with the
+release bars: SIGNOFF PASS, 29 checks (run 14, commit 714890d).
+
+Release 1.1 is commit 4db75de and release 1.0 is commit ad1aaff. No tag
+names either. Each builds as it did: clone the repository, check out the
+commit, and run `make signoff SIGNOFF_FLAGS=--release` with an empty build
+folder beside the lock; the README of each commit gives its figures, and
+runs 09 and 13 record their release runs. Release 1.0 was built that way
+again after release 1.1 and passed with 30 checks.
 
 ## Targets and results
 
-Figures come from run 13, the release run at commit 4db75de, which repeated
-every recorded figure of run 12
-([runs/12_memory_clock_gates.rst](runs/12_memory_clock_gates.rst)) exactly.
-Release 1.0 figures come from its release run (run 09). Sign-off figures are
-the command's own. Every figure that passes a memory rests on the
-memories' typical-only Liberty views with a 10% derate and is an estimate.
+Release 1.2 figures come from run 16, the whole sign-off run of the release
+1.2 layout at commit 1b82252, which also wrote `runs/signoff.csv`; release
+1.1 figures come from its release run (run 13). Sign-off figures are the
+command's own. Every figure that passes a memory rests on the memories'
+typical-only Liberty views with a 10% derate and is an estimate.
 
-| target | specification | release 1.0 | release 1.1 | by |
+| target | specification | release 1.1 | release 1.2 | by |
 |---|---|---|---|---|
-| power in the workload window at TT | at most 65 mW (release 1.1) | 86.15 mW | 53.69 mW | sign-off, goal |
-| core clock, setup at SS (0.63 V, 100 C, 5% OCV, 40 ps) | 1.25 ns met, at least +60 ps (release 1.1) | +37.8 ps | +67.9 ps | sign-off, `func`, goal |
-| hold buffers | at most 1,500 (release 1.1) | 3,373 | 784 | own check |
-| hold at FF (8 ps) | met in both modes | +6.9 ps | +6.5 ps | sign-off, both modes |
+| power in the workload window at TT | at most 65 mW | 53.69 mW | 53.46 mW | sign-off, goal |
+| core clock, setup at SS (0.63 V, 100 C, 5% OCV, 40 ps) | 1.25 ns met, at least +60 ps | +67.9 ps | +94.8 ps | sign-off, `func`, goal |
+| hold at FF (8 ps) | met in both modes | +6.5 ps | +4.2 ps | sign-off, both modes |
+| hold at SS | met in both modes | +20.9 ps | +3.8 ps | sign-off, both modes |
+| hold buffers | at most 1,500 | 784 | 731 | own check |
+| frozen against the base | no cell added, removed, moved or resized; M6 to M9, V5 to V9 unchanged | n/a | met | sign-off, `frozen` |
 | configuration clock | 2.5 ns, synchronous | met | met | sign-off |
-| scan shift, `scan_en` timed | 10 ns | +3,905 ps | +3,810 ps | sign-off, `shift` |
+| scan shift, `scan_en` timed | 10 ns | +3,810 ps | +3,837 ps | sign-off, `shift` |
 | load address to forwarded data | at most 5 cycles | 5 edges | 5 edges | bench, latency run |
 | store address to flush | at most 5 cycles | 4 edges | 4 edges | bench, latency run |
-| throughput per 1,000 cycles: load lookups, store searches, store-data writes, drains | 2000, 1000, 1000, 1000 | met | 2000, 1000, 1000, 1000 | bench, workload run |
-| cells | about 47,000 | 47,143 synthesized, 55,657 routed | 47,138 synthesized, 53,185 routed | synthesis, sign-off |
-| standard-cell area | none set | 8,799.8 um2 | 8,641.1 um2 | sign-off |
-| macros | 13, no withdrawn macro | 12 x 32x46, 1 x 256x64 | the same, behind 25 clock gates | own check |
-| SLVT share | at most 32% | 0.45% | 0.43% | own check |
+| throughput per 1,000 cycles: load lookups, store searches, store-data writes, drains | 2000, 1000, 1000, 1000 | met | met | bench, workload run |
+| cells | about 47,000 | 47,138 synthesized, 53,185 routed | 47,326 synthesized, 53,508 routed with 531 spares | synthesis, sign-off |
+| standard-cell area | none set | 8,641.1 um2 | 8,657.5 um2 | sign-off |
+| spare cells | islands within 20 um of every row point, about 1% | none | 35 islands, 531 cells, 18.8 um, 9 used | own check |
+| macros | 13, no withdrawn macro | 12 x 32x46, 1 x 256x64 | the same | own check |
+| SLVT share | at most 32% | 0.43% | 0.47% | own check |
 | outline | 1.6:1 at 46% starting utilization, die at most 23,007 um2 | die 191.916 x 119.880 um | the same | layout, sign-off |
-| static IR drop | 3% per rail | 1.84% VDD, 2.36% VSS | 1.18% VDD, 1.25% VSS | sign-off |
+| static IR drop | 3% per rail | 1.18% VDD, 1.25% VSS | 1.18% VDD, 1.25% VSS | sign-off |
 | layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7 | the same | sign-off |
-| scan | 16 chains, 0 to 14 on `clk` within 1% | 760 to 761 flops | 760 to 761 flops, chain 15 holds 55 `cfg_clk` flops | own check |
-| clock trees | one per clock, balanced | means 9.5 ps apart at SS | means 3.0 ps apart at SS, 12.4 ps at FF, skew 53 ps | own check |
+| scan | 16 chains, 0 to 14 on `clk` within 1% | 760 to 761 flops, chain 15 of 55 | 764 to 765 flops, chain 15 of 61 | own check |
+| clock trees | one per clock, balanced | means 3.0 ps apart at SS, 12.4 ps at FF, skew 53 ps | means 2.7 ps apart at SS, 8.1 ps at FF, skew 63 ps | own check |
 | DRC, LVS | no error beyond a stock block's | 0 and 0 | 0 and 0 | sign-off |
+| testbench, coverage, mutants | locked bench passes; 85% of mutants, 70% of control | met | open: locked `axi` case fails on CONTROL bit 2, no scores | sign-off |
 
 ## Status
 
-Signed off: no sign-off item is pending, and release 1.1 passed with the
-release bars and the goals of power and setup. CI (`.ci/run` in a clean clone
-with an empty HOME) passed in 13 minutes at commit 4db75de.
+Not signed off: the four items of the locked `axi` case stand open
+(above). Every other sign-off check of the release 1.2 layout passed in
+run 16, and the base layers passed the whole sign-off with the release
+bars in run 14.
 
 Closed:
 
-- specification, interface, integration notes with the hand-off section,
-  review table (R1 to R24), rebank note with the memory clocking, and protocol
-  models in [doc/](doc/);
-- full RTL at `LQ_DEPTH` 44, frozen at commit fa8ac24 (the depth nearest the
-  planned 47,000 cells, [runs/01_depth_sweep.rst](runs/01_depth_sweep.rst)),
-  with the memory clock gates added after the freeze (commit 3c8570b); the
-  outline is fixed at die 191.916 x 119.880 um and core 187.596 x 115.560 um,
-  3474 sites by 428 rows;
-- the self-checking bench (twelve runs), coverage and mutants at their bars,
-  the clock-gate check and the memory clock-gate check, which hold every gate
-  to the rules in the specification on all twelve runs;
-- constraints for `func` and `shift` (with `scan_en` timed in `shift`),
-  synthesis, floorplan, power grid, scan, clock trees with the gated memory
-  clocks, routing, ECO stage, GDS and the hand-off set with its manifest
-  (`make handoff`);
-- power 53.69 mW against 86.15 mW, 784 hold buffers against 3,373, and
-  setup at SS +67.9 ps against +37.8 ps;
-- the own checks: scan shift through every chain, four-state reset
-  simulation, both clock-gate checks, SLVT share, clock-tree balance,
-  withdrawn macro and the hold-buffer count, each with a bad input that
-  fails;
-- the Murphi models of the port protocol and of the pipeline, with a progress
-  check in the pipeline model (`make model`, `make model-bad`, at commit
-  5be69e4; [doc/protocol_models.rst](doc/protocol_models.rst)).
+- specification, interface, integration notes with the hand-off section
+  and the use of CONTROL bit 2, review table (R1 to R30), rebank note, and
+  protocol models in [doc/](doc/); the plan's metal-only ECO section;
+- full RTL at `LQ_DEPTH` 44, frozen at commit fa8ac24, with the memory clock
+  gates (commit 3c8570b) and CONTROL bit 2 (commit 8101999, its diff in
+  `eco/train_disable.patch`) added after the freeze; the outline is fixed at
+  die 191.916 x 119.880 um and core 187.596 x 115.560 um, 3474 sites by 428
+  rows;
+- the self-checking bench (twelve runs), the CONTROL bit 2 bench (three
+  runs) with its bad input, the clock-gate check and the memory clock-gate
+  check, which now also follows the bit;
+- constraints for `func` and `shift`, synthesis of both RTLs, floorplan,
+  power grid, spare islands, scan, clock trees, routing, the hold ECO stage,
+  the metal-only ECO stage with its two guards (`make metal-eco-bad`), GDS
+  and the hand-off set with its manifest (`make handoff`), its LEF unchanged
+  from release 1.1;
+- the own checks, each with a bad input that fails: scan shift through every
+  chain, four-state reset simulation, both clock-gate checks, SLVT share,
+  clock-tree balance, withdrawn macro, hold-buffer count, spare cells and
+  the listed bench miss;
+- the Murphi models of the port protocol and of the pipeline
+  (`make model`, `make model-bad`, at commit 5be69e4).
 
 Open:
 
-- the bench does not catch the surviving control mutant (see below), so the
-  clock-gate rule is checked by the own clock-gate check, which fails on
-  another faulty gate enable instead.
+- `bench`, `gatesim`, `coverage` and `mutants`: the locked `axi` case
+  expects CONTROL to read 0x2 after a write of 0xFFFFFFFE, and bit 2 reads
+  back 1 (review row R25). Only a change of the locked case, or of the
+  specification of bit 2, can close it. Until then the sign-off scores no
+  coverage or mutants on the release 1.2 RTL;
+- the release run of release 1.2 with the release bars, which the open items
+  fail.
 
 Known weaknesses, listed so that they are not lost:
 
-- about 560 hold buffers sit on the input paths: every input has a minimum
+- most hold buffers sit on the input paths (557 of release 1.1's 784; the
+  731 of release 1.2 were not classed again): every input has a minimum
   external delay of 0, and the derates put the two clocks of an input's hold
-  check about 24 ps apart at FF; the port registers lie within 13 ps of the
-  mean arrival, and the limits allow no minimum input delay above 0, so
-  neither remedy removes them (review row R24);
-- hold at FF rests on the flow's 8 ps margin, set from a measured gap of at
-  most 5.3 ps between the flow's extraction and the sign-off's (run 07);
-- setup at SS sits 7.9 ps above the 60 ps goal; the floor in hold
-  repair works on estimated wires, and nothing but the sign-off checks the
-  extracted result against it;
-- the scan order is made on estimated clock arrivals, and the floorplan check
-  reads the placed DEF from before it, so only the scan trace on the final
-  netlist checks the reordered chains;
-- the memory clock-gate check takes the forward decision and the predictor's
-  training handshake from inside the block, and runs in `func` only;
-- synthesis warns that the drain copy's bank-select flop gives an unknown
-  `drain_mask` from power-up since the gates went in; the four-state check
-  passes because it judges control outputs, and the sign-off's netlist
-  simulations from random starts passed;
+  check about 24 ps apart at FF; the limits allow no minimum input delay
+  above 0 (review row R24);
+- hold at SS fell to +3.8 ps in the base layers, on a scan input path that
+  the flow read 7.7 ps better than the sign-off (review row R30); the flow's
+  8 ps hold margin was set at FF;
+- the two equivalent mutants of release 1.1 (the wrap compare of store-queue
+  entry 5's allocation range, and the reset of `retire.port_valid`) stay
+  unproved; mutants of the release 1.2 RTL were scored only in a scratch
+  copy without the `axi` run (30 of 30 and 19 of 20 at the default draw,
+  none in the new logic; in another draw one mutant of the new logic, caught
+  only by the CONTROL bit 2 bench); with the release bars the sign-off reads
+  no extra bench, so such a mutant would count against the locked bench
+  alone;
+- the memory clock-gate check takes the forward decision, the predictor's
+  training handshake and CONTROL bit 2 from inside the block, and runs in
+  `func` only;
+- the ECO maps the patch onto the base's synthesis names; a base built from
+  another synthesis stops the edit, and the patch must be mapped again;
+- the spare check measures reach in straight lines (26.4 um along the
+  routing directions), does not check that the spares stay fixed, and the
+  spare flops are not dont_touch, so repair could resize one;
+- the sign-off's DRC deck reads 48 of the die's 240 windows, so not every
+  new ECO wire need have been under it; the router's check of the whole
+  layout found none;
+- the base configuration goes by its own name, so the lock does not judge
+  which limits it includes (review row R29);
+- the reference model still masks CONTROL to two bits, so the case generator
+  would write the old `axi` expectation;
+- the scan order is made on estimated clock arrivals, the scan shift
+  simulation runs without cell delays, and the clock-tree balance reads a
+  few picoseconds apart by the flow, the own check and the sign-off;
 - the IR check counts each memory at its Liberty power plus the
-  specification's 1.2 mW (about 5.6 mW for a 32x46 macro), where the
-  requirements assume 1.2 mW; the limit holds under that load;
-- two mutants survive, and the bars hold (29 of 30, 19 of 20): one fixes the
-  wrap compare of store-queue entry 5's allocation range, which changes
-  nothing that the block can reach after a reset, and one, drawn since the
-  memory gates went in, drops the reset of `retire.port_valid`, which clears
-  without it because `ret_ready` is low whenever `rst` is high; the sign-off
-  command proves neither within its time limit, and no test can tell either
-  apart from the design;
-- the bench never squashes at a store without the loads younger than it,
-  which the integration notes rule out; the RTL kills a discarded store's
-  check only through its matched loads, which is the same under that rule;
-- the Murphi models are cut down to finish in five minutes; the progress
-  check follows one fixed behaviour of the neighbours, and the ports model
-  relies on its deadlock check;
-- the scan shift simulation runs without cell delays; shift timing is the
-  sign-off command's;
-- the clock-tree balance reads a few picoseconds apart by the flow, the own
-  check and the sign-off command, a difference that was not traced;
+  specification's 1.2 mW, where the requirements assume 1.2 mW;
 - the Liberty views are estimates, because the memories have typical-only
   views, and the GDS and SPEF are not committed;
 - the store-set predictor is about 11,300 cells against the plan's 6,500.
@@ -174,18 +195,21 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command on the sources (lock, design, bench, coverage,
-mutants), the two clock-gate checks, synthesis, the layout through global
-placement with its checks, the proof that the placed netlist equals the RTL
-and the early constraint check.
+mutants, with the open rows of the locked `axi` case), the two clock-gate
+checks, the CONTROL bit 2 bench, synthesis of both RTLs, the base layout
+through global placement with its checks, the proof that the placed netlist
+equals the base RTL and the early constraint check.
 
 | target | what it does |
 |---|---|
-| `make all` | synthesis to GDS and the hand-off set in build/handoff with its manifest |
+| `make all` | both syntheses, the base layout to GDS in build/base, the metal-only ECO to build/eco/final, and the hand-off set in build/handoff with its manifest |
 | `make signoff` | `make all`, the own checks and the whole sign-off run; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
 | `make handoff-update` | copies the LEF, Liberty and SDC views of a new layout into views/ |
-| `make bench` | the twelve bench runs |
+| `make bench` | the twelve runs of the locked bench (`axi` fails on CONTROL bit 2) |
+| `make train-disable`, `make train-disable-bad` | the three runs of the CONTROL bit 2 bench, and its failing copy |
+| `make signoff-base` | the base layout, its own checks on the base RTL and layout, and the sign-off of the base under its own name |
 | `make model`, `make model-bad` | the two Murphi models, and the pipeline model's failing copy (needs rumur; outside CI) |
-| `make own-checks` | the project's own checks and their bad-input runs, the hold-buffer count among them |
+| `make own-checks` | the project's own checks and their bad-input runs, the hold-buffer count and the spare cells among them |
 | `make hold-classes`, `make hold-correlation` | hold buffers by class, and hold slack on the flow's against the sign-off's extraction |
 | `make flat-read` | the hand-off set read flat in OpenSTA at SS and at FF, as the parent reads it |
 | `make metal-eco`, `make metal-eco-bad` | the metal-only ECO of release 1.2 (CONTROL bit 2 on spare cells) on the base layout in build/base, written to build/eco/final, and its two guards failing on bad inputs |
@@ -202,14 +226,15 @@ withdrawn 64x64 two-port macro, and every step reads that copy.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog of the block, one module per file |
+| eco/ | the functional patch of release 1.2 and its mapping onto the spare cells |
 | tb/ | the testbench, the clock-gate checker, the four-state reset bench and the macro models |
 | model/ | the Python reference model, the case generator and the Murphi models |
-| tests/ | directed cases, bad inputs of the own checks, the scan shift bench, the memory clock-gate checker |
+| tests/ | directed cases, bad inputs of the own checks, the scan shift bench, the memory clock-gate checker, the CONTROL bit 2 bench, the listed bench miss |
 | constraints/ | SDC of the `func` and `shift` modes |
 | flow/ | the layout scripts, by stage |
 | scripts/ | the release set-up script, the own checks and the hand-off scripts |
 | tools/ | everything that names the four tools |
-| signoff/ | the sign-off configuration, the specification's limits and the pending list |
+| signoff/ | the sign-off configurations of the release and of the base, their shared part, the specification's limits and the pending list |
 | doc/ | specification, interface, integration notes, review table, protocol models, rebank note |
 | runs/ | the run table, run records and sign-off excerpts |
 | views/ | LEF, Liberty (SS, FF) and SDC of the signed-off layout, generated by `make handoff-update` |
