@@ -1008,10 +1008,12 @@ all on that read-back. The other eleven runs pass. The case and the bench stay
 as they are and so does the RTL, so the run stays in as a failing run. While
 it fails, the sign-off command reports the bench check as failed and gives no
 score for coverage or mutants (it reports both as errors on their item
-``run``). ``make gate-check`` and ``make memory-gate-check`` fail on the same
-run, and ``make memory-gate-check-bad`` stops at its count of passing runs.
-The checkers themselves pass on every run. The read-back of bit 2 is checked
-by the new bench instead.
+``run``), and the gate-level runs of ``axi`` fail the same way. These items
+stand open in ``signoff/pending``. ``make gate-check`` and
+``make memory-gate-check`` accept ``axi`` as a listed miss
+(``tests/known/bench_misses.txt``) only while every error it prints is that
+read-back, and fail on any other; the checkers themselves must pass on every
+run. The read-back of bit 2 is checked by the new bench instead.
 
 The ordering rules and the port protocol are model-checked in Murphi before the
 queue RTL is written, by ``make model`` outside CI. Model ``lsq_ports`` covers
