@@ -145,6 +145,16 @@ CI_TARGETS += signoff-ci early
 signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 
+# The release 1.2 RTL gets no coverage or mutant score while the locked axi
+# case fails on CONTROL bit 2, so CI also scores the base RTL, which is the
+# whole block but that bit.
+.PHONY: signoff-ci-base
+CI_TARGETS += signoff-ci-base
+
+signoff-ci-base: $(BASE_DIR)/design.json $(BASE_NETLIST)
+	$(SIGNOFF) run signoff/ancona_lsq_base.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	    --out build/signoff/ci_base
+
 # The base layers carry the release 1.1 RTL, so their own checks leave out
 # those of CONTROL bit 2.
 BASE_OWN_CHECKS := check-withdrawn check-withdrawn-layout scan-shift scan-shift-bad check-vt check-vt-bad \
