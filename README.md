@@ -195,7 +195,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command on the sources (lock, design, bench, coverage,
-mutants, with the open rows of the locked `axi` case), the two clock-gate
+mutants, with the open rows of the locked `axi` case) and on the base RTL,
+where coverage and mutants are scored (`make signoff-ci-base`), the two clock-gate
 checks, the CONTROL bit 2 bench, synthesis of both RTLs, the base layout
 through global placement with its checks, the proof that the placed netlist
 equals the base RTL and the early constraint check.
