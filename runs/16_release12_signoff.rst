@@ -116,5 +116,29 @@ What went unchecked
 - No coverage or mutant score exists for the release 1.2 RTL, because the
   sign-off scores neither while a bench run fails. The CONTROL bit 2 bench
   counts for both once they run.
-- The base's sign-off under its own name was not part of this run; run 14
-  holds it, and a run of ``make signoff-base`` at commit d2acfc4 repeats it.
+- The base's sign-off was not part of this run. It ran separately, below.
+
+The base under its own name
+---------------------------
+
+The base configuration now goes by the name ``ancona_lsq_base``, because
+the open rows above are keyed by the block's name and fail a run in which
+nothing fails under them (review row R29). A clean clone of commit d2acfc4
+ran ``make signoff-base SIGNOFF_FLAGS=--record`` from an empty build folder,
+which also wrote the base's rows of ``runs/signoff.csv``. It built the same
+base layout as run 14 and ended in SIGNOFF PASS with 28 checks (the lock
+judged two items, not the included limits; ``rebuilt`` does not apply to the
+base, which is not handed off)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  goals        9 of 9 items passed
+    SIGNOFF PASS ancona_lsq_base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal run 14's: power 53.46 mW, setup +92.2 ps at SS, hold
++4.4 ps at FF and +1.2 ps at SS, 731 hold buffers, and the base's own checks
+passed with each bad input refused.

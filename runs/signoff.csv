@@ -20,3 +20,24 @@ ancona_lsq,setup_slack_ns,0.094801
 ancona_lsq,synth_cells,47326
 ancona_lsq,timed_endpoints,60518
 ancona_lsq,wire_length_um,482134
+ancona_lsq_base,bench_cycles,1348
+ancona_lsq_base,bench_drains_per_kcycle,1000
+ancona_lsq_base,bench_load_forward_latency_cycles,5
+ancona_lsq_base,bench_load_lookups_per_kcycle,2000
+ancona_lsq_base,bench_store_flush_latency_cycles,4
+ancona_lsq_base,bench_store_searches_per_kcycle,1000
+ancona_lsq_base,bench_store_writes_per_kcycle,1000
+ancona_lsq_base,bench_window_end_ns,1648
+ancona_lsq_base,bench_window_start_ns,398
+ancona_lsq_base,cell_area_um2,8657.52
+ancona_lsq_base,core_area_um2,21678.6
+ancona_lsq_base,die_area_um2,23006.9
+ancona_lsq_base,excepted_endpoints,0
+ancona_lsq_base,exceptions,1
+ancona_lsq_base,hold_slack_ns,0.00121
+ancona_lsq_base,period_ns,1.25
+ancona_lsq_base,power_mw,53.464
+ancona_lsq_base,setup_slack_ns,0.092204
+ancona_lsq_base,synth_cells,47138
+ancona_lsq_base,timed_endpoints,60514
+ancona_lsq_base,wire_length_um,481782
