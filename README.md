@@ -61,7 +61,8 @@ The bit has its own bench (`make train-disable`, three runs, and an
 `[[extra_bench]]` of the sign-off), which every other check passes.
 
 The base layers were signed off on their own in a clean clone with the
-release bars: SIGNOFF PASS, 29 checks (run 14, commit 714890d).
+release bars: SIGNOFF PASS, 29 checks (run 14, commit 714890d), and again
+under the base's own name at commit d2acfc4 with 28 checks (run 16).
 
 Release 1.1 is commit 4db75de and release 1.0 is commit ad1aaff. No tag
 names either. Each builds as it did: clone the repository, check out the
