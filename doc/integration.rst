@@ -284,22 +284,26 @@ above. Beyond those, the parent must keep the following.
   document describes under Resets.
 * ``scan_in`` and ``scan_out`` carry 16 chains, which shift while
   ``scan_en`` is high. Chains 0 to 14 shift on ``clk`` and chain 15 on
-  ``cfg_clk``. The scan flops have only an inverted output, so a chain with
-  an odd number of flops delivers its data inverted at ``scan_out``.
+  ``cfg_clk``. The scan flops have only an inverted output, so whether a
+  chain delivers its data inverted at ``scan_out`` depends on the flops and
+  inverters along it. The table below gives it chain by chain.
 
-The chains of the routed netlist of run 12 (commit b2df376), as the scan
-shift check traces them, are below. The chains are stitched again along the
-clock tree since run 10, so which chains invert differs from release 1.0.
+The chains of the release 1.2 netlist (run 16, commit 1b82252), as the scan
+shift check traces them, are below. Each chain 0 to 14 holds two spare flops
+of an island or more, which shift like the others, and chain 15 holds the
+six ``cfg_clk`` spare flops, one of which carries CONTROL bit 2 since the
+ECO. The chains are stitched again along the clock tree, so which chains
+invert differs from release 1.1.
 
-=================== ============= ======= =====================
-chains              clock         flops   ``scan_out`` inverted
-=================== ============= ======= =====================
-0 to 2, 6, 11 to 13 ``clk``       760     no
-3 to 5, 8 to 10     ``clk``       760     yes
-7                   ``clk``       761     no
-14                  ``clk``       761     yes
-15                  ``cfg_clk``   55      no
-=================== ============= ======= =====================
+======================== ============= ======= =====================
+chains                   clock         flops   ``scan_out`` inverted
+======================== ============= ======= =====================
+0, 5                     ``clk``       764     no
+10                       ``clk``       764     yes
+3, 7 to 9, 12            ``clk``       765     no
+1, 2, 4, 6, 11, 13, 14   ``clk``       765     yes
+15                       ``cfg_clk``   61      yes
+======================== ============= ======= =====================
 
 Release set-up script
 ~~~~~~~~~~~~~~~~~~~~~
