@@ -25,6 +25,7 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 14   spare islands, base layers       44        GDS        +92.2 s  0        +4.4 s     0         0     8,658 (53,508)
 15   metal-only ECO, release 1.2      44        GDS        +94.8 s  0        +4.2 s     0         0     8,658 (53,508)
 16   release 1.2 layout, sign-off     44        GDS        +94.8 s  0        +4.2 s     0         0     8,658 (53,508)
+17   release 1.2, release run         44        GDS        +94.8 s  0        +4.2 s     0         0     8,658 (53,508)
 ==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
@@ -71,6 +72,8 @@ Records
 * `16_release12_signoff.rst`: the release 1.2 layout through every check of
   the sign-off command, with the figures recorded; the open rows of the
   locked ``axi`` case and the views renewed after it.
+* `17_release.rst`: ``make signoff`` with the release bars in a clean clone
+  of the release 1.2 candidate, which fails on the locked ``axi`` case alone.
 
 The picture ``ancona_lsq.png`` is the routed block of run 16, the release 1.2
 layout.

@@ -50,6 +50,14 @@ synthesis of the release 1.2 RTL. Run 16 passed every check of the layout
 | base layers, ports, pins, pin order, outline, clock tree | 0 changes |
 | M6, M7, M8, M9, V5, V6, V7, V8, V9 | 0 changes |
 
+The release 1.2 candidate is commit 71dbdfc. Its release run (`make signoff
+SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder, beside
+the lock) passed 27 checks, lock, rebuilt, record and frozen among them, and
+every own check with its bad input, and ended in SIGNOFF FAIL on the locked
+`axi` case alone ([runs/17_release.rst](runs/17_release.rst)). CI passed on
+the same commit. The commits after it add the release record and this
+paragraph.
+
 Release 1.2 is not signed off. The locked bench's `axi` case writes
 0xFFFFFFFE to CONTROL and expects it to read 0x2, and the new bit reads
 back 1, so that run fails with four read-back errors on the RTL and on both
@@ -145,7 +153,8 @@ Open:
   specification of bit 2, can close it. Until then the sign-off scores no
   coverage or mutants on the release 1.2 RTL;
 - the release run of release 1.2 with the release bars, which the open items
-  fail.
+  fail (run 17, commit 71dbdfc: 27 checks passed, bench, coverage, mutants
+  and gatesim failed on the `axi` case alone).
 
 Known weaknesses, listed so that they are not lost:
 
