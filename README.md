@@ -82,7 +82,8 @@ again after release 1.1 and passed with 30 checks.
 ## Targets and results
 
 Release 1.2 figures come from run 16, the whole sign-off run of the release
-1.2 layout at commit 1b82252, which also wrote `runs/signoff.csv`; release
+1.2 layout at commit 1b82252, which also wrote `runs/signoff.csv`, and run
+17, the release run at 71dbdfc, repeated them exactly; release
 1.1 figures come from its release run (run 13). Sign-off figures are the
 command's own. Every figure that passes a memory rests on the memories'
 typical-only Liberty views with a 10% derate and is an estimate.
