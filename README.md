@@ -66,17 +66,17 @@ items stand open in `signoff/pending` (review row R25): the register follows
 its specification, and the bench is locked. With them open, a run without
 `--release` ends in SIGNOFF OPEN at best, and a release run cannot pass.
 The bit has its own bench (`make train-disable`, three runs, and an
-`[[extra_bench]]` of the sign-off), which every other check passes.
+`[[extra_bench]]` of the sign-off), which passes.
 
 The base layers were signed off on their own in a clean clone with the
 release bars: SIGNOFF PASS, 29 checks (run 14, commit 714890d), and again
 under the base's own name at commit d2acfc4 with 28 checks (run 16).
 
 Release 1.1 is commit 4db75de and release 1.0 is commit ad1aaff. No tag
-names either. Each builds as it did: clone the repository, check out the
-commit, and run `make signoff SIGNOFF_FLAGS=--release` with an empty build
-folder beside the lock; the README of each commit gives its figures, and
-runs 09 and 13 record their release runs. Release 1.0 was built that way
+names either. Each is built from its commit: clone the repository, check
+out the commit, and run `make signoff SIGNOFF_FLAGS=--release` with an empty
+build folder beside the lock, as runs 09 and 13 did; the README of each
+commit gives its figures. Neither was rebuilt in the release 1.2 work. Release 1.0 was built that way
 again after release 1.1 and passed with 30 checks.
 
 ## Targets and results
