@@ -224,6 +224,10 @@ class LoadStoreQueue:
     def predictor_enable(self):
         return bool(self.control & 2)
 
+    @property
+    def train_disable(self):
+        return bool(self.control & 4)
+
     # TIME
 
     def advance(self, edge):
@@ -401,6 +405,8 @@ class LoadStoreQueue:
         self.flush_state = FLUSH_SENT
         self.flushes.append((edge, self.flush_rob_tag, self.lq_index(self.flush_load)))
         self.counters[COUNTER_VIOLATIONS] += 1
+        if self.train_disable:
+            return
         self.counters[COUNTER_TRAININGS] += 1
         self.predictor.train(*self.flush_preds)
 
@@ -504,7 +510,7 @@ class LoadStoreQueue:
             return
         address &= 0xFFC
         if address == REG_CONTROL:
-            self.control = data & 0x3
+            self.control = data & 0x7
         elif address == REG_COUNTER_CLEAR:
             for counter in range(5):
                 if (data >> counter) & 1:
