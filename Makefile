@@ -69,9 +69,12 @@ $(BASE_NETLIST): $(BASE_DIR)/rtl.sum FORCE
 endif
 
 # The sign-off design of the base lists the base RTL in place of rtl/.
+# The base RTL leaves out CONTROL bit 2, so its bench leaves out the bit's case.
 $(BASE_DIR)/design.json: design.json $(BASE_DIR)/rtl.sum
-	sed 's|"rtl/|"$(BASE_DIR)/rtl/|' $< > $@
-	! grep -q '"rtl/' $@
+	sed 's|"rtl/|"$(BASE_DIR)/rtl/|' $< | python3 -c 'import json, sys; design = json.load(sys.stdin); \
+	  bench = design["bench"]; bench["plusargs"] = [run for run in bench["plusargs"] if "$(BENCH_CASE).hex" not in run]; \
+	  json.dump(design, sys.stdout, indent=2)' > $@
+	! grep -q '"rtl/\|$(BENCH_CASE).hex' $@
 
 # HAND-OFF
 # The whole set is written to build/handoff from the final database, with a
@@ -163,6 +166,37 @@ BASE_OWN_CHECKS := check-withdrawn check-withdrawn-layout scan-shift scan-shift-
     check-spares check-spares-bad bench-outcome-bad
 own-checks: $(BASE_OWN_CHECKS) memory-gate-check-train-bad train-disable train-disable-bad
 
+# CONTROL BIT 2 CASE
+# The main bench plays a case from the reference model that sets and
+# clears train_disable around flushes. The sign-off lists it among the
+# bench runs. Its bad input is the base RTL, where the bit does nothing, so
+# the case's own checks must fail there.
+BENCH_CASE := train_disable
+BENCH_CASE_ARGS := +test=predictor +case=tests/cases/$(BENCH_CASE).hex
+BASE_BENCH_DIR := $(BASE_DIR)/tb
+
+.PHONY: bench-case bench-case-bad
+CI_TARGETS += bench-case bench-case-bad
+
+bench-case: $(BENCH_DIR)/obj/bench
+	mkdir -p $(BENCH_DIR)/logs
+	$(BENCH_DIR)/obj/bench $(BENCH_CASE_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/logs/$(BENCH_CASE).log 2>&1; \
+	  status=$$?; python3 scripts/bench_outcome.py $(BENCH_DIR)/logs/$(BENCH_CASE).log --run $(BENCH_CASE) \
+	    --status $$status --known $(BENCH_KNOWN_MISSES)
+
+$(BASE_BENCH_DIR)/obj/bench: $(BASE_DIR)/rtl.sum $(BENCH_SOURCES)
+	mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) --top ancona_lsq_tb \
+	  -Mdir $(@D) -o bench $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(BENCH_RTL)) $(BENCH_SOURCES) -v $(BENCH_CELLS) \
+	  > $(BASE_BENCH_DIR)/build.log 2>&1 || { tail -30 $(BASE_BENCH_DIR)/build.log; exit 1; }
+
+bench-case-bad: $(BASE_BENCH_DIR)/obj/bench
+	mkdir -p $(BASE_BENCH_DIR)/logs
+	$(BASE_BENCH_DIR)/obj/bench $(BENCH_CASE_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BASE_BENCH_DIR)/logs/$(BENCH_CASE).log 2>&1; \
+	  status=$$?; python3 scripts/bench_outcome.py $(BASE_BENCH_DIR)/logs/$(BENCH_CASE).log --run $(BENCH_CASE) \
+	    --status $$status --known $(BENCH_KNOWN_MISSES); test $$? -eq 1
+	grep -m 3 'the case expects\|transferred [0-9]* edges after' $(BASE_BENCH_DIR)/logs/$(BENCH_CASE).log
+
 # KNOWN BENCH MISSES
 # The bad input is a log of the known miss with one more error, which the
 # judge of the checker runs must refuse.
@@ -171,8 +205,8 @@ CI_TARGETS += bench-outcome-bad
 
 bench-outcome-bad:
 	mkdir -p build/own
-	printf '%s\n' 'ERROR edge 81: AXI read of 004 returned 00000006, expected 2 to 2' \
-	  'ERROR edge 90: flush of LQ index 3 expected at edge 88' 'BENCH FAIL: 2 errors' 'CLOCK GATE CHECK PASS' \
+	{ grep '^axi ' tests/known/bench_misses.txt | sed 's/^axi *//'; \
+	  printf '%s\n' 'ERROR edge 90: flush of LQ index 3 expected at edge 88' 'BENCH FAIL: 3 errors' 'CLOCK GATE CHECK PASS'; } \
 	  > build/own/bench_outcome_bad.log
 	python3 scripts/bench_outcome.py build/own/bench_outcome_bad.log --run axi --status 1 \
 	  --checker 'CLOCK GATE CHECK PASS' --known tests/known/bench_misses.txt; test $$? -eq 1

@@ -2115,6 +2115,108 @@ def case_latency(lq_depth):
     return case
 
 
+# TRAIN DISABLE
+
+def violation(case, store, load, addr, data, lanes=0xFF):
+    """Store address and data after the load, then its flush and squash."""
+    case.sta(store, addr, lanes)
+    case.std(store, data, same_edge=True)
+    flushed = case.expect_flush()
+    assert flushed is load
+    return flushed
+
+
+def case_train_disable(lq_depth):
+    case = Case("train_disable", lq_depth)
+    a = word(0x0055000000, 1)
+    b = word(0x0055000000, 2)
+    violations = 0x010
+    trainings = 0x020
+
+    # the bit reads back and starts at 0
+    case.axi_read(lsq_ref.REG_CONTROL)
+    case.axi_write(lsq_ref.REG_CONTROL, 0x7)
+    case.axi_read(lsq_ref.REG_CONTROL)
+    case.axi_read(violations)
+    case.axi_read(trainings)
+
+    # a flush with the bit set trains nothing, and dispatch goes on every edge
+    store, load = case.dispatch(5, [("S", 2), ("L", 3)])
+    case.sync()
+    case.load(load, a, 0xFF)
+    case.sync()
+    case.sta(store, a, 0xFF)
+    case.std(store, 0x1111222233334444, same_edge=True)
+    for column in range(10):
+        case.dispatch(12, [("L", column % 8)], next_edge=True)
+    flushed = case.expect_flush()
+    assert flushed is load
+    case.squash_from(load)
+    case.sync()
+    case.complete()
+    case.axi_read(violations)
+    case.axi_read(trainings)
+
+    # the table is untouched: neither a group nor the last store names the pair
+    store, load = case.dispatch(5, [("S", 2), ("L", 3)])
+    case.sync()
+    assert load.wait is None
+    case.complete()
+    store = case.dispatch(5, [("S", 2)])[0]
+    load = case.dispatch(5, [("L", 3)])[0]
+    case.sync()
+    assert load.wait is None
+    case.complete()
+
+    # cleared, the same violation trains the pair and holds dispatch
+    case.axi_write(lsq_ref.REG_CONTROL, 0x3)
+    case.axi_read(lsq_ref.REG_CONTROL)
+    store, load = case.dispatch(5, [("S", 2), ("L", 3)])
+    case.sync()
+    case.load(load, a, 0xFF)
+    case.sync()
+    case.mark()
+    violation(case, store, load, a, 0x5555666677778888)
+    case.expect_held()
+    case.squash_from(load)
+    case.sync()
+    case.complete()
+    case.axi_read(trainings)
+    store, load = case.dispatch(5, [("S", 2), ("L", 3)])
+    case.sync()
+    assert load.wait == store.index
+    case.complete()
+
+    # a training started just before the bit is set completes
+    store, load = case.dispatch(9, [("S", 4), ("L", 5)])
+    case.sync()
+    case.load(load, b, 0x0F)
+    case.sync()
+    violation(case, store, load, b, 0x00000000000000FF, lanes=0x01)
+    case.axi_write(lsq_ref.REG_CONTROL, 0x7)
+    case.squash_from(load)
+    case.sync()
+    case.complete()
+    case.axi_read(lsq_ref.REG_CONTROL)
+    case.axi_read(trainings)
+    store, load = case.dispatch(9, [("S", 4), ("L", 5)])
+    case.sync()
+    assert load.wait == store.index
+    case.complete()
+
+    # lookups go on with the bit set, then the bit is cleared again
+    store = case.dispatch(9, [("S", 4)])[0]
+    load = case.dispatch(5, [("L", 3)])[0]
+    case.sync()
+    assert load.wait is None
+    case.complete()
+    case.axi_write(lsq_ref.REG_CONTROL, 0x3)
+    case.axi_read(lsq_ref.REG_CONTROL)
+    case.axi_read(violations)
+    case.axi_read(trainings)
+    return case
+
+
 CASES = {
     "forward": case_forward,
     "violation": case_violation,
@@ -2122,6 +2224,7 @@ CASES = {
     "squash": case_squash,
     "axi": case_axi,
     "latency": case_latency,
+    "train_disable": case_train_disable,
 }
 
 

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Judge one bench run of a checker simulation from its log."""
 import argparse
-import re
 import sys
 
 
@@ -9,11 +8,11 @@ def known_misses(path):
     misses = {}
     with open(path) as handle:
         for line in handle:
-            line = line.split('#', 1)[0].strip()
-            if not line:
+            line = line.strip()
+            if not line or line.startswith('#'):
                 continue
-            run, pattern = line.split(None, 1)
-            misses[run] = re.compile(pattern)
+            run, error = line.split(None, 1)
+            misses.setdefault(run, []).append(error)
     return misses
 
 
@@ -39,7 +38,7 @@ def main():
     name = args.run.split('.')[0]
     if bench_pass:
         bench = 'pass'
-    elif name in misses and bench_fail and errors and all(misses[name].search(line) for line in errors):
+    elif name in misses and bench_fail and errors == misses[name]:
         bench = 'known miss (%d errors)' % len(errors)
     else:
         bench = None
