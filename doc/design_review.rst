@@ -25,6 +25,7 @@ the results.
 
 R25 to R30 come from the work on release 1.2: the CONTROL bit 2 bench, the
 base layers with spare islands (run 14) and the metal-only ECO (run 15).
+R31 onwards come from the release 1.2 sign-off work that followed it.
 
 .. list-table::
    :header-rows: 1
@@ -255,10 +256,11 @@ base layers with spare islands (run 14) and the metal-only ECO (run 15).
        coverage and mutant checks need every bench run to pass, so they give
        no score on the release 1.2 RTL.
      - serious, verification
-     - None in the design, whose register follows its specification, and none
-       in the bench, which is locked. The miss is listed as open for the
-       bench, coverage, mutant and gate-level checks. The clock-gate checkers
-       accept that run only with those four errors.
+     - None in the design, whose register follows its specification. The
+       case was regenerated from the reference model with the bit (R31), so
+       its own read-backs pass, but the locked scoreboard still fails the run
+       (R32). The miss stays open for the bench, coverage, mutant and
+       gate-level checks.
      - CONTROL bit 2 bench, runs ``apply``, ``training``, ``reset``; bench
        run ``axi`` (fails)
    * - R26
@@ -299,6 +301,39 @@ base layers with spare islands (run 14) and the metal-only ECO (run 15).
      - None in the base, which is built once. Hold at SS passes, and the ECO
        layout reads +3.8 ps there.
      - run 14, run 15
+   * - R31
+     - The reference model masked CONTROL to two bits, so the ``axi`` case
+       that it wrote still read a reserved bit 2 back as 0. A change of the
+       register map changes that case's expected read-backs.
+     - minor, verification
+     - The model carries bit 2 as the interface document states it, and
+       ``make cases`` regenerated the case. It differs from release 1.1's
+       only in the two CONTROL read-backs after the writes that set bit 2
+       (0x6 for 0x2), and every other case is byte for byte the same.
+     - ``make cases``, bench run ``axi`` (its own checks)
+   * - R32
+     - The locked scoreboard treats CONTROL as two bits. It expects a
+       read-back without bit 2, trains its predictor model and counts
+       TRAININGS at every flush, and expects ``disp_ready`` low at every
+       flush edge, whatever the bit says. It fails the regenerated ``axi``
+       run with two errors and the bit's main-bench case with ten, while the
+       cases' own checks pass.
+     - serious, verification
+     - None in the design or in the locked bench. Both runs stay in as
+       listed misses with their exact error lines, and the bench, coverage,
+       mutant and gate-level items stay open. Closing them needs a
+       scoreboard that carries the bit.
+     - ``make bench-case``, ``make gate-check``, bench runs ``axi`` and
+       ``train_disable`` (fail)
+   * - R33
+     - No run of the main bench set bit 2 around a flush, and a release run
+       reads no extra bench, so coverage and mutants of the release 1.2 RTL
+       would not have seen the bit's logic.
+     - major, verification
+     - The model writes a ``train_disable`` case, which the main bench plays
+       as ``+test=predictor`` with ``+case`` and the sign-off lists among its
+       runs. Its own checks fail on the base RTL.
+     - ``make bench-case-bad``
 
 The review also worked these cases through the plan and found them consistent:
 a store-data write against a forward read of the same entry, a drained entry

@@ -959,6 +959,8 @@ are:
      - sustained traffic for the throughput figures and the power activity
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - random legal traffic on every port
+   * - ``+test=predictor +case=tests/cases/train_disable.hex``
+     - CONTROL bit 2 around flushes, described below
 
 The bench prints the throughput as load lookups, store-address searches,
 store-data writes and drains per thousand cycles (at least 2,000, 1,000, 1,000
@@ -1001,19 +1003,47 @@ together in Verilator:
 ``make train-disable-bad`` runs the bench on a copy of the RTL whose flushes
 ignore the bit, and requires it to fail.
 
-The locked case ``axi`` was written when CONTROL had two bits. It writes
-0xFFFFFFFE to CONTROL with every strobe and expects it to read 0x2. The block
-now reads 0x6, since bit 2 takes the 1, so ``+test=axi`` fails with 4 errors,
-all on that read-back. The other eleven runs pass. The case and the bench stay
-as they are and so does the RTL, so the run stays in as a failing run. While
-it fails, the sign-off command reports the bench check as failed and gives no
-score for coverage or mutants (it reports both as errors on their item
-``run``), and the gate-level runs of ``axi`` fail the same way. These items
-stand open in ``signoff/pending``. ``make gate-check`` and
-``make memory-gate-check`` accept ``axi`` as a listed miss
-(``tests/known/bench_misses.txt``) only while every error it prints is that
-read-back, and fail on any other; the checkers themselves must pass on every
-run. The read-back of bit 2 is checked by the new bench instead.
+The directed cases of the bench are written by the reference model
+(``make cases``), which carries all three CONTROL bits. The ``axi`` case was
+regenerated for bit 2. It differs from its release 1.1 copy only in the two
+CONTROL read-backs that follow a write setting bit 2 (0x6 in place of 0x2),
+and every other case is unchanged byte for byte.
+
+The main bench also plays a case of the bit, ``+test=predictor
++case=tests/cases/train_disable.hex``, which the sign-off lists among its
+bench runs and ``make bench-case`` runs. Every step sits on the clear side of
+the application rule, since the player finishes each AXI write before it
+moves on. The case:
+
+* reads the bit back after reset and after each write;
+* lets a violation flush transfer with the bit set while a one-load group
+  transfers on every edge across it, so that a held ``disp_ready`` would
+  delay one of them;
+* shows through the waits of later groups, in one group and across two, that
+  the ID table kept its state, and through TRAININGS that nothing counted;
+* clears the bit and repeats the violation, which now trains the pair, holds
+  dispatch and makes the next load of the pair wait;
+* sets the bit just after a flush that started a training, which then
+  completes, and shows that lookups still give waits while the bit is set.
+
+On the base RTL, where the bit does nothing, the case fails its own checks
+(``make bench-case-bad``, 13 errors: the read-back, a group held eight edges,
+TRAININGS and the waits).
+
+The bench's scoreboard is locked and still treats CONTROL as two bits. It
+expects every read-back without bit 2, trains its predictor model and counts
+TRAININGS at every flush, and expects ``disp_ready`` low at every flush edge.
+It therefore fails the ``axi`` run with two errors, both on the read-back of
+bit 2, and the ``train_disable`` run with ten, while the player's checks of
+both cases pass. The RTL follows its specification and stays as it is, and
+both runs stay in as failing runs. While they fail, the sign-off command
+reports the bench check as failed and gives no score for coverage or mutants
+(it reports both as errors on their item ``run``), and the gate-level runs of
+both fail the same way. These items stand open in ``signoff/pending``.
+``make bench-case``, ``make gate-check`` and ``make memory-gate-check``
+accept the runs as listed misses (``tests/known/bench_misses.txt``) only
+while they print exactly the listed error lines, in order, and fail on any
+other error or a missing one. The checkers themselves must pass on every run.
 
 The ordering rules and the port protocol are model-checked in Murphi before the
 queue RTL is written, by ``make model`` outside CI. Model ``lsq_ports`` covers
