@@ -20,12 +20,13 @@ FLOW_COMMON = flow/settings.tcl flow/setup.tcl $(FLOW_HOOKS) $(FLOW_SDC) $(RELEA
 # A stage reruns when the content of its inputs changes, not their dates:
 # its .sum file is rewritten only then, and the stage depends on it alone.
 define stage_sum
-	@mkdir -p $(FLOW_BUILD)/logs $(@D)
+	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs
 	$(FLOW_ENV) $(1) $(LAYOUT_RUN) $(2) 2>&1 | tee $(FLOW_BUILD)/logs/$(notdir $(basename $@)).log
 endef
 
