@@ -4,6 +4,18 @@ source [file join [file dirname [info script]] reports.tcl]
 set final $build_dir/final
 file mkdir $final $build_dir/reports/final
 
+# SPARE FLOPS
+# The spare flops are marked dont_touch only here. The database refuses any
+# change to the pins of a dont_touch cell, and until this stage the
+# stitching, the tree builder, the scan order and repair (the scan_en tree,
+# port and hold buffers) connect them. Marked with the islands, they
+# stopped the stitching.
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[0-9]+_[0-9]+_} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # LAYOUT AND NETLIST
 # The netlist leaves out the fill and tap cells, which have no signal pins.
 write_db $final/$design.odb

@@ -145,8 +145,9 @@ proc place_spare {inst x y} {
 # Every input of a gate is tied low and every output is left open. The
 # flops take the tie on D, scan_en on SE and their clock's root net on CLK;
 # SI and QN are joined by the stitching that follows. Gates and ties are
-# dont_touch, so that repair leaves them. The flops stay free, because the
-# tree builder must connect their clock pins.
+# dont_touch from here on, so that repair leaves them. The flops are marked
+# only in the final stage, because the stitching, the tree builder and
+# repair connect their pins until then.
 set scan_enable [$block findNet scan_en]
 set spare_count 0
 dict for {island centre} $centres {
