@@ -144,27 +144,15 @@ proc inst_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Spare gates and ties are dont_touch in the base, which bars every
-# reconnection. The mark is lifted for the edit and set again after it.
 proc connect_pin {inst pin net} {
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
-  set marked {}
-  foreach object [list $inst $old $net] {
-    if {$object ne "NULL" && [$object isDoNotTouch]} {
-      $object setDoNotTouch 0
-      lappend marked $object
-    }
-  }
   if {$old ne "NULL"} {
     lappend ::patch_touched [$old getName]
     $iterm disconnect
   }
   $iterm connect $net
   lappend ::patch_touched [$net getName]
-  foreach object $marked {
-    $object setDoNotTouch 1
-  }
 }
 
 # EDIT
@@ -233,6 +221,12 @@ proc apply_patch {report} {
     }
     set spare [$best getName]
     lappend used $spare
+
+    # Every spare is dont_touch in the base, which bars any reconnection, so
+    # the mark is lifted on the spares taken and set again after the edit.
+    # A dont_touch base cell or net that the patch reaches stops the edit.
+    $best setDoNotTouch 0
+
     dict set places $label [inst_centre $best]
 
     # The output net: a register keeps its scan net, a gate gets a new one.
@@ -246,7 +240,6 @@ proc apply_patch {report} {
           error "patch: the output of $spare is on [$old getName], which is wired or loaded"
         }
         $old setDoNotTouch 0
-        $best setDoNotTouch 0
         $iterm disconnect
         odb::dbNet_destroy $old
       }
@@ -279,6 +272,12 @@ proc apply_patch {report} {
     }
     connect_pin $inst $pin [dict get $signals $signal]
   }
+
+  # Spares marked again
+  foreach spare $used {
+    [$block findInst $spare] setDoNotTouch 1
+  }
+
   set ::patch_touched [lsort -unique $::patch_touched]
   set ::patch_used $used
 
