@@ -194,21 +194,51 @@ check-hold-buffers-bad:
 # SPARE CELLS
 # The islands of spare cells in the layout, with their reach over the rows.
 # After a metal-only ECO, SPARES_USED names the spares that it took, which
-# then count as used and not as tied. The bad input is the same layout with
-# the centre island renamed away and one XOR2 taken from another.
+# then count as used and not as tied. Every spare must also be fixed and
+# dont_touch in the base database, which DEF cannot show, so the layout
+# tool lists the spares of the database for the check. The bad inputs are
+# the same layout with the centre island renamed away and one XOR2 taken
+# from another, and a copy of the base database with one spare unfixed.
 SPARES_USED ?= $(ECO_BUILD)/reports/1_edit/spares_used.txt
 SPARES_BAD := $(OWN_DIR)/spares_bad.def
+SPARE_STATUS := $(OWN_DIR)/spare_status.txt
+SPARE_UNFIXED := spare_1_4_nor0
+SPARES_BAD_ODB := $(OWN_DIR)/spares_bad.odb
+SPARE_STATUS_BAD := $(OWN_DIR)/spare_status_bad.txt
+
+define list_spares
+	mkdir -p $(@D)
+	SPARE_ODB=$< SPARE_STATUS=$@.new $(LAYOUT_RUN) scripts/spare_status.tcl > $(basename $@).log 2>&1 \
+	  || { tail -5 $(basename $@).log; exit 1; }
+	mv $@.new $@
+endef
+
+$(SPARE_STATUS): $(FINAL)/ancona_lsq.odb scripts/spare_status.tcl
+	$(list_spares)
+
+$(SPARE_STATUS_BAD): $(SPARES_BAD_ODB) scripts/spare_status.tcl
+	$(list_spares)
+
+$(SPARES_BAD_ODB): $(FINAL)/ancona_lsq.odb scripts/spare_unfix.tcl
+	mkdir -p $(@D)
+	SPARE_ODB=$< SPARE_NAME=$(SPARE_UNFIXED) SPARE_BAD_ODB=$@ $(LAYOUT_RUN) scripts/spare_unfix.tcl \
+	  > $(OWN_DIR)/spares_bad_odb.log 2>&1 || { tail -5 $(OWN_DIR)/spares_bad_odb.log; exit 1; }
 
 .PHONY: check-spares check-spares-bad
-check-spares: $(OWN_DEF)
-	python3 scripts/check_spares.py $< --lef $(OWN_LEFS) $(if $(SPARES_USED),--used $(SPARES_USED))
+check-spares: $(OWN_DEF) $(SPARE_STATUS)
+	python3 scripts/check_spares.py $< --lef $(OWN_LEFS) $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	    --status $(SPARE_STATUS)
 
-check-spares-bad: $(OWN_DEF)
+check-spares-bad: $(OWN_DEF) $(SPARE_STATUS_BAD)
 	mkdir -p $(OWN_DIR)
 	sed -e 's/\bspare_2_3_/moved_2_3_/g' -e 's/\bspare_1_1_xor0\b/moved_1_1_xor0/g' $< > $(SPARES_BAD)
 	python3 scripts/check_spares.py $(SPARES_BAD) --lef $(OWN_LEFS) > $(OWN_DIR)/spares_bad.log; \
 	  status=$$?; grep '^FAIL\|^check_spares' $(OWN_DIR)/spares_bad.log; test $$status -eq 1
 	grep -q '^FAIL reach' $(OWN_DIR)/spares_bad.log && grep -q '^FAIL spare_1_1: no XOR2' $(OWN_DIR)/spares_bad.log
+	python3 scripts/check_spares.py $< --lef $(OWN_LEFS) $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	    --status $(SPARE_STATUS_BAD) > $(OWN_DIR)/spares_unfixed.log; \
+	  status=$$?; grep '^FAIL\|^base database\|^check_spares' $(OWN_DIR)/spares_unfixed.log; test $$status -eq 1
+	grep -q '^FAIL $(SPARE_UNFIXED): PLACED in the base database, not fixed' $(OWN_DIR)/spares_unfixed.log
 
 signoff: all own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

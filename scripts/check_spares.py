@@ -23,6 +23,8 @@ GATE_FUNCTIONS = {
     "OAI22": "OAI22", "XOR2": "XOR2", "AO22": "mux (AO22)",
 }
 MASTER_KIND = re.compile(r"^(SDFH|TIELO|TIEHI|NAND2|NOR2|INV|BUF|AOI22|OAI22|XOR2|AO22)x(\d+)_ASAP7_75t_(\w+)$")
+PLACEMENT_STATUSES = {"NONE", "UNPLACED", "SUGGESTED", "PLACED", "LOCKED", "FIRM", "COVER"}
+FIXED = {"LOCKED", "FIRM"}
 
 
 class Unreadable(Exception):
@@ -40,6 +42,25 @@ def read_used(path):
         if name:
             used.add(name.split()[0])
     return used
+
+
+def read_status(path):
+    if path is None:
+        return None
+    if not path.is_file():
+        raise Unreadable(f"{path}: missing")
+    status = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if (len(fields) != 4 or not SPARE_NAME.match(fields[0]) or fields[0] in status
+                or fields[2] not in PLACEMENT_STATUSES or fields[3] not in ("0", "1")):
+            raise Unreadable(f"{path}: line {number} not understood: {line.strip()}")
+        status[fields[0]] = (fields[1], fields[2], fields[3] == "1")
+    if not status:
+        raise Unreadable(f"{path}: no spare listed")
+    return status
 
 
 def cell_centre(design, masters, name):
@@ -96,6 +117,9 @@ def main():
     parser.add_argument("design", type=Path, help="a placed or routed DEF")
     parser.add_argument("--lef", type=Path, nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--used", type=Path, help="spares taken by an ECO, one name a line")
+    parser.add_argument("--status", type=Path,
+                        help="name, master, placement status and dont_touch (0 or 1) of each spare, one a line, "
+                             "as the base database holds them")
     parser.add_argument("--max-reach", type=float, default=MAX_REACH_UM, help="um")
     arguments = parser.parse_args()
 
@@ -113,6 +137,7 @@ def main():
             record["terminals"] = [terminal for terminal in record["terminals"] if terminal[0] != "*"]
         netlist = Netlist(design, masters)
         used = read_used(arguments.used)
+        status = read_status(arguments.status)
     except (Unreadable, OSError, UnicodeDecodeError, KeyError, ValueError, IndexError) as error:
         print(error)
         print(f"check_spares: FAIL, can't run on {arguments.design}")
@@ -123,10 +148,12 @@ def main():
     # INVENTORY
     islands = defaultdict(list)
     kinds = {}
+    spare_names = set()
     for name, component in design["components"].items():
         match = SPARE_NAME.match(name)
         if not match:
             continue
+        spare_names.add(name)
         master = component["master"]
         kind = MASTER_KIND.match(master)
         if master not in masters:
@@ -182,6 +209,26 @@ def main():
                     failures.append(f"{name}: output {pin} is loaded ({net})")
             elif net is None or not is_tie(netlist, net):
                 failures.append(f"{name}: input {pin} is not tied")
+
+    # BASE DATABASE
+    # DEF carries no dont_touch mark, so both marks come from the list that
+    # was read out of the base database. These failures are printed in full,
+    # so that every spare at fault is named.
+    database_failures = []
+    if status is not None:
+        for name in sorted(spare_names - set(status)):
+            database_failures.append(f"{name}: missing from the status list")
+        for name, (master, placement, marked) in sorted(status.items()):
+            if name not in spare_names:
+                database_failures.append(f"status list: {name} is not a spare cell of this layout")
+                continue
+            if master != design["components"][name]["master"]:
+                database_failures.append(f"{name}: {master} in the base database, "
+                                         f"{design['components'][name]['master']} in the layout")
+            if placement not in FIXED:
+                database_failures.append(f"{name}: {placement} in the base database, not fixed (FIRM or LOCKED)")
+            if not marked:
+                database_failures.append(f"{name}: not dont_touch in the base database")
 
     # ISLANDS
     places = {}
@@ -257,10 +304,15 @@ def main():
     print(f"largest distance from the rows to an island {worst:.1f} um at ({worst_point[0]:.1f}, "
           f"{worst_point[1]:.1f}), limit {arguments.max_reach:g} um")
     print(f"islands next to the cfg_clk registers: {', '.join(sorted(config_islands)) or 'none'}")
-    for failure in failures[:60]:
+    if status is not None:
+        print(f"base database: {len(status)} spares listed, "
+              f"{sum(1 for _, placement, _ in status.values() if placement in FIXED)} fixed, "
+              f"{sum(1 for _, _, marked in status.values() if marked)} dont_touch")
+    for failure in database_failures + failures[:60]:
         print(f"FAIL {failure}")
     if len(failures) > 60:
         print(f"FAIL and {len(failures) - 60} more")
+    failures += database_failures
     verdict = "FAIL" if failures else "PASS"
     print(f"check_spares: {verdict}, {len(islands)} islands, {spares} spare cells, {len(failures)} broken rules")
     sys.exit(1 if failures else 0)
