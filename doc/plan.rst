@@ -716,14 +716,22 @@ Cells are named ``spare_ROW_COLUMN_KINDn``, with row 0 at the south, column 0
 at the west and n from 0, and the island is ``spare_ROW_COLUMN``. The islands
 are placed after the first global placement and fixed, and the later
 placement, legalization and repair leave them where they are. Gates and tie
-cells are dont_touch. The flops are not, because the tree builder must reach
-their clock pins. The spare flops are stitched with the others by location,
-which keeps chains 0 to 14 within one flop of each other.
+cells are dont_touch from the start, so repair can neither resize nor remove
+them. The flops are marked in the final stage, because the database refuses
+any change to the pins of a dont_touch cell, and until then the stitching,
+the tree builder, the scan order and repair connect them. Every spare of the
+base's final database is therefore fixed and dont_touch, and the metal-only
+ECO lifts the mark on the spares that it takes and sets it again after the
+edit. The spare flops are stitched with the others by location, which keeps
+chains 0 to 14 within one flop of each other.
 
 The spare check (``make check-spares``) lists the islands and fails on any
-island that breaks these rules, or on a point of the rows beyond 20 um. After
-an ECO it takes the list of spares used, which count as used and are no longer
-held to the tie rules.
+island that breaks these rules, or on a point of the rows beyond 20 um. DEF
+carries no dont_touch mark, so the check also reads a list of every spare's
+master, placement status and mark, written from the base's final database,
+and fails on a spare that is not fixed (FIRM or LOCKED) or not dont_touch.
+After an ECO it takes the list of spares used, which count as used and are no
+longer held to the tie rules.
 
 Power grid and IR drop
 ----------------------

@@ -141,8 +141,8 @@ Closed:
   from release 1.1;
 - the own checks, each with a bad input that fails: scan shift through every
   chain, four-state reset simulation, both clock-gate checks, SLVT share,
-  clock-tree balance, withdrawn macro, hold-buffer count, spare cells and
-  the listed bench miss;
+  clock-tree balance, withdrawn macro, hold-buffer count, spare cells (also
+  fixed and dont_touch in the base database) and the listed bench miss;
 - the Murphi models of the port protocol and of the pipeline
   (`make model`, `make model-bad`, at commit 5be69e4).
 
@@ -181,8 +181,11 @@ Known weaknesses, listed so that they are not lost:
 - the ECO maps the patch onto the base's synthesis names; a base built from
   another synthesis stops the edit, and the patch must be mapped again;
 - the spare check measures reach in straight lines (26.4 um along the
-  routing directions), does not check that the spares stay fixed, and the
-  spare flops are not dont_touch, so repair could resize one;
+  routing directions);
+- the spare flops are dont_touch only from the final stage on, because the
+  stitching, the clock tree and repair must connect their pins, so a repair
+  before it could resize one, and the spare check accepts any drive of a spare
+  kind (all 76 are SDFHx1 in the base);
 - the sign-off's DRC deck reads 48 of the die's 240 windows, so not every
   new ECO wire need have been under it; the router's check of the whole
   layout found none;
