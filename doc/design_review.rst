@@ -334,6 +334,26 @@ R31 onwards come from the release 1.2 sign-off work that followed it.
        as ``+test=predictor`` with ``+case`` and the sign-off lists among its
        runs. Its own checks fail on the base RTL.
      - ``make bench-case-bad``
+   * - R34
+     - The spare flops were not dont_touch, so a repair could have resized
+       or removed one. Marking them at placement stops the flow, since the
+       database refuses pin changes on a dont_touch cell and the scan
+       stitching, the clock tree and repair must connect the flops.
+     - minor, ECO
+     - The spare gates and ties are dont_touch from placement on, the flops
+       from the final stage on, and the metal-only ECO lifts the flag on
+       exactly the spares it takes and sets it again. The spare check reads
+       every spare of the base database as fixed and dont_touch.
+     - ``make check-spares-bad`` (one spare unfixed)
+   * - R35
+     - The metal-only ECO's make rules went by file dates. A build folder
+       whose files all had one date kept an ECO abstract older than the
+       abstract's own fix, and a fresh checkout over a kept build would have
+       rerun the whole ECO.
+     - minor, flow
+     - Each ECO step is keyed to a checksum of its inputs, as the layout
+       stages are. The rebuilt abstract equals the base's.
+     - a fresh checkout over a kept build reruns no ECO step
 
 The review also worked these cases through the plan and found them consistent:
 a store-data write against a forward read of the same entry, a drained entry
