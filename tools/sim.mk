@@ -34,9 +34,14 @@ xcheck-bad:
 	@echo "xcheck: the bad input was refused"
 
 # KNOWN BENCH MISSES
-# A locked run that fails on this RTL for a listed reason passes the checker
-# targets only if every error it prints is the listed one.
+# A run that fails on this RTL for a listed reason passes the checker
+# targets only if it prints exactly the listed errors.
 BENCH_KNOWN_MISSES := tests/known/bench_misses.txt
+
+# A run whose case stands in BENCH_CASE_DIR plays that copy, as the base's
+# runs do with the cases of the release 1.1 register map.
+BENCH_CASE_DIR ?=
+case_arg = $$([ -n "$(BENCH_CASE_DIR)" ] && [ -e $(BENCH_CASE_DIR)/$$name.hex ] && echo +case=$(BENCH_CASE_DIR)/$$name.hex)
 
 # SIMULATOR: clock-gate rule
 # Every bench run again, with the gate checker bound into the block. A run
@@ -56,7 +61,7 @@ gate-check:
 	printf '%s\n' $(GATE_RTL) $(BENCH_SOURCES) tb/lsq_gate_check.sv > $(GATE_DIR)/files.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  name=$${run%%.*}; seed=$${run#*.}; args="+test=$$name"; \
+	  name=$${run%%.*}; seed=$${run#*.}; args="+test=$$name $(case_arg)"; \
 	  [ "$$seed" != "$$run" ] && args="$$args +seed=$$seed"; \
 	  log=$(GATE_DIR)/logs/$$run.log; \
 	  $(GATE_SIM) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
@@ -105,7 +110,7 @@ memory-gate-check:
 	for run in $(BENCH_RUNS) $(TRAIN_BENCH_RUNS:%=train_disable/%); do \
 	  case $$run in \
 	    train_disable/*) sim="$(MEMORY_GATE_TRAIN_SIM)"; args="+test=$${run#*/}";; \
-	    *) sim="$(MEMORY_GATE_SIM)"; name=$${run%%.*}; seed=$${run#*.}; args="+test=$$name"; \
+	    *) sim="$(MEMORY_GATE_SIM)"; name=$${run%%.*}; seed=$${run#*.}; args="+test=$$name $(case_arg)"; \
 	       [ "$$seed" != "$$run" ] && args="$$args +seed=$$seed";; \
 	  esac; \
 	  log=$(MEMORY_GATE_DIR)/logs/$${run/\//.}.log; \
