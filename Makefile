@@ -69,12 +69,20 @@ $(BASE_NETLIST): $(BASE_DIR)/rtl.sum FORCE
 endif
 
 # The sign-off design of the base lists the base RTL in place of rtl/.
-# The base RTL leaves out CONTROL bit 2, so its bench leaves out the bit's case.
-$(BASE_DIR)/design.json: design.json $(BASE_DIR)/rtl.sum
-	sed 's|"rtl/|"$(BASE_DIR)/rtl/|' $< | python3 -c 'import json, sys; design = json.load(sys.stdin); \
-	  bench = design["bench"]; bench["plusargs"] = [run for run in bench["plusargs"] if "$(BENCH_CASE).hex" not in run]; \
-	  json.dump(design, sys.stdout, indent=2)' > $@
-	! grep -q '"rtl/\|$(BENCH_CASE).hex' $@
+# The base cases are written by the model with the two CONTROL bits of
+# release 1.1. Only the axi case reads CONTROL back, so only it differs.
+BASE_CASES := $(BASE_DIR)/cases
+BASE_CASE_NAMES := axi
+
+$(BASE_CASES)/axi.hex: model/gen_cases.py model/lsq_ref.py
+	python3 model/gen_cases.py --control-bits 2 --out $(@D) $(BASE_CASE_NAMES)
+
+# The sign-off design of the base reads the base RTL and the twelve runs of
+# release 1.1, without the case of CONTROL bit 2.
+$(BASE_DIR)/design.json: design.json $(BASE_DIR)/rtl.sum $(BASE_CASES)/axi.hex scripts/base_design.py
+	python3 scripts/base_design.py $< --rtl $(BASE_DIR)/rtl --cases $(BASE_CASES) --case-names $(BASE_CASE_NAMES) \
+	    --runs $(BENCH_RUNS) > $@.new
+	mv $@.new $@
 
 # HAND-OFF
 # The whole set is written to build/handoff from the final database, with a
@@ -164,7 +172,7 @@ BASE_OWN_CHECKS := check-withdrawn check-withdrawn-layout scan-shift scan-shift-
     check-clocks check-clocks-bad xcheck xcheck-bad gate-check gate-check-bad \
     memory-gate-check memory-gate-check-bad check-hold-buffers check-hold-buffers-bad \
     check-spares check-spares-bad bench-outcome-bad
-own-checks: $(BASE_OWN_CHECKS) memory-gate-check-train-bad train-disable train-disable-bad
+own-checks: $(BASE_OWN_CHECKS) memory-gate-check-train-bad train-disable train-disable-bad bench-case bench-case-bad
 
 # CONTROL BIT 2 CASE
 # The main bench plays a case from the reference model that sets and
@@ -288,7 +296,7 @@ BASE_BENCH_RTL = $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(BENCH_RTL))
 signoff-base: final $(BASE_DIR)/design.json
 	$(MAKE) --no-print-directory $(BASE_OWN_CHECKS) XCHECK_RTL="$(BASE_BENCH_RTL)" GATE_RTL="$(BASE_BENCH_RTL)" \
 	    MEMORY_GATE_RTL="$(BASE_BENCH_RTL)" MEMORY_GATE_BIND=tests/checks/lsq_memory_gate_bind_base.sv \
-	    TRAIN_BENCH_RUNS= OWN_LAYOUT=$(FINAL) SPARES_USED=
+	    TRAIN_BENCH_RUNS= OWN_LAYOUT=$(FINAL) SPARES_USED= BENCH_CASE_DIR=$(BASE_CASES)
 	$(SIGNOFF) run $(BASE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/base $(SIGNOFF_FLAGS)
 
 # CI runs every target that the includes and the sections above added.

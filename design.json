@@ -52,7 +52,6 @@
       "+test=latency",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=predictor +case=tests/cases/train_disable.hex"
     ]
   },

@@ -55,6 +55,7 @@ READY_HIGH = 1
 READY_RANDOM = 2
 
 FIELDS = 12
+CONTROL_BITS = 3
 
 
 def word(base, number):
@@ -87,7 +88,7 @@ class Operation:
 class Case:
     def __init__(self, name, lq_depth):
         self.name = name
-        self.model = lsq_ref.LoadStoreQueue(lq_depth)
+        self.model = lsq_ref.LoadStoreQueue(lq_depth, CONTROL_BITS)
         self.lq_depth = lq_depth
         self.records = []
         self.edge = 0
@@ -2229,14 +2230,18 @@ CASES = {
 
 
 def main():
+    global CONTROL_BITS
     parser = argparse.ArgumentParser(
         description="Write the directed cases of the testbench, with the results that the "
                     "reference model expects, to tests/cases/NAME.hex.")
     parser.add_argument("--lq-depth", type=int, default=44)
     parser.add_argument("--out", default=os.path.join(
         os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--control-bits", type=int, default=CONTROL_BITS,
+                        help="width of CONTROL; 2 writes the cases of release 1.1")
     parser.add_argument("names", nargs="*", default=sorted(CASES))
     arguments = parser.parse_args()
+    CONTROL_BITS = arguments.control_bits
     os.makedirs(arguments.out, exist_ok=True)
     for name in arguments.names:
         case = CASES[name](arguments.lq_depth)

@@ -180,8 +180,9 @@ class LoadStoreQueue:
     R1 and the drain of a store at R4. A caller that leaves a few edges
     between dependent operations gets the exact port results."""
 
-    def __init__(self, lq_depth):
+    def __init__(self, lq_depth, control_bits=3):
         self.lq_depth = lq_depth
+        self.control_mask = (1 << control_bits) - 1  # release 1.1 had two bits
         self.control = 0x3
         self.core_reset()
 
@@ -510,7 +511,7 @@ class LoadStoreQueue:
             return
         address &= 0xFFC
         if address == REG_CONTROL:
-            self.control = data & 0x7
+            self.control = data & self.control_mask
         elif address == REG_COUNTER_CLEAR:
             for counter in range(5):
                 if (data >> counter) & 1:
