@@ -354,6 +354,24 @@ R31 onwards come from the release 1.2 sign-off work that followed it.
      - Each ECO step is keyed to a checksum of its inputs, as the layout
        stages are. The rebuilt abstract equals the base's.
      - a fresh checkout over a kept build reruns no ECO step
+   * - R36
+     - The sign-off takes at most twelve bench runs, and the main bench
+       already had twelve, so a thirteenth run for the bit failed its design
+       check.
+     - minor, verification
+     - The sign-off's list holds the bit's case in place of the second random
+       seed. ``make bench`` still runs both seeds, and the base keeps the
+       twelve runs of release 1.1.
+     - design check
+   * - R37
+     - The regenerated ``axi`` case expects bit 2 to read back, so the base,
+       which carries the release 1.1 RTL, failed it in its sign-off and in
+       its own clock-gate checks.
+     - minor, verification
+     - The model writes the base's ``axi`` case with the two CONTROL bits of
+       release 1.1, which equals release 1.1's case byte for byte. The
+       base's sign-off and checker runs play that copy.
+     - base sign-off, ``make signoff-base``
 
 The review also worked these cases through the plan and found them consistent:
 a store-data write against a forward read of the same entry, a drained entry

@@ -1018,8 +1018,9 @@ CONTROL read-backs that follow a write setting bit 2 (0x6 in place of 0x2),
 and every other case is unchanged byte for byte.
 
 The main bench also plays a case of the bit, ``+test=predictor
-+case=tests/cases/train_disable.hex``, which the sign-off lists among its
-bench runs and ``make bench-case`` runs. Every step sits on the clear side of
++case=tests/cases/train_disable.hex``, which ``make bench-case`` runs. The
+sign-off takes at most twelve runs, so its list holds this case in place of
+``+test=random +seed=2``, which ``make bench`` still runs. Every step sits on the clear side of
 the application rule, since the player finishes each AXI write before it
 moves on. The case:
 
@@ -1037,6 +1038,11 @@ moves on. The case:
 On the base RTL, where the bit does nothing, the case fails its own checks
 (``make bench-case-bad``, 13 errors: the read-back, a group held eight edges,
 TRAININGS and the waits).
+
+The base carries the release 1.1 register map, so its sign-off and its
+checker runs take the twelve runs of release 1.1 and play an ``axi`` case
+that the model writes with two CONTROL bits (``--control-bits 2``). That copy
+equals release 1.1's case byte for byte.
 
 The bench's scoreboard is locked and still treats CONTROL as two bits. It
 expects every read-back without bit 2, trains its predictor model and counts
