@@ -74,6 +74,8 @@ Records
   locked ``axi`` case and the views renewed after it.
 * `17_release.rst`: ``make signoff`` with the release bars in a clean clone
   of the release 1.2 candidate, which fails on the locked ``axi`` case alone.
+* `18_release.rst`: the release run again, with the ``axi`` case regenerated
+  and the bit's case in the main bench; both fail in the locked scoreboard.
 
 The picture ``ancona_lsq.png`` is the routed block of run 16, the release 1.2
 layout.
