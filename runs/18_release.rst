@@ -115,6 +115,18 @@ and refused the copy with one spare unfixed::
 CI (``.ci/run`` in a clean clone with an empty HOME) passed on 825d2d3 in
 1,272 s, alongside this run.
 
+After the run, ``make signoff-base SIGNOFF_CORES=8`` in the same clone
+signed off the base under its own name with the base's ``axi`` case and the
+twelve runs of release 1.1, in 40 minutes::
+
+    PASS  bench        16 of 16 items passed, 1039 s
+    PASS  gatesim      24 of 24 items passed, 1629 s
+    SIGNOFF PASS ancona_lsq_base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Coverage read 743 of 743 lines and 258 of 258 branches, mutants 29 of 30 and
+19 of 20. Setup at SS read +92.2 ps, hold +4.4 ps at FF and +1.2 ps at SS, as
+in run 16.
+
 Mutants and the run list
 ------------------------
 
@@ -128,3 +140,17 @@ and the wrap compare of SQ entry 5's allocation gate. The eleven runs without th
 random seed scored the same, which is what dropping that seed from the
 release list costs on the code that both RTLs share. These two figures come
 from sign-off runs limited to design, bench, coverage and mutants.
+
+A probe in a scratch copy, not committed, changed the locked scoreboard in
+twelve lines: CONTROL held as three bits in its register and its read
+expectation, and training, the TRAININGS bound and the low ``disp_ready`` at
+a flush edge only for a flush that transferred with bit 2 clear. Both runs
+then passed. Without the extra bench, the sign-off scored the release 1.2
+RTL on the main bench alone: bench 16 of 16, lines 750 of 750, branches 261
+of 261, mutants 30 of 30 and 19 of 20 (the survivor is SQ entry 5's wrap
+compare). Two further draws (``--seed 2`` and ``--seed 3``) scored 28 of 30
+and 20 of 20, and 29 of 30 and 19 of 20. Each drew one mutant on the write
+path of bit 2 (byte strobe 0 inverted, the CONTROL address decode inverted),
+and the ``train_disable`` run caught both. No draw left a survivor in the
+new logic. These figures come from the probe's scoreboard, not the locked
+one, and do not count for the release.
