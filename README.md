@@ -177,7 +177,7 @@ Open:
   (ten errors) on CONTROL bit 2, while both cases' own checks pass (review
   rows R25 and R32). Only a locked scoreboard that carries the bit can close
   them. Until then the sign-off scores no coverage or mutants on the release
-  1.2 RTL, and the mutant draw of release 1.2 is unknown;
+  1.2 RTL, and its mutant draw is known only from a scratch probe (below);
 - the release run of release 1.2 with the release bars, which the open items
   fail (run 18, commit 825d2d3: 27 checks passed; bench, coverage, mutants
   and gatesim failed on the two runs alone).
@@ -214,6 +214,9 @@ Known weaknesses, listed so that they are not lost:
   stitching, the clock tree and repair must connect their pins, so a repair
   before it could resize one, and the spare check accepts any drive of a spare
   kind (all 76 are SDFHx1 in the base);
+- make reads the spares' fixed and dont_touch state in the base database
+  only; the release database's spares were read once outside make (all 531
+  fixed and dont_touch);
 - the sign-off's DRC deck reads 48 of the die's 240 windows, so not every
   new ECO wire need have been under it; the router's check of the whole
   layout found none;
@@ -235,9 +238,10 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command on the sources (lock, design, bench, coverage,
-mutants, with the open rows of the `axi` and `train_disable` runs) and on the base RTL,
-where coverage and mutants are scored (`make signoff-ci-base`), the two clock-gate
-checks, the CONTROL bit 2 bench and the bit's main-bench case, synthesis of both RTLs, the base layout
+mutants, with the open rows of the `axi` and `train_disable` runs) and on
+the base RTL, where coverage and mutants are scored (`make
+signoff-ci-base`), the two clock-gate checks, the CONTROL bit 2 bench and
+the bit's main-bench case, synthesis of both RTLs, the base layout
 through global placement with its checks, the proof that the placed netlist
 equals the base RTL and the early constraint check.
 
