@@ -242,13 +242,16 @@ class Case:
             self.emit(OP_EXPECT_DRAIN, FLAG_AT_EDGE if at_edge else 0,
                       [offset, addr & 0xFFFFFFFF, addr >> 32, mask, data & 0xFFFFFFFF, data >> 32])
 
-    def expect_flush(self, at_edge=False):
+    def expect_flush(self, at_edge=False, edge=None):
         """The next flush transfer; returns the flushed operation, which a
-        squash may already have discarded."""
+        squash may already have discarded. An edge given here replaces the
+        model's, for a flush held by a training, which the model does not
+        time."""
         self.idle(8)
         flushed = self.model.take_flush(self.edge)
         assert flushed is not None, "the model sends no flush"
-        edge, rob_tag, lq_index = flushed
+        model_edge, rob_tag, lq_index = flushed
+        edge = model_edge if edge is None else edge
         if at_edge:
             self.emit(OP_EXPECT_FLUSH, FLAG_AT_EDGE, [lq_index | (rob_tag << 8), edge - self.mark_edge])
         else:
@@ -318,8 +321,13 @@ class Case:
     def expect_held(self):
         self.emit(OP_EXPECT_HELD, 0, [16])
 
-    def axi_write(self, address, data, strobe=0xF):
-        self.model.axi_write(address, data, strobe)
+    def axi_write(self, address, data, strobe=0xF, after_flushes=0):
+        """after_flushes: the core sees the write only once that many more
+        flushes have transferred."""
+        if after_flushes:
+            self.model.axi_write_after_flushes(after_flushes, address, data, strobe)
+        else:
+            self.model.axi_write(address, data, strobe)
         self.emit(OP_AXI_WRITE, 0, [address, data, strobe])
 
     def axi_read(self, address, check=0xFFFFFFFF):
@@ -2215,7 +2223,62 @@ def case_train_disable(lq_depth):
     case.axi_read(lsq_ref.REG_CONTROL)
     case.axi_read(violations)
     case.axi_read(trainings)
+
+    # the deciding edge, from both sides
+    for row, lead in ((14, 2), (15, 1)):
+        write_ahead_of_flush(case, row, lead)
+    case.axi_read(violations)
+    case.axi_read(trainings)
     return case
+
+
+def write_ahead_of_flush(case, row, lead):
+    """Sets bit 2 at the cfg_clk edge lead clk edges ahead of a flush, which
+    trains only for a lead of 1.
+
+    The write can only be issued after the last store address, so three
+    violations 3 edges apart hold the last flush back: it waits for the
+    second training, which waits for the first to leave the macro. The
+    write lands 4 or 5 edges after its issue, by the cfg_clk phase, which
+    the CONTROL read ahead of it fixes.
+    """
+    operations = case.dispatch(row, [("S", 0), ("L", 1)])
+    operations += case.dispatch(row, [("S", 2), ("L", 3), ("S", 4), ("L", 5)])
+    spacers = case.dispatch(row + 8, [("L", column) for column in range(4)])
+    pairs = [operations[index:index + 2] for index in range(0, 6, 2)]
+    addresses = [word(0x0058000000 + 0x1000 * number, row) for number in range(3)]
+    case.sync()
+    for (store, load), addr in zip(pairs, addresses):
+        case.load(load, addr, 0xFF)
+    case.sync()
+
+    case.axi_read(lsq_ref.REG_CONTROL)
+    if lead == 1:
+        case.wait(1)
+    case.mark()
+    spacer_addresses = [case.next_word() for _ in spacers]
+    for number in (2, 1, 0):
+        store = pairs[number][0]
+        case.sta(store, addresses[number], 0xFF, next_edge=number != 2)
+        case.std(store, 0x0123456789ABCDEF, same_edge=True)
+        if number:
+            for _ in range(2):
+                case.load(spacers.pop(0), spacer_addresses.pop(0), 0xFF, next_edge=True)
+    case.axi_write(lsq_ref.REG_CONTROL, 0x7, after_flushes=1 if lead == 2 else 2)
+    for number, edge in ((2, 4), (1, 7), (0, 12)):
+        flushed = case.expect_flush(at_edge=True, edge=case.mark_edge + 1 + edge)
+        assert flushed is pairs[number][1]
+    case.squash_from(pairs[0][1])
+    case.sync()
+    case.complete()
+    case.axi_read(lsq_ref.REG_CONTROL)
+    case.axi_write(lsq_ref.REG_CONTROL, 0x3)
+
+    # the pair of the third flush waits only if it trained
+    store, load = case.dispatch(row, [("S", 0), ("L", 1)])
+    case.sync()
+    assert (load.wait == store.index) == (lead == 1)
+    case.complete()
 
 
 CASES = {

@@ -184,6 +184,7 @@ class LoadStoreQueue:
         self.lq_depth = lq_depth
         self.control_mask = (1 << control_bits) - 1  # release 1.1 had two bits
         self.control = 0x3
+        self.late_writes = []     # [flushes still to pass, address, data, strobe]
         self.core_reset()
 
     # RESETS
@@ -406,10 +407,14 @@ class LoadStoreQueue:
         self.flush_state = FLUSH_SENT
         self.flushes.append((edge, self.flush_rob_tag, self.lq_index(self.flush_load)))
         self.counters[COUNTER_VIOLATIONS] += 1
-        if self.train_disable:
-            return
-        self.counters[COUNTER_TRAININGS] += 1
-        self.predictor.train(*self.flush_preds)
+        if not self.train_disable:
+            self.counters[COUNTER_TRAININGS] += 1
+            self.predictor.train(*self.flush_preds)
+        for late in list(self.late_writes):
+            late[0] -= 1
+            if late[0] == 0:
+                self.late_writes.remove(late)
+                self.axi_write(*late[1:])
 
     def take_flush(self, edge):
         """The next flush transfer, as (edge, rob_tag, lq_index), or None."""
@@ -505,6 +510,11 @@ class LoadStoreQueue:
         return drained
 
     # CONFIGURATION REGISTERS
+
+    def axi_write_after_flushes(self, flushes, address, data, strobe=0xF):
+        """A write that the core sees only after the next flushes transfer,
+        for a case that times the write against flushes in flight."""
+        self.late_writes.append([flushes, address, data, strobe])
 
     def axi_write(self, address, data, strobe=0xF):
         if not strobe & 1:
