@@ -77,11 +77,26 @@ BASE_CASE_NAMES := axi
 $(BASE_CASES)/axi.hex: model/gen_cases.py model/lsq_ref.py
 	python3 model/gen_cases.py --control-bits 2 --out $(@D) $(BASE_CASE_NAMES)
 
-# The sign-off design of the base reads the base RTL and the twelve runs of
-# release 1.1, without the case of CONTROL bit 2.
-$(BASE_DIR)/design.json: design.json $(BASE_DIR)/rtl.sum $(BASE_CASES)/axi.hex scripts/base_design.py
+# The base bench takes the release 1.1 scoreboard, which is the bench's
+# with the release 1.2 scoreboard patch taken back out, since that one
+# reads CONTROL back with bit 2.
+BASE_SCOREBOARD_PATCH := eco/scoreboard.patch
+BASE_SCOREBOARD := $(BASE_DIR)/bench/tb/lsq_scoreboard_pkg.sv
+BASE_BENCH_SOURCES := $(patsubst tb/lsq_scoreboard_pkg.sv,$(BASE_SCOREBOARD),$(BENCH_SOURCES))
+
+$(BASE_SCOREBOARD): tb/lsq_scoreboard_pkg.sv $(BASE_SCOREBOARD_PATCH)
+	rm -rf $(BASE_DIR)/bench.new
+	mkdir -p $(BASE_DIR)/bench.new/tb $(@D)
+	cp $< $(BASE_DIR)/bench.new/tb/
+	patch -R -p1 -s --no-backup-if-mismatch -d $(BASE_DIR)/bench.new < $(BASE_SCOREBOARD_PATCH)
+	cmp -s $(BASE_DIR)/bench.new/$< $@ || cp $(BASE_DIR)/bench.new/$< $@
+	rm -rf $(BASE_DIR)/bench.new
+
+# The sign-off design of the base reads the base RTL, the base scoreboard
+# and the twelve runs of release 1.1, without the case of CONTROL bit 2.
+$(BASE_DIR)/design.json: design.json $(BASE_DIR)/rtl.sum $(BASE_CASES)/axi.hex $(BASE_SCOREBOARD) scripts/base_design.py
 	python3 scripts/base_design.py $< --rtl $(BASE_DIR)/rtl --cases $(BASE_CASES) --case-names $(BASE_CASE_NAMES) \
-	    --runs $(BENCH_RUNS) > $@.new
+	    --scoreboard $(BASE_SCOREBOARD) --runs $(BENCH_RUNS) > $@.new
 	mv $@.new $@
 
 # HAND-OFF
@@ -156,9 +171,8 @@ CI_TARGETS += signoff-ci early
 signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 
-# The release 1.2 RTL gets no coverage or mutant score while the locked axi
-# case fails on CONTROL bit 2, so CI also scores the base RTL, which is the
-# whole block but that bit.
+# CI also scores the base RTL on the base bench, which the base layers'
+# sign-off takes.
 .PHONY: signoff-ci-base
 CI_TARGETS += signoff-ci-base
 
@@ -172,13 +186,16 @@ BASE_OWN_CHECKS := check-withdrawn check-withdrawn-layout scan-shift scan-shift-
     check-clocks check-clocks-bad xcheck xcheck-bad gate-check gate-check-bad \
     memory-gate-check memory-gate-check-bad check-hold-buffers check-hold-buffers-bad \
     check-spares check-spares-bad bench-outcome-bad
-own-checks: $(BASE_OWN_CHECKS) memory-gate-check-train-bad train-disable train-disable-bad bench-case bench-case-bad
+own-checks: $(BASE_OWN_CHECKS) memory-gate-check-train-bad train-disable train-disable-bad bench-case bench-case-bad \
+    bench-control-bad
 
 # CONTROL BIT 2 CASE
 # The main bench plays a case from the reference model that sets and
 # clears train_disable around flushes. The sign-off lists it among the
 # bench runs. Its bad input is the base RTL, where the bit does nothing, so
-# the case's own checks must fail there.
+# the case's own checks and the scoreboard must both fail there. The
+# scoreboard's errors say "expected" where the player's say "the case
+# expects".
 BENCH_CASE := train_disable
 BENCH_CASE_ARGS := +test=predictor +case=tests/cases/$(BENCH_CASE).hex
 BASE_BENCH_DIR := $(BASE_DIR)/tb
@@ -204,17 +221,60 @@ bench-case-bad: $(BASE_BENCH_DIR)/obj/bench
 	  status=$$?; python3 scripts/bench_outcome.py $(BASE_BENCH_DIR)/logs/$(BENCH_CASE).log --run $(BENCH_CASE) \
 	    --status $$status --known $(BENCH_KNOWN_MISSES); test $$? -eq 1
 	grep -m 3 'the case expects\|transferred [0-9]* edges after' $(BASE_BENCH_DIR)/logs/$(BENCH_CASE).log
+	grep '^ERROR edge' $(BASE_BENCH_DIR)/logs/$(BENCH_CASE).log | grep ', expected ' | grep -v 'the case expects' \
+	  > $(BASE_BENCH_DIR)/logs/$(BENCH_CASE).scoreboard
+	grep -q 'AXI read of 004 returned 00000003, expected 7 to 7' $(BASE_BENCH_DIR)/logs/$(BENCH_CASE).scoreboard
+	grep -q 'AXI read of 020 returned' $(BASE_BENCH_DIR)/logs/$(BENCH_CASE).scoreboard
+	grep -q 'disp_ready is 0, expected 1' $(BASE_BENCH_DIR)/logs/$(BENCH_CASE).scoreboard
+	@echo "bench-case-bad: $$(wc -l < $(BASE_BENCH_DIR)/logs/$(BENCH_CASE).scoreboard) scoreboard errors on the base RTL"
+
+# CONTROL BIT 2 MUTANTS
+# Three RTL copies get bit 2 wrong: training stops while the bit is 0, a
+# flush takes the bit without its clk register (a write one edge later
+# counts) and through two registers (a write on the edge before no longer
+# counts). Each must fail the bit's case in the scoreboard, and the first
+# also the locked runs that train.
+CONTROL_BAD_DIR := build/tb/control_bad
+CONTROL_BAD := train_on_inverted train_bit_unregistered train_bit_two_registers
+CONTROL_BAD_RUNS := violation predictor
+
+$(CONTROL_BAD_DIR)/%/obj/bench: tests/cases/%.sed $(BENCH_RTL) $(BENCH_SOURCES)
+	rm -rf $(CONTROL_BAD_DIR)/$*/rtl
+	mkdir -p $(CONTROL_BAD_DIR)/$*/rtl
+	cp $(filter rtl/%,$(BENCH_RTL)) $(CONTROL_BAD_DIR)/$*/rtl/
+	sed -i -f $< $(CONTROL_BAD_DIR)/$*/rtl/lsq_violation_check.sv
+	! cmp -s rtl/lsq_violation_check.sv $(CONTROL_BAD_DIR)/$*/rtl/lsq_violation_check.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) --top ancona_lsq_tb \
+	  -Mdir $(@D) -o bench $(patsubst rtl/%,$(CONTROL_BAD_DIR)/$*/rtl/%,$(BENCH_RTL)) $(BENCH_SOURCES) \
+	  -v $(BENCH_CELLS) > $(CONTROL_BAD_DIR)/$*/build.log 2>&1 || { tail -30 $(CONTROL_BAD_DIR)/$*/build.log; exit 1; }
+
+.PHONY: bench-control-bad
+CI_TARGETS += bench-control-bad
+
+bench-control-bad: $(CONTROL_BAD:%=$(CONTROL_BAD_DIR)/%/obj/bench)
+	@failed=0; \
+	for mutant in $(CONTROL_BAD); do \
+	  runs="$(BENCH_CASE)"; [ $$mutant = train_on_inverted ] && runs="$$runs $(CONTROL_BAD_RUNS)"; \
+	  for run in $$runs; do \
+	    args="+test=$$run"; [ $$run = $(BENCH_CASE) ] && args="$(BENCH_CASE_ARGS)"; \
+	    log=$(CONTROL_BAD_DIR)/$$mutant/$$run.log; \
+	    $(CONTROL_BAD_DIR)/$$mutant/obj/bench $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    count=$$(grep '^ERROR edge' $$log | grep ', expected ' | grep -vc 'the case expects'); \
+	    if grep -q '^BENCH FAIL' $$log && [ $$count -gt 0 ]; then verdict=refused; else verdict=PASSED; failed=1; fi; \
+	    printf '%-26s %-14s %-8s %s scoreboard errors, first: %s\n' $$mutant $$run $$verdict $$count \
+	      "$$(grep '^ERROR edge' $$log | grep ', expected ' | grep -v 'the case expects' | head -1)"; \
+	  done; \
+	done; exit $$failed
 
 # KNOWN BENCH MISSES
-# The bad input is a log of the known miss with one more error, which the
-# judge of the checker runs must refuse.
+# The bad input is a log of a run with one error that the list does not
+# hold, which the judge of the checker runs must refuse.
 .PHONY: bench-outcome-bad
 CI_TARGETS += bench-outcome-bad
 
 bench-outcome-bad:
 	mkdir -p build/own
-	{ grep '^axi ' tests/known/bench_misses.txt | sed 's/^axi *//'; \
-	  printf '%s\n' 'ERROR edge 90: flush of LQ index 3 expected at edge 88' 'BENCH FAIL: 3 errors' 'CLOCK GATE CHECK PASS'; } \
+	printf '%s\n' 'ERROR edge 90: flush of LQ index 3 expected at edge 88' 'BENCH FAIL: 1 errors' 'CLOCK GATE CHECK PASS' \
 	  > build/own/bench_outcome_bad.log
 	python3 scripts/bench_outcome.py build/own/bench_outcome_bad.log --run axi --status 1 \
 	  --checker 'CLOCK GATE CHECK PASS' --known tests/known/bench_misses.txt; test $$? -eq 1
@@ -296,7 +356,8 @@ BASE_BENCH_RTL = $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(BENCH_RTL))
 signoff-base: final $(BASE_DIR)/design.json
 	$(MAKE) --no-print-directory $(BASE_OWN_CHECKS) XCHECK_RTL="$(BASE_BENCH_RTL)" GATE_RTL="$(BASE_BENCH_RTL)" \
 	    MEMORY_GATE_RTL="$(BASE_BENCH_RTL)" MEMORY_GATE_BIND=tests/checks/lsq_memory_gate_bind_base.sv \
-	    TRAIN_BENCH_RUNS= OWN_LAYOUT=$(FINAL) SPARES_USED= BENCH_CASE_DIR=$(BASE_CASES)
+	    TRAIN_BENCH_RUNS= OWN_LAYOUT=$(FINAL) SPARES_USED= BENCH_CASE_DIR=$(BASE_CASES) \
+	    BENCH_SOURCES="$(BASE_BENCH_SOURCES)"
 	$(SIGNOFF) run $(BASE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/base $(SIGNOFF_FLAGS)
 
 # CI runs every target that the includes and the sections above added.

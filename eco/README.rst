@@ -18,3 +18,10 @@ cell is added, removed, moved or resized. It writes the patch table and the
 list of spares used, which the spare-cell check takes. ``make metal-eco``
 runs it on ``build/base`` and writes the release layout to
 ``build/eco/final``.
+
+``scoreboard.patch`` is the bench's change of release 1.2, as committed in
+3fcd8e0. The scoreboard reads CONTROL back with bit 2 and trains its
+predictor model at a flush only while the bit that the flush takes is 0. It
+was written by ``git diff 1be25df 3fcd8e0 -- tb/lsq_scoreboard_pkg.sv`` and
+is not edited by hand. The base bench takes it back out (``patch -R -p1``),
+since the base carries the release 1.1 register map.

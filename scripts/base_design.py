@@ -11,6 +11,7 @@ def main():
     parser.add_argument('--rtl', required=True, help='folder of the base RTL')
     parser.add_argument('--cases', required=True, help='folder of the base cases, as NAME.hex')
     parser.add_argument('--case-names', nargs='+', required=True, help='runs that play a base case')
+    parser.add_argument('--scoreboard', required=True, help='the base bench scoreboard')
     parser.add_argument('--runs', nargs='+', required=True, help='bench runs as NAME or NAME.SEED')
     args = parser.parse_args()
 
@@ -33,6 +34,10 @@ def main():
         plusargs.append(plus)
     design['bench']['plusargs'] = plusargs
     design['bench']['data'] = design['bench']['data'] + [args.cases]
+    scoreboard = 'tb/lsq_scoreboard_pkg.sv'
+    if scoreboard not in design['bench']['files']:
+        sys.exit('base_design: the bench reads no ' + scoreboard)
+    design['bench']['files'] = [args.scoreboard if name == scoreboard else name for name in design['bench']['files']]
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write('\n')
 

@@ -1,0 +1,1 @@
+s/(transfer & ~train_off)/(transfer \& train_off)/
