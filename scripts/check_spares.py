@@ -25,6 +25,7 @@ GATE_FUNCTIONS = {
 MASTER_KIND = re.compile(r"^(SDFH|TIELO|TIEHI|NAND2|NOR2|INV|BUF|AOI22|OAI22|XOR2|AO22)x(\d+)_ASAP7_75t_(\w+)$")
 PLACEMENT_STATUSES = {"NONE", "UNPLACED", "SUGGESTED", "PLACED", "LOCKED", "FIRM", "COVER"}
 FIXED = {"LOCKED", "FIRM"}
+DIRECTIONS = {"INPUT", "OUTPUT", "INOUT", "FEEDTHRU"}
 
 
 class Unreadable(Exception):
@@ -44,23 +45,39 @@ def read_used(path):
     return used
 
 
-def read_status(path):
-    if path is None:
-        return None
+def read_listing(path):
+    """Spares of a database as the layout tool lists them, by name."""
     if not path.is_file():
         raise Unreadable(f"{path}: missing")
-    status = {}
+    spares = {}
+    spare = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
         if not fields:
             continue
-        if (len(fields) != 4 or not SPARE_NAME.match(fields[0]) or fields[0] in status
-                or fields[2] not in PLACEMENT_STATUSES or fields[3] not in ("0", "1")):
+        if line.startswith(" "):
+            if spare is None or len(fields) < 3 or fields[0] in spare["pins"] or fields[1] not in DIRECTIONS:
+                raise Unreadable(f"{path}: line {number} not understood: {line.strip()}")
+            net = None if fields[2] == "-" else fields[2]
+            spare["pins"][fields[0]] = (fields[1], net, frozenset(fields[3:]))
+            continue
+        if (len(fields) != 7 or not SPARE_NAME.match(fields[0]) or fields[0] in spares
+                or fields[2] not in PLACEMENT_STATUSES or fields[3] not in ("0", "1")
+                or not fields[4].lstrip("-").isdigit() or not fields[5].lstrip("-").isdigit()):
             raise Unreadable(f"{path}: line {number} not understood: {line.strip()}")
-        status[fields[0]] = (fields[1], fields[2], fields[3] == "1")
-    if not status:
+        spare = {"master": fields[1], "placement": fields[2], "marked": fields[3] == "1",
+                 "origin": (int(fields[4]), int(fields[5])), "orient": fields[6], "pins": {}}
+        spares[fields[0]] = spare
+    if not spares:
         raise Unreadable(f"{path}: no spare listed")
-    return status
+    return spares
+
+
+def read_status(path):
+    if path is None:
+        return None
+    return {name: (spare["master"], spare["placement"], spare["marked"])
+            for name, spare in read_listing(path).items()}
 
 
 def cell_centre(design, masters, name):
@@ -118,8 +135,7 @@ def main():
     parser.add_argument("--lef", type=Path, nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--used", type=Path, help="spares taken by an ECO, one name a line")
     parser.add_argument("--status", type=Path,
-                        help="name, master, placement status and dont_touch (0 or 1) of each spare, one a line, "
-                             "as the base database holds them")
+                        help="the spares of the base database as scripts/spare_status.tcl lists them")
     parser.add_argument("--max-reach", type=float, default=MAX_REACH_UM, help="um")
     arguments = parser.parse_args()
 
