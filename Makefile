@@ -172,7 +172,8 @@ BASE_OWN_CHECKS := check-withdrawn check-withdrawn-layout scan-shift scan-shift-
     check-clocks check-clocks-bad xcheck xcheck-bad gate-check gate-check-bad \
     memory-gate-check memory-gate-check-bad check-hold-buffers check-hold-buffers-bad \
     check-spares check-spares-bad bench-outcome-bad
-own-checks: $(BASE_OWN_CHECKS) memory-gate-check-train-bad train-disable train-disable-bad bench-case bench-case-bad
+own-checks: $(BASE_OWN_CHECKS) memory-gate-check-train-bad train-disable train-disable-bad bench-case bench-case-bad \
+    check-spares-release
 
 # CONTROL BIT 2 CASE
 # The main bench plays a case from the reference model that sets and
@@ -281,6 +282,36 @@ check-spares-bad: $(OWN_DEF) $(SPARE_STATUS_BAD)
 	    --status $(SPARE_STATUS_BAD) > $(OWN_DIR)/spares_unfixed.log; \
 	  status=$$?; grep '^FAIL\|^base database\|^check_spares' $(OWN_DIR)/spares_unfixed.log; test $$status -eq 1
 	grep -q '^FAIL $(SPARE_UNFIXED): PLACED in the base database, not fixed' $(OWN_DIR)/spares_unfixed.log
+
+# SPARES OF THE RELEASE DATABASE
+# The release database is held to the base database and to the patch. Every
+# spare stays fixed, dont_touch and in place, each pin of a used spare is on
+# the net that the patch gives it, and every other pin is where the base has
+# it. The patch's pins come from the ECO script, and the spares that it took
+# from the edit's patch table.
+PATCH_REPORTS := $(ECO_BUILD)/reports/1_edit
+PATCH_PINS := $(OWN_DIR)/patch_pins.txt
+SPARE_STATUS_RELEASE := $(OWN_DIR)/spare_status_release.txt
+SPARE_RELEASE_INPUTS := $(SPARE_STATUS) $(PATCH_PINS) $(PATCH_REPORTS)/patch.rpt $(PATCH_REPORTS)/spares_used.txt
+SPARE_RELEASE_ARGS = --status $(SPARE_STATUS) --used $(PATCH_REPORTS)/spares_used.txt --patch-pins $(PATCH_PINS) \
+    --patch-table $(PATCH_REPORTS)/patch.rpt
+
+$(PATCH_REPORTS)/patch.rpt $(PATCH_REPORTS)/spares_used.txt: $(ECO_BUILD)/1_edit.odb ;
+
+$(PATCH_PINS): $(ECO_SCRIPT) scripts/patch_pins.tcl
+	mkdir -p $(@D)
+	ECO_SCRIPT=$< PATCH_PINS=$@.new $(LAYOUT_RUN) scripts/patch_pins.tcl > $(basename $@).log 2>&1 \
+	  || { tail -5 $(basename $@).log; exit 1; }
+	mv $@.new $@
+
+$(SPARE_STATUS_RELEASE): $(RELEASE_FINAL)/ancona_lsq.odb scripts/spare_status.tcl
+	$(list_spares)
+
+.PHONY: check-spares-release
+CI_TARGETS += check-spares-release
+
+check-spares-release: $(SPARE_STATUS_RELEASE) $(SPARE_RELEASE_INPUTS)
+	python3 scripts/check_spares.py --release-status $< $(SPARE_RELEASE_ARGS)
 
 signoff: all own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

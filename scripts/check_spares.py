@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold the spare islands of a placed DEF to the spare-cell rules and list them."""
+"""Hold the spare islands of a placed DEF to the spare-cell rules and list them, or the spares of the
+release database to those of the base and to the patch."""
 
 import argparse
 import math
@@ -129,15 +130,263 @@ def sample_points(design):
             yield x0 + (x1 - x0) * index / count, centre
 
 
+# RELEASE DATABASE
+# The edit's patch table names the spare taken for each element and the
+# base pins moved onto a patch net. The patch's pins, with the net that the
+# edit gives each, are written from the ECO script by scripts/patch_pins.tcl.
+PATCH_ROW = re.compile(r"^(\w+)\s+(\w+)\s+(spare_\d+_\d+_[a-z]+\d+)\s+spare_\d+_\d+\s+(\S+)(\s+-?[\d.]+){3}$")
+PATCH_MOVE = re.compile(r"^\s+(\S+)/(\w+) -> (\S+)$")
+
+
+def read_patch_pins(path):
+    if not path.is_file():
+        raise Unreadable(f"{path}: missing")
+    pins = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 5:
+            raise Unreadable(f"{path}: line {number} not understood: {line.strip()}")
+        pins.append(tuple(fields))
+    if not pins:
+        raise Unreadable(f"{path}: no pin listed")
+    return pins
+
+
+def read_patch_table(path):
+    if not path.is_file():
+        raise Unreadable(f"{path}: missing")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split()[:3] != ["element", "kind", "spare"]:
+        raise Unreadable(f"{path}: no patch table")
+    taken = {}
+    moves = []
+    for number, line in enumerate(lines[1:], 2):
+        row = PATCH_ROW.match(line)
+        move = PATCH_MOVE.match(line)
+        if row and row.group(1) not in taken:
+            taken[row.group(1)] = (row.group(2), row.group(3), row.group(4))
+        elif move:
+            moves.append(move.groups())
+        elif line.strip() not in ("", "moved pins"):
+            raise Unreadable(f"{path}: line {number} not understood: {line.strip()}")
+    if not taken:
+        raise Unreadable(f"{path}: no spare taken")
+    return taken, moves
+
+
+def shown(net):
+    return net if net is not None else "no net"
+
+
+def unconnected_faults(name, spare):
+    """How a spare differs from the way the islands leave it: gate inputs and
+    flop D on the island's tie net, the tie driving it, gate outputs open. A
+    flop's clock leaf, scan enable and chain nets are held by comparison
+    with the base."""
+    kind = MASTER_KIND.match(spare["master"])
+    if not kind:
+        return [f"{spare['master']} is no spare kind"]
+    kind = kind.group(1)
+    tie_net = SPARE_NAME.sub(r"spare_\1_\2_tie", name)
+    faults = []
+    for pin, (direction, net, loads) in sorted(spare["pins"].items()):
+        if kind.startswith("TIE"):
+            if direction == "OUTPUT" and net != tie_net:
+                faults.append(f"{pin} drives {shown(net)}, not {tie_net}")
+        elif direction == "INPUT" and (kind != "SDFH" or pin == "D"):
+            if net != tie_net:
+                faults.append(f"input {pin} on {shown(net)}, not tied ({tie_net})")
+        elif direction == "OUTPUT" and kind != "SDFH" and loads:
+            faults.append(f"output {pin} drives {net} with {len(loads)} other pin{'s' if len(loads) > 1 else ''}, "
+                          f"not left open")
+    return faults
+
+
+def check_release(base, release, used, patch_pins, taken, moves):
+    """Failures of the release database against the base and the patch, and the counts to report."""
+    failures = []
+    misplaced = set()
+    moved = set()
+    misconnected = set()
+    spares = sorted(set(base) & set(release))
+    for name in sorted(set(base) - set(release)):
+        failures.append(f"{name}: in the base, missing from the release database")
+    for name in sorted(set(release) - set(base)):
+        failures.append(f"{name}: in the release database, not in the base")
+
+    # Patch elements and their spares
+    kinds = {label: kind for label, kind, *_ in patch_pins}
+    spare_of = {label: spare for label, (_, spare, _) in taken.items()}
+    taken_spares = set(spare_of.values())
+    for label in sorted(set(kinds) - set(taken)):
+        failures.append(f"patch table: no spare taken for {label}")
+    for label, (kind, spare, master) in sorted(taken.items()):
+        if label not in kinds:
+            failures.append(f"patch table: {label} is no element of the patch")
+        elif kind != kinds[label]:
+            failures.append(f"patch table: {label} is {kind}, the patch makes it {kinds[label]}")
+        if spare not in release:
+            failures.append(f"{spare}: taken for {label}, but not in the release database")
+        elif master != release[spare]["master"]:
+            failures.append(f"{spare}: {master} in the patch table, {release[spare]['master']} "
+                            f"in the release database")
+    for name in sorted(used - taken_spares):
+        failures.append(f"{name}: in the list of spares used, not in the patch table")
+    for name in sorted(taken_spares - used):
+        failures.append(f"{name}: in the patch table, not in the list of spares used")
+
+    # PLACEMENT
+    for name in spares:
+        before, after = base[name], release[name]
+        faults = []
+        if after["master"] != before["master"]:
+            faults.append(f"{after['master']} in the release database, {before['master']} in the base")
+        if after["placement"] not in FIXED:
+            faults.append(f"{after['placement']} in the release database, not fixed (FIRM or LOCKED)")
+        if not after["marked"]:
+            faults.append("not dont_touch in the release database")
+        if (after["origin"], after["orient"]) != (before["origin"], before["orient"]):
+            faults.append(f"at {after['origin']} {after['orient']} in the release database, "
+                          f"at {before['origin']} {before['orient']} in the base (database units)")
+            moved.add(name)
+        failures += [f"{name}: {fault}" for fault in faults]
+        if faults:
+            misplaced.add(name)
+
+    # EXPECTED NETS
+    # A used spare's pin that the patch names goes to the patch's net, every
+    # other pin of every spare stays on its base net. A LABEL/QN net is the
+    # scan net that the register's spare drives in the base.
+    def base_net(name, pin):
+        return base[name]["pins"].get(pin, (None, None, frozenset()))[1] if name in base else None
+
+    expected = {}
+    for label, kind, pin, signal, net in patch_pins:
+        if label not in spare_of:
+            continue
+        if "/" in net:
+            owner, _, owner_pin = net.partition("/")
+            net = base_net(spare_of.get(owner), owner_pin)
+        expected[(spare_of[label], pin)] = (net, label, signal)
+
+    # An output keeps the loads of the base, less the used spares' pins that
+    # the patch takes off its net, and gains those that the patch puts on it
+    # and the base pins that the edit moves there.
+    taken_off = defaultdict(set)
+    put_on = defaultdict(set)
+    for (name, pin), (net, _, _) in expected.items():
+        before = base_net(name, pin)
+        if before != net:
+            if before is not None:
+                taken_off[before].add(f"{name}/{pin}")
+            if net is not None:
+                put_on[net].add(f"{name}/{pin}")
+    for inst, pin, net in moves:
+        put_on[net].add(f"{inst}/{pin}")
+
+    # CONNECTIONS
+    matched = 0
+    for name in spares:
+        before, after = base[name]["pins"], release[name]["pins"]
+        faults = [f"pin {pin} missing from the release database" for pin in sorted(set(before) - set(after))]
+        faults += [f"pin {pin} not in the base" for pin in sorted(set(after) - set(before))]
+        for pin in sorted(set(after) & set(before)):
+            direction, net, loads = after[pin]
+            _, net_before, loads_before = before[pin]
+            if (name, pin) in expected:
+                want, label, signal = expected[(name, pin)]
+                if net != want:
+                    faults.append(f"{pin} on {shown(net)}, the patch puts it on {shown(want)} ({label}, {signal})")
+                    continue
+                matched += 1
+            elif net != net_before:
+                faults.append(f"{pin} on {shown(net)} in the release database, on {shown(net_before)} in the base")
+                continue
+            if direction != "OUTPUT" or net is None:
+                continue
+            want_loads = ((loads_before if net == net_before else set()) - taken_off[net]) | put_on[net]
+            want_loads -= {f"{name}/{pin}"}
+            faults += [f"{pin} drives {load} on {net}, which neither the base nor the patch connects"
+                       for load in sorted(loads - want_loads)]
+            faults += [f"{pin} does not drive {load} on {net}" for load in sorted(want_loads - loads)]
+
+        if name in taken_spares:
+            faults += [f"{fault} in the base, so it was not free" for fault in unconnected_faults(name, base[name])]
+        else:
+            faults += unconnected_faults(name, release[name])
+        failures += [f"{name}: {fault}" for fault in faults]
+        if faults:
+            misconnected.add(name)
+
+    unused = [name for name in spares if name not in taken_spares]
+    counts = {
+        "listed": len(release),
+        "fixed": sum(1 for spare in release.values() if spare["placement"] in FIXED),
+        "marked": sum(1 for spare in release.values() if spare["marked"]),
+        "in place": len(set(spares) - moved),
+        "used": len(taken_spares & set(spares)),
+        "used as patched": len(taken_spares & set(spares) - misconnected),
+        "patch pins": len(expected),
+        "matched": matched,
+        "unused": len(unused),
+        "unused in place": len(set(unused) - misplaced),
+        "unused as base": len(set(unused) - misconnected),
+    }
+    return failures, counts
+
+
+def check_release_database(arguments):
+    try:
+        base = read_listing(arguments.status)
+        release = read_listing(arguments.release_status)
+        used = read_used(arguments.used)
+        patch_pins = read_patch_pins(arguments.patch_pins)
+        taken, moves = read_patch_table(arguments.patch_table)
+    except (Unreadable, OSError, UnicodeDecodeError, ValueError) as error:
+        print(error)
+        print(f"check_spares: FAIL, can't run on {arguments.release_status}")
+        sys.exit(2)
+
+    failures, counts = check_release(base, release, used, patch_pins, taken, moves)
+    print(f"base database: {len(base)} spares listed")
+    print(f"release database: {counts['listed']} spares listed, {counts['fixed']} fixed, "
+          f"{counts['marked']} dont_touch, {counts['in place']} of {len(base)} at their base location and orientation")
+    print(f"used: {counts['used']} of {len(taken)} taken by the patch, {counts['used as patched']} connected as "
+          f"patched, {counts['matched']} of {counts['patch pins']} patch pins on their patch nets")
+    print(f"unused: {counts['unused']}, {counts['unused in place']} fixed, dont_touch and in place, "
+          f"{counts['unused as base']} connected as in the base")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    verdict = "FAIL" if failures else "PASS"
+    print(f"check_spares: {verdict}, release database, {counts['listed']} spares, {counts['used']} used, "
+          f"{len(failures)} broken rules")
+    sys.exit(1 if failures else 0)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("design", type=Path, help="a placed or routed DEF")
-    parser.add_argument("--lef", type=Path, nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("design", type=Path, nargs="?", help="a placed or routed DEF")
+    parser.add_argument("--lef", type=Path, nargs="+", help="cell and macro LEFs")
     parser.add_argument("--used", type=Path, help="spares taken by an ECO, one name a line")
     parser.add_argument("--status", type=Path,
                         help="the spares of the base database as scripts/spare_status.tcl lists them")
+    parser.add_argument("--release-status", type=Path,
+                        help="the spares of the release database, to be held to the base's and the patch's "
+                             "(with --status, --used, --patch-pins and --patch-table, and without a DEF)")
+    parser.add_argument("--patch-pins", type=Path, help="the patch's pins as scripts/patch_pins.tcl lists them")
+    parser.add_argument("--patch-table", type=Path, help="the patch table that the metal-only ECO writes")
     parser.add_argument("--max-reach", type=float, default=MAX_REACH_UM, help="um")
     arguments = parser.parse_args()
+
+    if arguments.release_status:
+        if arguments.design or None in (arguments.status, arguments.used, arguments.patch_pins,
+                                         arguments.patch_table):
+            parser.error("--release-status takes --status, --used, --patch-pins and --patch-table, and no DEF")
+        check_release_database(arguments)
+    if not arguments.design or not arguments.lef:
+        parser.error("a DEF and --lef are needed")
 
     try:
         for path in [arguments.design] + arguments.lef:
