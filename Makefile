@@ -173,7 +173,7 @@ BASE_OWN_CHECKS := check-withdrawn check-withdrawn-layout scan-shift scan-shift-
     memory-gate-check memory-gate-check-bad check-hold-buffers check-hold-buffers-bad \
     check-spares check-spares-bad bench-outcome-bad
 own-checks: $(BASE_OWN_CHECKS) memory-gate-check-train-bad train-disable train-disable-bad bench-case bench-case-bad \
-    check-spares-release
+    check-spares-release check-spares-release-bad
 
 # CONTROL BIT 2 CASE
 # The main bench plays a case from the reference model that sets and
@@ -288,10 +288,15 @@ check-spares-bad: $(OWN_DEF) $(SPARE_STATUS_BAD)
 # spare stays fixed, dont_touch and in place, each pin of a used spare is on
 # the net that the patch gives it, and every other pin is where the base has
 # it. The patch's pins come from the ECO script, and the spares that it took
-# from the edit's patch table.
+# from the edit's patch table. The bad input is a copy of the release
+# database with an unused gate's output on a net of the patch and a used
+# gate's pin put back on its tie.
 PATCH_REPORTS := $(ECO_BUILD)/reports/1_edit
 PATCH_PINS := $(OWN_DIR)/patch_pins.txt
 SPARE_STATUS_RELEASE := $(OWN_DIR)/spare_status_release.txt
+SPARES_REWIRED := spare_3_4_nand0 Y _046011_ spare_3_4_oai0 A1 spare_3_4_tie
+SPARES_RELEASE_BAD_ODB := $(OWN_DIR)/spares_release_bad.odb
+SPARE_STATUS_RELEASE_BAD := $(OWN_DIR)/spare_status_release_bad.txt
 SPARE_RELEASE_INPUTS := $(SPARE_STATUS) $(PATCH_PINS) $(PATCH_REPORTS)/patch.rpt $(PATCH_REPORTS)/spares_used.txt
 SPARE_RELEASE_ARGS = --status $(SPARE_STATUS) --used $(PATCH_REPORTS)/spares_used.txt --patch-pins $(PATCH_PINS) \
     --patch-table $(PATCH_REPORTS)/patch.rpt
@@ -307,11 +312,28 @@ $(PATCH_PINS): $(ECO_SCRIPT) scripts/patch_pins.tcl
 $(SPARE_STATUS_RELEASE): $(RELEASE_FINAL)/ancona_lsq.odb scripts/spare_status.tcl
 	$(list_spares)
 
-.PHONY: check-spares-release
-CI_TARGETS += check-spares-release
+$(SPARE_STATUS_RELEASE_BAD): $(SPARES_RELEASE_BAD_ODB) scripts/spare_status.tcl
+	$(list_spares)
+
+$(SPARES_RELEASE_BAD_ODB): $(RELEASE_FINAL)/ancona_lsq.odb scripts/spare_rewire.tcl
+	mkdir -p $(@D)
+	SPARE_ODB=$< SPARE_REWIRE="$(SPARES_REWIRED)" SPARE_BAD_ODB=$@ $(LAYOUT_RUN) scripts/spare_rewire.tcl \
+	  > $(OWN_DIR)/spares_release_bad_odb.log 2>&1 || { tail -5 $(OWN_DIR)/spares_release_bad_odb.log; exit 1; }
+
+.PHONY: check-spares-release check-spares-release-bad
+CI_TARGETS += check-spares-release check-spares-release-bad
 
 check-spares-release: $(SPARE_STATUS_RELEASE) $(SPARE_RELEASE_INPUTS)
 	python3 scripts/check_spares.py --release-status $< $(SPARE_RELEASE_ARGS)
+
+check-spares-release-bad: $(SPARE_STATUS_RELEASE_BAD) $(SPARE_RELEASE_INPUTS)
+	python3 scripts/check_spares.py --release-status $< $(SPARE_RELEASE_ARGS) > $(OWN_DIR)/spares_release_bad.log; \
+	  status=$$?; grep '^FAIL\|^release database\|^used\|^unused\|^check_spares' $(OWN_DIR)/spares_release_bad.log; \
+	  test $$status -eq 1
+	grep -q '^FAIL spare_3_4_nand0: Y on _046011_ in the release database, on no net in the base' \
+	    $(OWN_DIR)/spares_release_bad.log
+	grep -q '^FAIL spare_3_4_oai0: A1 on spare_3_4_tie, the patch puts it on spare_3_4_flop0_scan' \
+	    $(OWN_DIR)/spares_release_bad.log
 
 signoff: all own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
