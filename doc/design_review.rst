@@ -257,12 +257,10 @@ R31 onwards come from the release 1.2 sign-off work that followed it.
        no score on the release 1.2 RTL.
      - serious, verification
      - None in the design, whose register follows its specification. The
-       case was regenerated from the reference model with the bit (R31), so
-       its own read-backs pass, but the locked scoreboard still fails the run
-       (R32). The miss stays open for the bench, coverage, mutant and
-       gate-level checks.
+       case was regenerated from the reference model with the bit (R31), and
+       the scoreboard now carries the bit (R38). Closed by R38.
      - CONTROL bit 2 bench, runs ``apply``, ``training``, ``reset``; bench
-       run ``axi`` (fails)
+       run ``axi``
    * - R26
      - The memory gate checker counted every flush as a training request, so
        with bit 2 set a training that no flush asked for would have passed.
@@ -319,12 +317,11 @@ R31 onwards come from the release 1.2 sign-off work that followed it.
        run with two errors and the bit's main-bench case with ten, while the
        cases' own checks pass.
      - serious, verification
-     - None in the design or in the locked bench. Both runs stay in as
-       listed misses with their exact error lines, and the bench, coverage,
-       mutant and gate-level items stay open. Closing them needs a
-       scoreboard that carries the bit.
+     - None in the design. Both runs stood in as listed misses with their
+       exact error lines, and the bench, coverage, mutant and gate-level
+       items stood open until the scoreboard carried the bit. Closed by R38.
      - ``make bench-case``, ``make gate-check``, bench runs ``axi`` and
-       ``train_disable`` (fail)
+       ``train_disable``
    * - R33
      - No run of the main bench set bit 2 around a flush, and a release run
        reads no extra bench, so coverage and mutants of the release 1.2 RTL
@@ -372,6 +369,49 @@ R31 onwards come from the release 1.2 sign-off work that followed it.
        release 1.1, which equals release 1.1's case byte for byte. The
        base's sign-off and checker runs play that copy.
      - base sign-off, ``make signoff-base``
+   * - R38
+     - The scoreboard held CONTROL to two bits, trained at every flush and
+       expected ``disp_ready`` low at every flush edge. In run 18 it failed
+       the ``axi`` run (two read-backs of 0x6, expected 0x2) and the
+       ``train_disable`` run (ten errors), on the RTL and both netlists, so
+       the release run gave no coverage or mutant score.
+     - serious, verification
+     - The scoreboard reads CONTROL back with three bits, and a flush that
+       takes bit 2 set trains nothing, counts no TRAININGS and brings no
+       ``disp_ready`` or wait window of its own (``eco/scoreboard.patch``).
+       Every other expectation is unchanged. Closes R25 and R32.
+     - bench runs ``axi`` and ``train_disable``, ``make bench-case-bad``,
+       ``make bench-control-bad``, run 19
+   * - R39
+     - The interface document let a flush between the AW or W transfer and
+       the B transfer of a CONTROL write take either value of bit 2. A
+       scoreboard cannot judge such a flush, and a block that decided at a
+       different edge in that window would have passed.
+     - minor, verification
+     - The document names the edge, which the block already had: a flush at
+       ``clk`` edge E takes the bit as it stood after edge E-2. The
+       scoreboard models the block's register on the bit, and the
+       ``train_disable`` case writes the bit on E-2 and on E-1.
+     - ``make bench-control-bad`` (the bit one edge early and one edge late)
+   * - R40
+     - With the scoreboard carrying bit 2, the base, which carries the
+       release 1.1 register map, would fail the read-back of its ``axi``
+       case in its sign-off and checker runs.
+     - minor, verification
+     - The base bench takes the release 1.1 scoreboard, made by taking the
+       scoreboard patch back out. It equals release 1.1's byte for byte.
+     - ``make signoff-ci-base``, base sign-off
+   * - R41
+     - Only the base database's spares were checked by make. An ECO that
+       left a spare unfixed, wired an unused one into the logic or put a
+       patch pin on the wrong net would have reached the release layout
+       unseen.
+     - minor, ECO
+     - The release database is held to the base and to the patch pin by pin
+       (Spare cells in the specification). On the release layout all 531
+       spares are in place, the 29 patch pins are on their nets and the 522
+       unused spares are unchanged.
+     - ``make check-spares-release-bad``
 
 The review also worked these cases through the plan and found them consistent:
 a store-data write against a forward read of the same entry, a drained entry

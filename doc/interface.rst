@@ -728,11 +728,17 @@ both have transferred, ``axi_bvalid`` is high from that edge, and
 taken at the edge at which AR transfers, ``axi_rvalid`` is high from that edge,
 and ``axi_arready`` stays low until R transfers.
 
-A new CONTROL value applies to every load, group and flush that transfers at
-or after the B transfer. Loads, groups and flushes that transfer before the
-later of the AW and W transfers use the old value. For those in between the
-order is free. A flush in between either starts a training, with all that a
-training does, or starts none.
+A new value of bits 0 and 1 applies to every load and group that transfers at
+or after the B transfer. Loads and groups that transfer before the later of
+the AW and W transfers use the old value, and for those in between the order
+is free.
+
+Bit 2 is taken at one edge. A flush that transfers at ``clk`` edge E takes
+bit 2 as CONTROL holds it after ``clk`` edge E-2, where a ``cfg_clk`` edge
+counts as the ``clk`` edge it falls on. A write at the ``cfg_clk`` edge on
+E-2 therefore applies to the flush, and one on E-1 does not. B transfers at
+least two ``clk`` edges after the register is written, so every flush from
+the B transfer on takes the new value.
 
 Resets
 ------

@@ -733,6 +733,23 @@ and fails on a spare that is not fixed (FIRM or LOCKED) or not dont_touch.
 After an ECO it takes the list of spares used, which count as used and are no
 longer held to the tie rules.
 
+The release database is held to the base database and to the patch by its
+own check (``make check-spares-release``). Every spare of both databases is
+listed with its master, placement, mark, location, orientation and the net
+of each pin, and each output with the pins that it drives. The nets that
+the patch gives the nine spares it takes are written from the ECO script,
+and the spares themselves come from the edit's patch table. All 531 spares
+must stay fixed, dont_touch and in place. Each pin of a used spare must be
+on its patch net, and each output must drive exactly the pins that the patch
+connects. The 522 unused spares must be connected pin by pin as in the base,
+with gate inputs and flop D on the island's tie net, gate outputs open and
+each flop's QN driving only the next element of its scan chain. Its bad
+input (``make check-spares-release-bad``) is a copy of the release database
+in which an unused NAND2 drives a signal net and an input of a used OAI22 is
+back on its tie, and the check must refuse both. Both checks read the routed
+databases, so they run among the own checks of ``make signoff`` and not in
+CI.
+
 Power grid and IR drop
 ----------------------
 
@@ -1020,9 +1037,7 @@ and every other case is unchanged byte for byte.
 The main bench also plays a case of the bit, ``+test=predictor
 +case=tests/cases/train_disable.hex``, which ``make bench-case`` runs. The
 sign-off takes at most twelve runs, so its list holds this case in place of
-``+test=random +seed=2``, which ``make bench`` still runs. Every step sits on the clear side of
-the application rule, since the player finishes each AXI write before it
-moves on. The case:
+``+test=random +seed=2``, which ``make bench`` still runs. The case:
 
 * reads the bit back after reset and after each write;
 * lets a violation flush transfer with the bit set while a one-load group
@@ -1033,31 +1048,61 @@ moves on. The case:
 * clears the bit and repeats the violation, which now trains the pair, holds
   dispatch and makes the next load of the pair wait;
 * sets the bit just after a flush that started a training, which then
-  completes, and shows that lookups still give waits while the bit is set.
+  completes, and shows that lookups still give waits while the bit is set;
+* sets the bit at the ``cfg_clk`` edge two ``clk`` edges ahead of a flush,
+  which must not train, and then one edge ahead, which must. The player
+  finishes each AXI write before its next step, so the write can only be
+  issued after the last store address. Three violations 3 edges apart
+  therefore hold the last flush back behind two trainings, and a read of
+  CONTROL ahead of them fixes the ``cfg_clk`` phase. The player checks the
+  three flush edges, TRAININGS and whether the pair of the last flush
+  waits afterwards.
 
 On the base RTL, where the bit does nothing, the case fails its own checks
-(``make bench-case-bad``, 13 errors: the read-back, a group held eight edges,
-TRAININGS and the waits).
+and the scoreboard (``make bench-case-bad``: the read-back, a group held
+eight edges, TRAININGS and the waits, 5 errors from the player and 15 from
+the scoreboard before the bench stops at 20).
+
+The scoreboard checks bit 2 as follows:
+
+* CONTROL is three bits, 0b011 after a configuration reset, and every read
+  must return it exactly, bit 2 included;
+* a flush that transfers at ``clk`` edge E takes bit 2 as CONTROL held it
+  after edge E-2, through a model of the block's one ``clk`` register on the
+  bit (the edge of the interface document's application rule);
+* a flush that takes the bit set trains nothing in the scoreboard's
+  predictor model, and TRAININGS must not count it;
+* ``disp_ready`` must be low at the edge of a flush that trains, and is
+  left free for the 16 edges after it, only after a flush that trains. A
+  lookup whose group transferred up to three edges before such a flush has
+  no known wait, and those windows follow the last training, so a training
+  started earlier completes with its own waits. After a flush that trains
+  nothing, ``disp_ready`` and every wait are held to their exact values.
+
+The scoreboard of release 1.1 held CONTROL to two bits and trained at every
+flush. ``eco/scoreboard.patch`` is the change, and everything else in it is
+unchanged. ``make bench-control-bad`` builds the main bench on three copies
+of the RTL that get the bit wrong, each of which must fail the bit's case in
+the scoreboard's own errors: training that stops while the bit is 0 (which
+also fails the locked ``violation`` and ``predictor`` runs), a flush that
+takes the bit without its ``clk`` register (a write on E-1 then counts), and
+one that takes it through two registers (a write on E-2 then no longer
+counts).
 
 The base carries the release 1.1 register map, so its sign-off and its
-checker runs take the twelve runs of release 1.1 and play an ``axi`` case
-that the model writes with two CONTROL bits (``--control-bits 2``). That copy
-equals release 1.1's case byte for byte.
+checker runs take the twelve runs of release 1.1, the scoreboard of release
+1.1 (the bench's with ``eco/scoreboard.patch`` taken back out) and an
+``axi`` case that the model writes with two CONTROL bits
+(``--control-bits 2``). That copy equals release 1.1's case byte for byte.
 
-The bench's scoreboard is locked and still treats CONTROL as two bits. It
-expects every read-back without bit 2, trains its predictor model and counts
-TRAININGS at every flush, and expects ``disp_ready`` low at every flush edge.
-It therefore fails the ``axi`` run with two errors, both on the read-back of
-bit 2, and the ``train_disable`` run with ten, while the player's checks of
-both cases pass. The RTL follows its specification and stays as it is, and
-both runs stay in as failing runs. While they fail, the sign-off command
-reports the bench check as failed and gives no score for coverage or mutants
-(it reports both as errors on their item ``run``), and the gate-level runs of
-both fail the same way. These items stand open in ``signoff/pending``.
-``make bench-case``, ``make gate-check`` and ``make memory-gate-check``
-accept the runs as listed misses (``tests/known/bench_misses.txt``) only
-while they print exactly the listed error lines, in order, and fail on any
-other error or a missing one. The checkers themselves must pass on every run.
+``make gate-check`` and ``make memory-gate-check`` judge each run from its
+log. A run may fail only as a listed miss (``tests/known/bench_misses.txt``,
+which lists none), with exactly the listed error lines in order. The
+checkers themselves must pass on every run.
+
+The random runs of the locked bench write only bits 0 and 1 of CONTROL, so
+bit 2 is set only by the ``axi`` and ``train_disable`` cases and by the
+bit's own bench.
 
 The ordering rules and the port protocol are model-checked in Murphi before the
 queue RTL is written, by ``make model`` outside CI. Model ``lsq_ports`` covers
