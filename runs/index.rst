@@ -26,6 +26,8 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 15   metal-only ECO, release 1.2      44        GDS        +94.8 s  0        +4.2 s     0         0     8,658 (53,508)
 16   release 1.2 layout, sign-off     44        GDS        +94.8 s  0        +4.2 s     0         0     8,658 (53,508)
 17   release 1.2, release run         44        GDS        +94.8 s  0        +4.2 s     0         0     8,658 (53,508)
+18   release 1.2, second release run  44        GDS        +94.8 s  0        +4.2 s     0         0     8,658 (53,508)
+19   release 1.2, signed off          44        GDS        +94.8 s  0        +4.2 s     0         0     8,658 (53,508)
 ==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
@@ -76,6 +78,10 @@ Records
   of the release 1.2 candidate, which fails on the locked ``axi`` case alone.
 * `18_release.rst`: the release run again, with the ``axi`` case regenerated
   and the bit's case in the main bench; both fail in the locked scoreboard.
+* `19_release.rst`: the release run of release 1.2 with the scoreboard
+  carrying CONTROL bit 2, its diff hunk by hunk, the bit written on both
+  sides of the edge that decides it, and the scoreboard's bad inputs;
+  SIGNOFF PASS.
 
 The picture ``ancona_lsq.png`` is the routed block of run 16, the release 1.2
-layout.
+layout, which runs 17 to 19 rebuilt byte for byte.

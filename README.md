@@ -50,44 +50,44 @@ synthesis of the release 1.2 RTL. Run 16 passed every check of the layout
 | base layers, ports, pins, pin order, outline, clock tree | 0 changes |
 | M6, M7, M8, M9, V5, V6, V7, V8, V9 | 0 changes |
 
-The release 1.2 candidate is commit 825d2d3. Its release run (run 18, `make
-signoff SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder,
-beside the lock) passed 27 checks, lock, rebuilt, design, frozen and record
-among them, and every own check with its bad input. It ended in SIGNOFF FAIL
-on the bench, coverage, mutant and gate-level items of the `axi` and
-`train_disable` runs alone ([runs/18_release.rst](runs/18_release.rst)).
-CI passed on the same commit. The commits after it hold the run record and
-documents only.
+Release 1.2 is commit 1fa0281, signed off by its release run (run 19,
+`make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release` in a clean clone
+with an empty build folder, beside the lock): SIGNOFF PASS, 31 checks,
+nothing pending, every own check passing and failing on its bad input
+([runs/19_release.rst](runs/19_release.rst)). CI passed on the same commit.
+The commits after it hold the run record and documents only.
 
-Release 1.2 is not signed off, because the locked bench still treats CONTROL
-as two bits. The reference model now carries bit 2, and `make cases`
-regenerated the `axi` case. That case was written when bit 2 was reserved: it
-writes 0xFFFFFFFE to CONTROL and expected bit 2 to read 0. It now expects
-0x6 after that write and after the partial-strobe write that leaves byte 0
-alone, and every other case is unchanged byte for byte. The main bench also
-plays a case of the bit (`+test=predictor
-+case=tests/cases/train_disable.hex`, `make bench-case`), which sets and
-clears bit 2 around flushes and fails on the base RTL (`make
-bench-case-bad`). The sign-off takes at most twelve bench runs, so its list
-holds that case in place of the second random seed. The players' checks of
-both cases pass on the release 1.2 RTL. The locked scoreboard, however,
-expects CONTROL to read back without bit 2, trains its predictor model and
-counts TRAININGS at every flush, and expects `disp_ready` low at every flush
-edge. It fails the `axi` run with two errors and the `train_disable` run with
-ten, on the RTL and on both netlists, and the sign-off then gives no coverage
-or mutant score. These items stand open in `signoff/pending` (review rows
-R25 and R32). Closing them needs a locked scoreboard that carries the bit.
-The bit's own bench (`make train-disable`, three runs, an `[[extra_bench]]`
-of the sign-off) passes.
+The bench's scoreboard carries bit 2 (`eco/scoreboard.patch`). It reads
+CONTROL back with three bits, and a flush that takes the bit set trains
+nothing in its predictor model, counts no TRAININGS and brings no
+`disp_ready` or wait window of its own. A flush at `clk` edge E takes the
+bit as CONTROL held it after edge E-2, which the interface document now
+states (configuration registers). The reference model carries the bit and
+regenerated the `axi` case, whose CONTROL read-backs after writes that set
+bit 2 now expect 0x6. The main bench plays a case of the bit
+(`+test=predictor +case=tests/cases/train_disable.hex`), which also writes
+the bit two and one `clk` edges ahead of a flush. The sign-off takes at most
+twelve bench runs, so its list holds that case in place of the second
+random seed (`make bench` runs both seeds). The case fails in the scoreboard
+on the base RTL, where the bit does nothing, and on three RTL copies that
+get the bit wrong (`make bench-case-bad`, `make bench-control-bad`). On the
+release 1.2 RTL the sign-off scored 750 of 750 lines, 261 of 261 branches,
+30 of 30 mutants and 19 of 20 control mutants, and no mutant survived in
+the bit's logic. The bit's own bench (`make train-disable`, three runs, an
+`[[extra_bench]]` of the sign-off) also passes.
 
-The base layers carry the release 1.1 RTL and play the release 1.1 `axi`
-case, which the model writes with two CONTROL bits. They were signed off on
+The base layers carry the release 1.1 RTL, and their bench plays the
+release 1.1 `axi` case, which the model writes with two CONTROL bits,
+against the release 1.1 scoreboard (the scoreboard patch taken back out).
+They were signed off on
 their own in a clean clone with the release bars: SIGNOFF PASS, 29 checks
 (run 14, commit 714890d), and again under the base's own name at commit
 d2acfc4 with 28 checks (run 16). In the clone of run 18 at commit 825d2d3,
 `make signoff-base` passed again with the release 1.1 `axi` case: SIGNOFF
 PASS, 29 checks, lines 743 of 743, branches 258 of 258, mutants 29 of 30 and
-19 of 20, and the layout figures of run 16.
+19 of 20, and the layout figures of run 16. At commit 1fa0281 CI scored the
+base RTL on that bench again with the same result; `make signoff-base` was
+not rerun there.
 
 Release 1.1 is commit 4db75de and release 1.0 is commit ad1aaff. No tag
 names either. Each is built from its commit: clone the repository, check
@@ -98,10 +98,9 @@ again after release 1.1 and passed with 30 checks.
 
 ## Targets and results
 
-Release 1.2 figures come from run 16, the whole sign-off run of the release
-1.2 layout at commit 1b82252, which also wrote `runs/signoff.csv`. Runs 17
-and 18, the release runs at 71dbdfc and 825d2d3, built the same layout and
-repeated them exactly; release
+Release 1.2 figures come from its release run (run 19, commit 1fa0281). It
+built the layout of run 16 byte for byte and repeated every figure that run
+16 wrote to `runs/signoff.csv`, which was therefore not renewed. Release
 1.1 figures come from its release run (run 13). Sign-off figures are the
 command's own. Every figure that passes a memory rests on the memories'
 typical-only Liberty views with a 10% derate and is an estimate.
@@ -130,32 +129,30 @@ typical-only Liberty views with a 10% derate and is an estimate.
 | scan | 16 chains, 0 to 14 on `clk` within 1% | 760 to 761 flops, chain 15 of 55 | 764 to 765 flops, chain 15 of 61 | own check |
 | clock trees | one per clock, balanced | means 3.0 ps apart at SS, 12.4 ps at FF, skew 53 ps | means 2.7 ps apart at SS, 8.1 ps at FF, skew 63 ps | own check |
 | DRC, LVS | no error beyond a stock block's | 0 and 0 | 0 and 0 | sign-off |
-| testbench, coverage, mutants | locked bench passes; 85% of mutants, 70% of control | met | open: the locked scoreboard fails the `axi` and `train_disable` runs on CONTROL bit 2, no scores | sign-off |
+| testbench, coverage, mutants | bench passes; 85% of mutants, 70% of control | met | 12 of 12 runs, 750 of 750 lines, 261 of 261 branches, 30 of 30 and 19 of 20 mutants | sign-off |
 
 ## Status
 
-Not signed off: the bench, gate-level, coverage and mutant items of the
-`axi` and `train_disable` runs stand open, because the locked scoreboard
-treats CONTROL as two bits (above). Every other sign-off check of the
-release 1.2 layout passed in runs 16 and 18, and the base layers passed the
-whole sign-off with the release bars in run 14.
+Release 1.2 is signed off at commit 1fa0281 (run 19, SIGNOFF PASS, nothing
+pending), and CI passed on it.
 
 Closed:
 
 - specification, interface, integration notes with the hand-off section
-  and the use of CONTROL bit 2, review table (R1 to R37), rebank note, and
+  and the use of CONTROL bit 2, review table (R1 to R41), rebank note, and
   protocol models in [doc/](doc/); the plan's metal-only ECO section;
 - full RTL at `LQ_DEPTH` 44, frozen at commit fa8ac24, with the memory clock
   gates (commit 3c8570b) and CONTROL bit 2 (commit 8101999, its diff in
   `eco/train_disable.patch`) added after the freeze; the outline is fixed at
   die 191.916 x 119.880 um and core 187.596 x 115.560 um, 3474 sites by 428
   rows;
-- the self-checking bench (twelve runs), the reference model with all three
+- the self-checking bench (twelve runs) with a scoreboard that carries
+  CONTROL bit 2 (`eco/scoreboard.patch`), the reference model with all three
   CONTROL bits and the cases it writes (`axi` regenerated for bit 2, the
-  base's `axi` case for two bits), the bit's case in the main bench with its
-  bad input on the base RTL, the CONTROL bit 2 bench (three runs) with its
-  bad input, the clock-gate check and the memory clock-gate check, which
-  also follows the bit;
+  base's `axi` case for two bits), the bit's case in the main bench with
+  its bad inputs (the base RTL and three RTL copies that get the bit wrong),
+  the CONTROL bit 2 bench (three runs) with its bad input, the clock-gate
+  check and the memory clock-gate check, which also follows the bit;
 - constraints for `func` and `shift`, synthesis of both RTLs, floorplan,
   power grid, spare islands (fixed and dont_touch), scan, clock trees,
   routing, the hold ECO stage, the metal-only ECO stage with its two guards
@@ -164,23 +161,14 @@ Closed:
   from release 1.1;
 - the own checks, each with a bad input that fails: scan shift through every
   chain, four-state reset simulation, both clock-gate checks, SLVT share,
-  clock-tree balance, withdrawn macro, hold-buffer count, spare cells (also
-  fixed and dont_touch in the base database) and the listed bench misses
-  (exact error lines);
+  clock-tree balance, withdrawn macro, hold-buffer count, spare cells of the
+  base database (also fixed and dont_touch) and of the release database
+  (held pin by pin to the base and to the patch), and the judge of the
+  checker runs;
 - the Murphi models of the port protocol and of the pipeline
   (`make model`, `make model-bad`, at commit 5be69e4).
 
-Open:
-
-- `bench`, `gatesim`, `coverage` and `mutants`: the locked scoreboard
-  fails the regenerated `axi` run (two errors) and the `train_disable` run
-  (ten errors) on CONTROL bit 2, while both cases' own checks pass (review
-  rows R25 and R32). Only a locked scoreboard that carries the bit can close
-  them. Until then the sign-off scores no coverage or mutants on the release
-  1.2 RTL, and its mutant draw is known only from a scratch probe (below);
-- the release run of release 1.2 with the release bars, which the open items
-  fail (run 18, commit 825d2d3: 27 checks passed; bench, coverage, mutants
-  and gatesim failed on the two runs alone).
+Open: nothing of release 1.2.
 
 Known weaknesses, listed so that they are not lost:
 
@@ -194,11 +182,17 @@ Known weaknesses, listed so that they are not lost:
   8 ps hold margin was set at FF;
 - the two equivalent mutants of release 1.1 (the wrap compare of store-queue
   entry 5's allocation range, and the reset of `retire.port_valid`) stay
-  unproved; mutants of the release 1.2 RTL were scored only in a scratch
-  copy whose scoreboard carries bit 2, on the main bench alone (30 of 30
-  and 19 of 20 at the default draw, and two more draws each with a mutant
-  on the bit's write path, which the `train_disable` run caught; no survivor
-  in the new logic, [runs/18_release.rst](runs/18_release.rst));
+  unproved; the release run's draw held no mutant of the bit's register or
+  write path (one on the training line, which the `train_disable` run
+  caught), so those are covered only by the bad inputs of `make
+  bench-control-bad` and by the scratch draws of run 18;
+- the random runs of the locked bench write only bits 0 and 1 of CONTROL,
+  so bit 2 is set only by the `axi` and `train_disable` cases and by the
+  bit's own bench, which a release run does not read;
+- the `train_disable` case places its writes against a flush through the
+  player's fixed timing and a `cfg_clk` phase that an AXI read fixes; the
+  player checks the flush edges, not the write's edge, which only the
+  scoreboard's trace shows (run 19);
 - the sign-off's run list drops the second random seed to make room for the
   bit's case; on the base RTL the eleven other runs scored the same
   coverage and mutants as all twelve (743 of 743 lines, 258 of 258
@@ -214,9 +208,10 @@ Known weaknesses, listed so that they are not lost:
   stitching, the clock tree and repair must connect their pins, so a repair
   before it could resize one, and the spare check accepts any drive of a spare
   kind (all 76 are SDFHx1 in the base);
-- make reads the spares' fixed and dont_touch state in the base database
-  only; the release database's spares were read once outside make (all 531
-  fixed and dont_touch);
+- the release database's spare check repeats the ECO's naming rules for
+  the patch nets, takes FIRM in the release and LOCKED in the base both as
+  fixed, and reads the routed databases, so it runs in `make signoff` and
+  not in CI;
 - the sign-off's DRC deck reads 48 of the die's 240 windows, so not every
   new ECO wire need have been under it; the router's check of the whole
   layout found none;
@@ -238,10 +233,9 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command on the sources (lock, design, bench, coverage,
-mutants, with the open rows of the `axi` and `train_disable` runs) and on
-the base RTL, where coverage and mutants are scored (`make
-signoff-ci-base`), the two clock-gate checks, the CONTROL bit 2 bench and
-the bit's main-bench case, synthesis of both RTLs, the base layout
+mutants) and on the base RTL with the base bench (`make signoff-ci-base`),
+the two clock-gate checks, the CONTROL bit 2 bench, the bit's main-bench
+case and its bad inputs, synthesis of both RTLs, the base layout
 through global placement with its checks, the proof that the placed netlist
 equals the base RTL and the early constraint check.
 
@@ -250,13 +244,14 @@ equals the base RTL and the early constraint check.
 | `make all` | both syntheses, the base layout to GDS in build/base, the metal-only ECO to build/eco/final, and the hand-off set in build/handoff with its manifest |
 | `make signoff` | `make all`, the own checks and the whole sign-off run; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
 | `make handoff-update` | copies the LEF, Liberty and SDC views of a new layout into views/ |
-| `make bench` | the twelve runs of the locked bench (`axi` fails in the scoreboard on CONTROL bit 2) |
+| `make bench` | the twelve runs of the bench (both random seeds) |
 | `make cases` | writes the directed cases from the reference model |
-| `make bench-case`, `make bench-case-bad` | the main bench's CONTROL bit 2 case, judged against its listed scoreboard errors, and the same case failing its own checks on the base RTL |
+| `make bench-case`, `make bench-case-bad` | the main bench's CONTROL bit 2 case, and the same case failing its own checks and the scoreboard on the base RTL |
+| `make bench-control-bad` | the bit's case failing in the scoreboard on three RTL copies that get CONTROL bit 2 wrong |
 | `make train-disable`, `make train-disable-bad` | the three runs of the CONTROL bit 2 bench, and its failing copy |
 | `make signoff-base` | the base layout, its own checks on the base RTL and layout, and the sign-off of the base under its own name |
 | `make model`, `make model-bad` | the two Murphi models, and the pipeline model's failing copy (needs rumur; outside CI) |
-| `make own-checks` | the project's own checks and their bad-input runs, the hold-buffer count and the spare cells among them |
+| `make own-checks` | the project's own checks and their bad-input runs, the hold-buffer count and the spare cells of the base and release databases among them |
 | `make hold-classes`, `make hold-correlation` | hold buffers by class, and hold slack on the flow's against the sign-off's extraction |
 | `make flat-read` | the hand-off set read flat in OpenSTA at SS and at FF, as the parent reads it |
 | `make metal-eco`, `make metal-eco-bad` | the metal-only ECO of release 1.2 (CONTROL bit 2 on spare cells) on the base layout in build/base, written to build/eco/final, and its two guards failing on bad inputs |
@@ -273,8 +268,8 @@ withdrawn 64x64 two-port macro, and every step reads that copy.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog of the block, one module per file |
-| eco/ | the functional patch of release 1.2 and its mapping onto the spare cells |
-| tb/ | the testbench, the clock-gate checker, the four-state reset bench and the macro models |
+| eco/ | the functional patch of release 1.2, its mapping onto the spare cells, and the scoreboard patch of the same release |
+| tb/ | the testbench, the clock-gate checker, the four-state reset bench and the macro models; all but the scoreboard are locked |
 | model/ | the Python reference model, the case generator and the Murphi models |
 | tests/ | directed cases, bad inputs of the own checks, the scan shift bench, the memory clock-gate checker, the CONTROL bit 2 bench, the listed bench misses |
 | constraints/ | SDC of the `func` and `shift` modes |
