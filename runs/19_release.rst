@@ -1,8 +1,8 @@
 Release 1.2, release run with the scoreboard's bit 2
 ====================================================
 
-Runs 17 and 18 failed only in the scoreboard, which held CONTROL to two bits
-and trained at every flush (review rows R25, R32 and R38). The scoreboard now
+Run 18 failed only in the scoreboard, which held CONTROL to two bits and
+trained at every flush (review rows R25, R32 and R38). The scoreboard now
 carries bit 2, the ``train_disable`` case writes the bit on both sides of the
 edge that decides it for a flush, three RTL copies that get the bit wrong
 must fail in the scoreboard, the base's bench keeps the release 1.1
@@ -47,7 +47,7 @@ hunk:
 
 Nothing else in the scoreboard changed, and no other expectation is looser.
 After a flush that trains nothing, ``disp_ready`` and every wait are held to
-their exact values, where the old scoreboard left them free::
+their exact values, where the old scoreboard applied a training's windows::
 
     diff --git a/tb/lsq_scoreboard_pkg.sv b/tb/lsq_scoreboard_pkg.sv
     index 80a6a8a..87fea48 100644
