@@ -317,13 +317,27 @@ coverage and mutants passed on the same sources, and so did the base's
 with the release 1.1 scoreboard (``make signoff-ci-base``: mutants 29 of
 30 and 19 of 20, the survivors of release 1.1).
 
+After the release run, ``make signoff-base SIGNOFF_CORES=6`` in the same
+clone signed off the base under its own name with the release 1.1
+scoreboard, the base's ``axi`` case and the twelve runs of release 1.1, in
+42 minutes::
+
+    PASS  bench        16 of 16 items passed, 880 s
+    PASS  coverage     3 of 3 items passed, 1356 s
+    PASS  gatesim      24 of 24 items passed, 1753 s
+    PASS  mutants      2 of 2 items passed, 1927 s
+    SIGNOFF PASS ancona_lsq_base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Coverage read 743 of 743 lines and 258 of 258 branches, mutants 30 of 30
+(one proved equivalent, one set aside) and 19 of 20. Setup at SS read
++92.2 ps, hold +4.4 ps at FF and +1.2 ps at SS, as in run 16. CI also
+passed on commit 1779af9, which adds this record and the README, in
+1,468 s.
+
 Not run or not checked
 ----------------------
 
 * The release run reads no extra bench, so the bit's own bench counted in
   no score here. ``make train-disable`` passed among the own checks.
 * The random runs of the locked bench write only bits 0 and 1 of CONTROL.
-* ``make signoff-base`` was not run at this commit. The base layout is
-  unchanged, and its bench, coverage and mutants passed in CI with the
-  release 1.1 scoreboard.
 * Releases 1.0 and 1.1 were not rebuilt.

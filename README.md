@@ -85,9 +85,12 @@ their own in a clean clone with the release bars: SIGNOFF PASS, 29 checks
 d2acfc4 with 28 checks (run 16). In the clone of run 18 at commit 825d2d3,
 `make signoff-base` passed again with the release 1.1 `axi` case: SIGNOFF
 PASS, 29 checks, lines 743 of 743, branches 258 of 258, mutants 29 of 30 and
-19 of 20, and the layout figures of run 16. At commit 1fa0281 CI scored the
-base RTL on that bench again with the same result; `make signoff-base` was
-not rerun there.
+19 of 20, and the layout figures of run 16. In the clone of run 19 at commit
+1fa0281, after the release run, `make signoff-base SIGNOFF_CORES=6` passed
+with the release 1.1 scoreboard: SIGNOFF PASS, 29 checks, lines 743 of 743,
+branches 258 of 258, mutants 30 of 30 (one proved equivalent, one set aside)
+and 19 of 20, setup +92.2 ps at SS, hold +4.4 ps at FF and +1.2 ps at SS
+([runs/19_release.rst](runs/19_release.rst)).
 
 Release 1.1 is commit 4db75de and release 1.0 is commit ad1aaff. No tag
 names either. Each is built from its commit: clone the repository, check
