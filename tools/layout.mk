@@ -115,8 +115,11 @@ clean-flow:
 # HAND-OFF VIEWS
 # The timing views are written from constraints without driving cells, whose
 # delay would otherwise be counted into every arc of the clock port.
+# VIEW_FINAL is the layout that the views are written from: the release
+# layout of the 800 MHz level, or the grade's own final layout.
 VIEWS ?= build/views
-VIEW_INPUT = FLOW_CLOCKED=1 FLOW_INPUT=$(RELEASE_FINAL)/ancona_lsq.odb FLOW_SPEF=$(RELEASE_FINAL)/ancona_lsq.spef
+VIEW_FINAL ?= $(RELEASE_FINAL)
+VIEW_INPUT = FLOW_CLOCKED=1 FLOW_INPUT=$(VIEW_FINAL)/ancona_lsq.odb FLOW_SPEF=$(VIEW_FINAL)/ancona_lsq.spef
 VIEW_FILES = $(addprefix $(VIEWS)/ancona_lsq,.gds .lef .v .spef _ss.lib _ff.lib _func.sdc _shift.sdc)
 
 .PHONY: views
@@ -124,11 +127,11 @@ views: $(VIEW_FILES)
 
 # The final stage writes these beside its database. Reached only through the
 # copies below, they would count as intermediate and be deleted after the run.
-.SECONDARY: $(RELEASE_FINAL)/ancona_lsq.lef $(RELEASE_FINAL)/ancona_lsq.spef
+.SECONDARY: $(VIEW_FINAL)/ancona_lsq.lef $(VIEW_FINAL)/ancona_lsq.spef
 
 # GDS, LEF, netlist and SPEF are copied as written. The kit's extraction
 # rules hold one model, so one SPEF serves the SS and FF timing alike.
-$(VIEWS)/ancona_lsq.%: $(RELEASE_FINAL)/ancona_lsq.%
+$(VIEWS)/ancona_lsq.%: $(VIEW_FINAL)/ancona_lsq.%
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -136,10 +139,10 @@ $(VIEWS)/timing_func.sdc: $(FLOW_SDC)
 	@mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/ancona_lsq_%.lib: $(RELEASE_FINAL)/ancona_lsq.odb $(VIEWS)/timing_func.sdc flow/views.tcl
+$(VIEWS)/ancona_lsq_%.lib: $(VIEW_FINAL)/ancona_lsq.odb $(VIEWS)/timing_func.sdc flow/views.tcl
 	$(call run_stage,$(VIEW_INPUT) FLOW_CORNER=$* FLOW_SDC=$(VIEWS)/timing_func.sdc VIEW_LIBERTY=$@,flow/views.tcl)
 
-$(VIEWS)/ancona_lsq_%.sdc: $(RELEASE_FINAL)/ancona_lsq.odb constraints/ancona_lsq_%.sdc flow/views.tcl
+$(VIEWS)/ancona_lsq_%.sdc: $(VIEW_FINAL)/ancona_lsq.odb constraints/ancona_lsq_%.sdc flow/views.tcl
 	$(call run_stage,$(VIEW_INPUT) FLOW_CORNER=ss FLOW_SDC=constraints/ancona_lsq_$*.sdc VIEW_SDC=$@,flow/views.tcl)
 
 # CHECKS
@@ -198,11 +201,11 @@ check-withdrawn-layout: $(OWN_LAYOUT)/ancona_lsq.def $(OWN_LAYOUT)/ancona_lsq.gd
 # HOLD BUFFER CLASSES
 # The hold buffers of the final layout, classed by the paths that they mend.
 .PHONY: hold-classes
-hold-classes: $(RELEASE_FINAL)/ancona_lsq.odb
-	$(call run_stage,$(VIEW_INPUT) HOLD_REPORT=$(RELEASE_FINAL)/hold_classes.rpt,scripts/hold_classes.tcl)
+hold-classes: $(VIEW_FINAL)/ancona_lsq.odb
+	$(call run_stage,$(VIEW_INPUT) HOLD_REPORT=$(VIEW_FINAL)/hold_classes.rpt,scripts/hold_classes.tcl)
 
 # The hold slack of the final layout on the flow's extraction against the
 # sign-off's (SIGNOFF_SPEF, from a sign-off run's parasitics).
 .PHONY: hold-correlation
-hold-correlation: $(RELEASE_FINAL)/ancona_lsq.odb
-	$(call run_stage,$(VIEW_INPUT) SIGNOFF_SPEF=$(SIGNOFF_SPEF) HOLD_REPORT=$(RELEASE_FINAL)/hold_correlation.rpt,scripts/hold_correlation.tcl)
+hold-correlation: $(VIEW_FINAL)/ancona_lsq.odb
+	$(call run_stage,$(VIEW_INPUT) SIGNOFF_SPEF=$(SIGNOFF_SPEF) HOLD_REPORT=$(VIEW_FINAL)/hold_correlation.rpt,scripts/hold_correlation.tcl)

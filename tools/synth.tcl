@@ -77,6 +77,11 @@ link_design $top
 
 # A unit on its own gets only the core clock.
 if {$top eq "ancona_lsq"} {
+    # The constraints take the level's periods and budgets by LSQ_LEVEL. A line
+    # that fails in read_sdc only warns, so a missing level stops here.
+    if {![info exists ::env(LSQ_LEVEL)]} {
+        error "synth.tcl: LSQ_LEVEL names no level"
+    }
     read_sdc -read_dir /opt/signoff [dict get $settings SDC]
 } else {
     create_clock -name clk -period 1250 [get_ports clk]
