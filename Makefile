@@ -5,6 +5,14 @@ SHELL := /bin/bash
 # Each include adds the targets that CI runs.
 CI_TARGETS :=
 
+# LEVEL
+# The block is built at two levels: the 800 MHz level ancona_lsq, which is
+# the default, and the 900 MHz grade ancona_lsq_g900 (section 900 MHz
+# GRADE below). The constraints and the layout settings read the level's
+# values by this name, so every tool that reads them gets it.
+LSQ_LEVEL ?= ancona_lsq
+export LSQ_LEVEL
+
 # BASE LAYERS
 # The layout is built from the release 1.1 RTL, which is rtl/ with the
 # release 1.2 patch taken back out. The metal-only ECO of that patch then
@@ -140,8 +148,10 @@ $(HANDOFF)/%.rst: doc/%.rst
 $(HANDOFF)/manifest.txt: $(HANDOFF_SET) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --out $@ $(HANDOFF_SET)
 
+HANDOFF_UPDATE_DIR ?= views
+
 handoff-update: $(HANDOFF_COMMITTED:%=$(HANDOFF)/%)
-	cp $^ views/
+	cp $^ $(HANDOFF_UPDATE_DIR)/
 
 # FLAT READ
 # The hand-off set read flat in OpenSTA, as a parent would read it, one
@@ -410,6 +420,83 @@ signoff-base: final $(BASE_DIR)/design.json
 	    TRAIN_BENCH_RUNS= OWN_LAYOUT=$(FINAL) SPARES_USED= BENCH_CASE_DIR=$(BASE_CASES) \
 	    BENCH_SOURCES="$(BASE_BENCH_SOURCES)"
 	$(SIGNOFF) run $(BASE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/base $(SIGNOFF_FLAGS)
+
+# 900 MHz GRADE
+# The release 1.2 RTL laid out afresh from RTL in build/g900 and closed at a
+# 1.111 ns core clock. Every rule above serves it through a make of its own
+# whose level, synthesis, layout, view and check folders are the grade's.
+# The grade has no metal-only ECO, so its final layout is the one that it
+# hands off. Its committed views stand in views/g900, apart from the 800 MHz
+# level's, so that neither level's view comparison matches the other's.
+G900 := build/g900
+G900_LEVEL := ancona_lsq_g900
+G900_CLOCKS := --clock clk=1.111 --clock cfg_clk=2.222
+G900_VARS := LSQ_LEVEL=$(G900_LEVEL) SYNTH_DIR=$(G900)/synth FLOW_BUILD=$(G900) \
+    LAYOUT_NETLIST=$(G900)/synth/ancona_lsq.v VIEW_FINAL=$(G900)/final OWN_LAYOUT=$(G900)/final OWN_DIR=$(G900)/own \
+    VIEWS=$(G900)/views HANDOFF=$(G900)/handoff SPARES_USED=
+G900_MAKE = $(MAKE) --no-print-directory $(G900_VARS)
+G900_SIGNOFF_CONFIG := signoff/ancona_lsq_g900.toml
+G900_VIEWS := views/g900
+
+# The grade's own checks are those that read its layout. The checks of the
+# RTL alone read the same files at both levels and run under make signoff.
+G900_OWN_CHECKS := check-withdrawn-layout scan-shift scan-shift-bad check-vt check-vt-bad check-clocks \
+    check-clocks-bad check-hold-buffers check-hold-buffers-bad check-spares check-spares-bad check-floorplan \
+    check-lef-boundary check-lef-boundary-bad
+
+.PHONY: g900 g900-synth g900-place g900-route g900-handoff g900-handoff-update g900-own-checks signoff-g900
+g900: $(G900)/design.json
+	$(G900_MAKE) final handoff
+
+g900-synth:
+	$(G900_MAKE) synth
+
+g900-place:
+	$(G900_MAKE) place
+
+g900-route:
+	$(G900_MAKE) route
+
+g900-handoff:
+	$(G900_MAKE) handoff
+
+g900-handoff-update:
+	mkdir -p $(G900_VIEWS)
+	$(G900_MAKE) handoff-update HANDOFF_UPDATE_DIR=$(G900_VIEWS)
+
+g900-own-checks:
+	$(G900_MAKE) $(G900_OWN_CHECKS)
+
+$(G900)/design.json: design.json scripts/level_design.py
+	mkdir -p $(@D)
+	python3 scripts/level_design.py $< $(G900_CLOCKS) > $@.new
+	mv $@.new $@
+
+signoff-g900: g900 g900-own-checks
+	$(SIGNOFF) run $(G900_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/g900 $(SIGNOFF_FLAGS)
+
+# THE GRADE'S BOUNDARY
+# The parent swaps one grade for the other in the same place, so the
+# grade's LEF must be the release's at the boundary: outline, pins with
+# their directions, layers, shapes and positions, and the obstructions on
+# M8 and M9, where the parent routes. The bad input is the grade's LEF with
+# one pin moved east by one M5 track (48 nm).
+LEF_BOUNDARY_REFERENCE := views/ancona_lsq.lef
+LEF_BOUNDARY_PIN := axi_araddr[0]
+LEF_BOUNDARY_BAD := $(OWN_DIR)/lef_boundary_bad.lef
+
+.PHONY: check-lef-boundary check-lef-boundary-bad
+check-lef-boundary: $(HANDOFF)/ancona_lsq.lef
+	python3 scripts/check_lef_boundary.py $(LEF_BOUNDARY_REFERENCE) $<
+
+check-lef-boundary-bad: $(HANDOFF)/ancona_lsq.lef
+	mkdir -p $(OWN_DIR)
+	awk -v pin='$(LEF_BOUNDARY_PIN)' '$$1 == "PIN" { inside = ($$2 == pin) } \
+	  inside && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.048); $$4 = sprintf("%.3f", $$4 + 0.048); moved++ } \
+	  $$1 == "END" && $$2 == pin { inside = 0 } { print } END { if (moved != 1) exit 3 }' $< > $(LEF_BOUNDARY_BAD)
+	python3 scripts/check_lef_boundary.py $(LEF_BOUNDARY_REFERENCE) $(LEF_BOUNDARY_BAD) \
+	  > $(OWN_DIR)/lef_boundary_bad.log; status=$$?; cat $(OWN_DIR)/lef_boundary_bad.log; test $$status -eq 1
+	grep -q '^FAIL pin $(LEF_BOUNDARY_PIN): shapes' $(OWN_DIR)/lef_boundary_bad.log
 
 # CI runs every target that the includes and the sections above added.
 ci: $(CI_TARGETS)

@@ -100,15 +100,36 @@ set clock_max_skew 40                     ;# ps
 set clock_max_slew 60                     ;# ps
 set setup_margin 10                       ;# ps
 # The hold margin covers the gap between the flow's extraction and the
-# sign-off's at the fast corner. On run 07 the widest gap was 5.3 ps, on
+# sign-off's. On run 07 the widest gap at the fast corner was 5.3 ps, on
 # a store-address input, and 99% of the ends within 30 ps read under
-# 2.4 ps apart.
+# 2.4 ps apart. Hold repair also leaves at least the level's setup goal
+# at SS. Without a floor it put a 56 ps buffer on a net that the
+# fwd1_ready paths share with a short branch, and setup fell from 66.2 to
+# 37.8 ps (run 08). Both follow the level below.
 set hold_margin 8                         ;# ps
-# Hold repair leaves at least the block's setup target at SS. Without a
-# floor it put a 56 ps buffer on a net that the fwd1_ready paths share
-# with a short branch, and setup fell from 66.2 to 37.8 ps (run 08).
 set hold_repair_setup_margin 60           ;# ps
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING AND FILL
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# LEVELS
+# The block is laid out at two levels, named by LSQ_LEVEL as in the
+# constraints: the 800 MHz level ancona_lsq, whose values stand above,
+# and the 900 MHz grade ancona_lsq_g900. Each level's hold repair keeps
+# that level's own setup goal, which for the grade is 0 (at 60 ps it
+# would skip every end that the grade closes between 0 and 60 ps). The
+# grade's hold margin is set from the gap at SS: the base read its worst
+# hold end 7.7 ps better on the flow's extraction than on the
+# sign-off's (scan_in[6], run 14), which the 8 ps margin barely covered.
+set flow_level $::env(LSQ_LEVEL)
+switch -- $flow_level {
+  ancona_lsq {}
+  ancona_lsq_g900 {
+    set hold_margin 10                    ;# ps
+    set hold_repair_setup_margin 0        ;# ps
+  }
+  default {
+    error "settings: no level $flow_level"
+  }
+}

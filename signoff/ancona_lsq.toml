@@ -1,4 +1,5 @@
-include = ["signoff/ancona_lsq.limits.toml", "signoff/ancona_lsq_common.toml"]
+include = ["signoff/ancona_lsq.limits.toml", "signoff/ancona_lsq_common.toml",
+           "signoff/ancona_lsq_800.toml"]
 design = "design.json"
 patience = 3
 

@@ -4,7 +4,8 @@
 # locked axi case against CONTROL bit 2) do not apply to the release 1.1
 # RTL, and a row under which nothing fails is an error. The lock therefore
 # does not judge which limits it includes.
-include = ["signoff/ancona_lsq.limits.toml", "signoff/ancona_lsq_common.toml"]
+include = ["signoff/ancona_lsq.limits.toml", "signoff/ancona_lsq_common.toml",
+           "signoff/ancona_lsq_800.toml"]
 name = "ancona_lsq_base"
 design = "build/base/design.json"
 patience = 3

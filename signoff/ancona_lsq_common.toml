@@ -1,12 +1,6 @@
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ancona_lsq_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ancona_lsq_shift.sdc"]
+# The parts that both levels of the block, the 800 MHz level with its base
+# and the 900 MHz grade, share: macros, scan, the inputs and outputs that
+# carry no information, the power goal and its window.
 
 # MACROS
 
@@ -59,16 +53,12 @@ names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]"]
 reason = "every access completes with OKAY: unmapped addresses read zero and ignore writes"
 
 # TARGETS OF RELEASE 1.1
-# Power after the memory clocks were gated, and the setup margin that run 07
-# had before hold repair gave part of it away.
+# Power after the memory clocks were gated, at both levels. The setup goal
+# of each level stands in its own configuration, beside its modes.
 
 [[goal]]
 figure = "power_mw"
 max = 65
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.060
 
 # POWER
 # The workload's steady-state window, where every port moves at full rate.
