@@ -197,7 +197,7 @@ BASE_OWN_CHECKS := check-withdrawn check-withdrawn-layout scan-shift scan-shift-
     memory-gate-check memory-gate-check-bad check-hold-buffers check-hold-buffers-bad \
     check-spares check-spares-bad bench-outcome-bad
 own-checks: $(BASE_OWN_CHECKS) memory-gate-check-train-bad train-disable train-disable-bad bench-case bench-case-bad \
-    bench-control-bad check-spares-release check-spares-release-bad
+    bench-control-bad check-spares-release check-spares-release-bad check-release12 check-release12-bad
 
 # CONTROL BIT 2 CASE
 # The main bench plays a case from the reference model that sets and
@@ -403,6 +403,27 @@ check-spares-release-bad: $(SPARE_STATUS_RELEASE_BAD) $(SPARE_RELEASE_INPUTS)
 	grep -q '^FAIL spare_3_4_oai0: A1 on spare_3_4_tie, the patch puts it on spare_3_4_flop0_scan' \
 	    $(OWN_DIR)/spares_release_bad.log
 
+# RELEASE 1.2 LAYOUT
+# The 800 MHz level is release 1.2, which later releases leave as it is:
+# its release layout must come out as run 19 built it. The DEF and netlist
+# are held to run 19's checksums, and the GDS to run 19's apart from the
+# timestamps that the streamer writes into it. The bad input is the base
+# layers' layout, which lacks the ECO's wires and pins.
+RELEASE12_DEF_SHA := b1f8df473bb3c87015ebf03d2f523d9def7445e3e539b957a1e805742dea8067
+RELEASE12_NETLIST_SHA := 046744a986f218d6798b475d8bab50437b22daf738e2da916f11efb5fa813ac7
+RELEASE12_GDS_SHA := c04e326574ce76883156ab0125aaaf9f6944f6e73b939a94b38a429789c9e76b
+
+.PHONY: check-release12 check-release12-bad
+check-release12: $(addprefix $(RELEASE_FINAL)/ancona_lsq,.def .v .gds)
+	printf '%s  %s\n' $(RELEASE12_DEF_SHA) $(RELEASE_FINAL)/ancona_lsq.def \
+	  $(RELEASE12_NETLIST_SHA) $(RELEASE_FINAL)/ancona_lsq.v | sha256sum -c
+	python3 scripts/compare_gds.py --expect $(RELEASE12_GDS_SHA) $(RELEASE_FINAL)/ancona_lsq.gds
+
+check-release12-bad: $(addprefix $(FINAL)/ancona_lsq,.def .v .gds)
+	printf '%s  %s\n' $(RELEASE12_DEF_SHA) $(FINAL)/ancona_lsq.def | sha256sum -c; test $$? -eq 1
+	printf '%s  %s\n' $(RELEASE12_NETLIST_SHA) $(FINAL)/ancona_lsq.v | sha256sum -c; test $$? -eq 1
+	python3 scripts/compare_gds.py --expect $(RELEASE12_GDS_SHA) $(FINAL)/ancona_lsq.gds; test $$? -eq 1
+
 signoff: all own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
@@ -475,6 +496,22 @@ $(G900)/design.json: design.json scripts/level_design.py
 signoff-g900: g900 g900-own-checks
 	$(SIGNOFF) run $(G900_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/g900 $(SIGNOFF_FLAGS)
 
+# THE RELEASE LAYOUT AT THE GRADE'S CLOCK
+# The release 1.2 layout timed at 1.111 ns with the grade's budgets, on the
+# flow's extraction, without a new layout: its setup paths at SS within
+# SETUP_LIMIT ps, classed by the units that they join, with the stages of
+# each class's worst path. This table opened the grade's run record.
+SETUP_LIMIT ?= 30
+G900_RELEASE_PATHS := $(RELEASE_FINAL)/setup_classes_$(G900_LEVEL).rpt
+
+.PHONY: g900-release-paths
+g900-release-paths: $(G900_RELEASE_PATHS)
+
+$(G900_RELEASE_PATHS): $(RELEASE_FINAL)/ancona_lsq.odb $(RELEASE_FINAL)/ancona_lsq.spef scripts/setup_classes.tcl \
+    constraints/ancona_lsq_func.sdc
+	$(call run_stage,LSQ_LEVEL=$(G900_LEVEL) FLOW_CLOCKED=1 FLOW_CORNER=ss FLOW_INPUT=$< \
+	    FLOW_SPEF=$(RELEASE_FINAL)/ancona_lsq.spef SETUP_LIMIT=$(SETUP_LIMIT) SETUP_REPORT=$@,scripts/setup_classes.tcl)
+
 # THE GRADE'S BOUNDARY
 # The parent swaps one grade for the other in the same place, so the
 # grade's LEF must be the release's at the boundary: outline, pins with
@@ -496,7 +533,8 @@ check-lef-boundary-bad: $(HANDOFF)/ancona_lsq.lef
 	  $$1 == "END" && $$2 == pin { inside = 0 } { print } END { if (moved != 1) exit 3 }' $< > $(LEF_BOUNDARY_BAD)
 	python3 scripts/check_lef_boundary.py $(LEF_BOUNDARY_REFERENCE) $(LEF_BOUNDARY_BAD) \
 	  > $(OWN_DIR)/lef_boundary_bad.log; status=$$?; cat $(OWN_DIR)/lef_boundary_bad.log; test $$status -eq 1
-	grep -q '^FAIL pin $(LEF_BOUNDARY_PIN): shapes' $(OWN_DIR)/lef_boundary_bad.log
+	grep -qxF 'FAIL pin $(LEF_BOUNDARY_PIN): shapes M5 RECT 77.136 0 77.16 0.084, the reference has M5 RECT 77.088 0 77.112 0.084' \
+	    $(OWN_DIR)/lef_boundary_bad.log
 
 # CI runs every target that the includes and the sections above added.
 ci: $(CI_TARGETS)

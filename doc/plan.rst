@@ -943,6 +943,110 @@ the same logic, at the cost of more spare gates: the bit's patch taps the
 output of the base's training gate rather than the flush transfer, whose
 nets run on M6 and M7.
 
+900 MHz grade
+-------------
+
+The block is also closed at a faster speed grade, so that the core can be
+binned at 900 MHz as well as 800 MHz. The grade is level
+``ancona_lsq_g900``: the release 1.2 RTL (with CONTROL bit 2 in the RTL, not
+by ECO), its bench, cases and latency and throughput goals, laid out afresh
+from RTL in its own build folder (``make g900``, build/g900). The 800 MHz
+level ``ancona_lsq`` and its base stay as they are, and ``make all`` still
+rebuilds them.
+
+To the parent the grade is the same block: the same outline (191.916 x
+119.880 um), pins, pin order, pin layers and shapes, 13 macros, power grid
+and M8 and M9 obstructions, so that its LEF is interchangeable with release
+1.2's (``make check-lef-boundary``, under the grade's own checks). Only the
+timing views differ. The structure of the release stays: 16 scan chains (0
+to 14 on ``clk`` within one flop, 15 on ``cfg_clk``), the clock gates with
+the memory clock gates, one balanced tree per clock, the power grid, and the
+35 spare islands at about 1% with every row point within 20 um.
+
+Clocks: ``clk`` 1.111 ns and ``cfg_clk`` 2.222 ns (divided by two outside
+the block, edges aligned, the same 0 to 50 ps window), scan shift at 10 ns.
+Uncertainty (40 ps setup, 8 ps hold), 5% OCV, the corners and the modes are
+the release's. Every port budget keeps its share of the period, rounded up
+to the picosecond:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 16 24
+
+   * - ports
+     - share
+     - 800 MHz
+     - 900 MHz
+     - period less external
+   * - ``ld*``, ``fwd*``
+     - 65%
+     - 810 ps
+     - 723 ps
+     - 388 ps
+   * - ``sta*``, ``std*``, ``drain*``
+     - 44.8%
+     - 560 ps
+     - 498 ps
+     - 613 ps
+   * - ``ret*``, ``flush*``
+     - 54.4%
+     - 680 ps
+     - 605 ps
+     - 506 ps
+   * - ``disp*`` and the rest of ``clk``
+     - 50%
+     - 625 ps
+     - 556 ps
+     - 555 ps
+   * - ``axi*`` (``cfg_clk``)
+     - 50% of ``cfg_clk``
+     - 1,250 ps
+     - 1,111 ps
+     - 1,111 ps
+
+The share of the load and forward ports is the 65% that the requirements
+state, though 810 ps is 64.8% of 1.25 ns; 65% gives 723 ps where 64.8%
+gives 720, which is 3 ps stricter on the block. ``cfg_rst_n`` and
+``scan_in[15]``, on ``cfg_clk``, keep the 50% of ``clk`` that the rest take,
+as at 800 MHz.
+
+Both levels read one set of constraints. ``constraints/ancona_lsq_func.sdc``
+holds a table of each level's periods and budgets, and the variable
+``LSQ_LEVEL`` names the level for synthesis, layout, views and sign-off. The
+shift constraints are the same at both levels. The 800 MHz constraints as
+read are those of release 1.2.
+
+The macros' power figures are stated for 800 MHz. At the same accesses per
+cycle they grow with the clock, so the grade's limits scale them by 9/8,
+rounded up: 1.35 mW for each 32x46 macro and 2.82 mW for the 256x64 macro.
+Power (at most 65 mW in the workload window at TT) and static IR drop (at
+most 3% per rail) are judged on them.
+
+Each level carries its own goals. The +60 ps setup goal of release 1.1
+belongs to the 800 MHz level (its configuration and its base's include it);
+the grade's goal is setup at SS of at least 0 in ``func``. The flow's hold
+repair keeps the setup goal of the level that it builds: 60 ps at 800 MHz
+and 0 in the grade, since a 60 ps floor would skip every end that the grade
+closes between 0 and 60 ps. The grade repairs hold to 10 ps, from the gap
+between the flow's and the sign-off's extraction at SS: the base read its
+worst hold end at SS (``scan_in[6]``) 7.7 ps better on the flow's extraction
+than the sign-off did, which the 800 MHz level's 8 ps margin barely covered.
+Hold must reach at least 0 at SS and FF in both modes, with at most 1,500
+hold buffers, and SLVT at most 32% of the cells on the final netlist.
+
+The grade's closure draws, in this order, on the means that leave the RTL
+alone: synthesis at the grade's clock, SLVT on the paths that need it (the
+release used 0.47% of the 32% allowed), sizing and buffering, register and
+macro placement inside the fixed outline, and useful skew inside the block
+where the port registers keep the sign-off's clock limits. A path that
+these can't close is reported with its stages as an RTL proposal, and not
+built.
+
+The grade's hand-off views (Liberty at SS and FF at 1.111 ns, the SDC of
+both modes, LEF, netlist, SPEF, GDS) are built by ``make g900`` into
+build/g900/handoff and committed in ``views/g900``, a folder of their own,
+so that neither level's view comparison matches the other's views.
+
 Verification
 ------------
 
