@@ -185,6 +185,7 @@ foreach clock $clocks {
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+reread_constraints
 report_stage 5_cts_tree
 
 # SCAN CHAIN ORDER

@@ -8,6 +8,7 @@ file mkdir $report
 foreach corner [dict keys $timing_corners] {
   read_spef -corner $corner $::env(FLOW_SPEF)
 }
+reread_constraints
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
 set setup_slack [worst_slack -max]
@@ -147,4 +148,5 @@ write_spef $build_dir/7_eco.spef
 foreach corner [dict keys $timing_corners] {
   read_spef -corner $corner $build_dir/7_eco.spef
 }
+reread_constraints
 report_stage 7_eco $markers

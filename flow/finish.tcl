@@ -36,4 +36,5 @@ write_spef $final/$design.spef
 foreach corner [dict keys $timing_corners] {
   read_spef -corner $corner $final/$design.spef
 }
+reread_constraints
 report_stage final $build_dir/reports/final/drc.rpt

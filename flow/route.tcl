@@ -13,6 +13,7 @@ utl::teeFileEnd
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+reread_constraints
 global_route -start_incremental
 repair_all
 detailed_placement
@@ -46,5 +47,6 @@ write_spef $build_dir/6_route.spef
 foreach corner [dict keys $timing_corners] {
   read_spef -corner $corner $build_dir/6_route.spef
 }
+reread_constraints
 report_stage 6_route $report/drc.rpt
 puts "6_route: antenna violations [check_antennas -report_file $report/antennas.rpt]"

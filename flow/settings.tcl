@@ -108,6 +108,9 @@ set setup_margin 10                       ;# ps
 # 37.8 ps (run 08). Both follow the level below.
 set hold_margin 8                         ;# ps
 set hold_repair_setup_margin 60           ;# ps
+# Constraints read again on the session's parasitics (see setup.tcl). The
+# 800 MHz level was built without, and its release layout stays as built.
+set constraints_on_parasitics 0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING AND FILL
@@ -128,6 +131,7 @@ switch -- $flow_level {
   ancona_lsq_g900 {
     set hold_margin 10                    ;# ps
     set hold_repair_setup_margin 0        ;# ps
+    set constraints_on_parasitics 1
   }
   default {
     error "settings: no level $flow_level"

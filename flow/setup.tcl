@@ -52,6 +52,21 @@ set sdc_messages [utl::teeStringEnd]
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
+
+# Behind the tree, each port budget counts from a reference register at the
+# mean clock arrival, which the constraints pick when they are read, on the
+# parasitics that the session holds then. Read at the start of a session,
+# before any wire is estimated or extracted, they pick another register
+# than the sign-off, which reads them on its extraction: on the grade's
+# first layout the flow read +10.0 ps of hold at FF on an sta_addr input
+# where the sign-off read -3.9. Where the level asks for it, the constraints
+# are read again once the parasitics are in place.
+proc reread_constraints {} {
+  if {$::constraints_on_parasitics && [info exists ::clock_tree_built]} {
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+  }
+}
 source $platform_dir/setRC.tcl
 
 # Clock wires are priced as M5, where the trunks run, and not at the

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 foreach corner [dict keys $timing_corners] {
   read_spef -corner $corner $::env(FLOW_SPEF)
 }
+reread_constraints
 
 # TIMING VIEW
 # One corner a session, so that the view takes that corner's delays alone.

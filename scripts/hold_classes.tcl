@@ -5,6 +5,7 @@ set fast_corner [lindex [dict keys $timing_corners] end]
 foreach corner [dict keys $timing_corners] {
   read_spef -corner $corner $::env(FLOW_SPEF)
 }
+reread_constraints
 
 # PATH ENDS
 # A start or end is a port, a register, a memory or a clock gate, told

@@ -8,6 +8,7 @@ set window 30.0                          ;# ps
 # Every end within the window at the fast corner, with its slack on the
 # flow's own parasitics.
 read_spef -corner $fast_corner $::env(FLOW_SPEF)
+reread_constraints
 set flow_slack {}
 foreach path_end [find_timing_paths -path_delay min -corner $fast_corner -slack_max $window \
     -group_path_count 100000 -endpoint_path_count 1] {
@@ -16,6 +17,7 @@ foreach path_end [find_timing_paths -path_delay min -corner $fast_corner -slack_
 
 # SIGN-OFF EXTRACTION
 read_spef -corner $fast_corner $::env(SIGNOFF_SPEF)
+reread_constraints
 set gaps {}
 dict for {end slack} $flow_slack {
   set pin [get_pins -quiet $end]

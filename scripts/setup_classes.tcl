@@ -8,6 +8,7 @@ set report $::env(SETUP_REPORT)
 set limit [expr {[info exists ::env(SETUP_LIMIT)] ? $::env(SETUP_LIMIT) : 0.0}]
 set corner [lindex [dict keys $timing_corners] 0]
 read_spef -corner $corner $::env(FLOW_SPEF)
+reread_constraints
 
 # A path end belongs to a port group (the port's prefix up to its first
 # underscore) or to the unit that holds its instance (the instance name up
