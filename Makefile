@@ -496,6 +496,15 @@ $(G900)/design.json: design.json scripts/level_design.py
 signoff-g900: g900 g900-own-checks
 	$(SIGNOFF) run $(G900_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/g900 $(SIGNOFF_FLAGS)
 
+# CI places the grade from its own synthesis and has the sign-off command
+# judge its constraints and taps, as it does for the base.
+CI_TARGETS += g900-early
+
+.PHONY: g900-early
+g900-early: $(G900)/design.json
+	$(G900_MAKE) gplace
+	$(SIGNOFF) run $(G900_SIGNOFF_CONFIG) --early $(G900)/3_gplace.def -j 4 --out build/signoff/g900_early
+
 # THE RELEASE LAYOUT AT THE GRADE'S CLOCK
 # The release 1.2 layout timed at 1.111 ns with the grade's budgets, on the
 # flow's extraction, without a new layout: its setup paths at SS within

@@ -305,6 +305,48 @@ chains                   clock         flops   ``scan_out`` inverted
 15                       ``cfg_clk``   61      yes
 ======================== ============= ======= =====================
 
+900 MHz grade
+~~~~~~~~~~~~~
+
+The block comes in two speed grades, for a core binned at 800 MHz or
+900 MHz. The 900 MHz grade (level ``ancona_lsq_g900``) is the release 1.2
+RTL laid out afresh and closed at a 1.111 ns core clock. To the parent it is
+the same block: outline, pins, pin order, pin layers and shapes, supply
+straps and the obstructions on M8 and M9 are those of release 1.2, so it
+goes in the same place, and ``make check-lef-boundary`` holds its LEF to
+release 1.2's. Port behaviour, latencies in cycles, throughput, the register
+map and the rules above are the same.
+
+Clocks and budgets of the grade:
+
+* ``clk`` 1.111 ns and ``cfg_clk`` 2.222 ns, divided by two outside the
+  block with edges aligned; the 0 to 50 ps window of ``cfg_clk`` behind
+  ``clk`` and its constraints are unchanged. Scan shift stays at 10 ns, with
+  the same shift constraints.
+* External delays keep their share of the period: ``ld*`` and ``fwd*``
+  723 ps, ``sta*``, ``std*`` and ``drain*`` 498 ps, ``ret*`` and ``flush*``
+  605 ps, ``disp*``, ``rst_n``, ``scan_en``, the ``clk`` scan chains,
+  ``cfg_rst_n`` and ``scan_in[15]`` 556 ps, ``axi*`` 1.111 ns of
+  ``cfg_clk``. Minimum external delays stay 0, drivers and loads as above.
+
+What differs in the grade's timing views, which stand in ``views/g900``
+(the 800 MHz level's stay in ``views/``):
+
+* The SDC views carry the grade's periods and budgets. Their
+  ``-reference_pin`` registers are those of the grade's own tree, picked by
+  the view step on the extracted layout.
+* The Liberty views (``ancona_lsq_ss.lib``, ``ancona_lsq_ff.lib``) time the
+  grade's layout: its own synthesis, placement, tree and repair, so every
+  arc and the clock latency differ from the 800 MHz level's. They are
+  written one corner a session, from constraints without driving cells, as
+  at 800 MHz.
+* The netlist, SPEF and GDS are the grade's own. Cell names inside the block
+  differ from the 800 MHz level's, and the scan chains are stitched afresh,
+  so chain lengths and which chains invert at ``scan_out`` follow the table
+  below, not the one above.
+* The grade has no spare-cell ECO behind it: its 35 spare islands are in
+  place and unused.
+
 Release set-up script
 ~~~~~~~~~~~~~~~~~~~~~
 
