@@ -513,8 +513,17 @@ g900-early: $(G900)/design.json
 SETUP_LIMIT ?= 30
 G900_RELEASE_PATHS := $(RELEASE_FINAL)/setup_classes_$(G900_LEVEL).rpt
 
-.PHONY: g900-release-paths
+# The same table of the grade's own final layout.
+G900_PATHS := $(G900)/final/setup_classes_$(G900_LEVEL).rpt
+
+.PHONY: g900-release-paths g900-paths
 g900-release-paths: $(G900_RELEASE_PATHS)
+g900-paths: $(G900_PATHS)
+
+$(G900_PATHS): $(G900)/final/ancona_lsq.odb $(G900)/final/ancona_lsq.spef scripts/setup_classes.tcl \
+    constraints/ancona_lsq_func.sdc
+	$(call run_stage,LSQ_LEVEL=$(G900_LEVEL) FLOW_BUILD=$(G900) FLOW_CLOCKED=1 FLOW_CORNER=ss FLOW_INPUT=$< \
+	    FLOW_SPEF=$(G900)/final/ancona_lsq.spef SETUP_LIMIT=$(SETUP_LIMIT) SETUP_REPORT=$@,scripts/setup_classes.tcl)
 
 $(G900_RELEASE_PATHS): $(RELEASE_FINAL)/ancona_lsq.odb $(RELEASE_FINAL)/ancona_lsq.spef scripts/setup_classes.tcl \
     constraints/ancona_lsq_func.sdc

@@ -27,6 +27,11 @@ R25 to R30 come from the work on release 1.2: the CONTROL bit 2 bench, the
 base layers with spare islands (run 14) and the metal-only ECO (run 15).
 R31 onwards come from the release 1.2 sign-off work that followed it.
 
+G1 to G5 come from a reading of the 900 MHz grade's plan and limits against
+the release's records (runs 13, 16 and 19), before the grade was laid out,
+and G6 from the grade's first layout (run 21). The grade is the subject of
+the specification's section 900 MHz grade.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 12 30 20
@@ -412,6 +417,65 @@ R31 onwards come from the release 1.2 sign-off work that followed it.
        spares are in place, the 29 patch pins are on their nets and the 522
        unused spares are unchanged.
      - ``make check-spares-release-bad``
+   * - G1
+     - The +60 ps setup goal stood in the configuration part that both
+       levels share, and the flow's hold repair kept a 60 ps setup floor. At
+       1.111 ns the grade's goal would fail on paths that meet the clock,
+       and hold repair would skip every end below 60 ps.
+     - serious, hold and goals
+     - Each level carries its own goals: the +60 ps goal moved to the
+       800 MHz level's include, which its base shares, and the grade's goal
+       is setup of at least 0. The flow's hold repair takes the setup goal
+       of the level that it builds (0 in the grade).
+     - grade sign-off (runs 22, 23); 1,164 hold buffers, setup +26.1 ps
+   * - G2
+     - The plan budgeted hold at FF alone, while the sign-off judges SS too,
+       and release 1.2 had only +3.8 ps at SS, with the flow 7.7 ps kinder
+       than the sign-off (R30).
+     - serious, hold
+     - Hold of at least 0 at SS and FF in both modes. The grade repairs hold
+       to 10 ps, from the 7.7 ps gap; hold slack by class is in the run
+       record. G6 found the larger part of the gap.
+     - grade sign-off hold items at SS and FF (runs 22, 23);
+       ``make hold-classes``
+   * - G3
+     - The load and forward budget is derived from 65%, while 810 ps is
+       64.8% of 1.25 ns (723 against 720 ps).
+     - minor
+     - Kept at 65%, the share that the requirements state; it is 3 ps
+       stricter on the block.
+     - none
+   * - G4
+     - The macros' power figures (1.2 and 2.5 mW) are stated for 800 MHz, so
+       power and IR drop at 900 MHz would be judged on about 2 mW too
+       little.
+     - moderate, power
+     - The grade's limits scale them by 9/8 to 1.35 and 2.82 mW.
+     - grade sign-off power and IR drop (runs 22, 23)
+   * - G5
+     - The 800 MHz level compares ``views/ancona_lsq*.lib`` and
+       ``views/ancona_lsq_*.sdc`` with its rebuilt views, so the grade's
+       views under those names would fail the released level.
+     - serious, hand-off
+     - The grade's views stand in ``views/g900``, which the 800 MHz level's
+       patterns do not reach.
+     - ``make signoff`` of the 800 MHz level at the release 1.3 commit
+       (run 23)
+   * - G6
+     - The constraints pick each port budget's reference register at the
+       mean clock arrival when they are read. The flow read them before any
+       wire was estimated or extracted, the sign-off on its extraction, so
+       the two picked different registers. On the grade's first layout the
+       flow read +10.0 ps of hold at FF on ``sta_addr[7]`` into an SQ entry,
+       the sign-off -3.9 ps (10 ends). With the same register picked, the
+       two extractions differ by at most 4.3 ps at FF; the 7.7 ps of R30 was
+       mostly this.
+     - serious, hold
+     - The grade's flow reads the constraints again once estimates or
+       extracted parasitics are in place, in the tree, route, ECO, final and
+       view stages. The 800 MHz level keeps its flow as built, so that its
+       release layout stays as run 19 built it.
+     - run 21 against run 22
 
 The review also worked these cases through the plan and found them consistent:
 a store-data write against a forward read of the same entry, a drained entry

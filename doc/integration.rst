@@ -345,7 +345,20 @@ What differs in the grade's timing views, which stand in ``views/g900``
   so chain lengths and which chains invert at ``scan_out`` follow the table
   below, not the one above.
 * The grade has no spare-cell ECO behind it: its 35 spare islands are in
-  place and unused.
+  place and unused, and CONTROL bit 2's register is an ordinary flop of
+  chain 15.
+
+The chains of the grade's netlist (run 22), as the scan shift check traces
+them:
+
+======================== ============= ======= =====================
+chains                   clock         flops   ``scan_out`` inverted
+======================== ============= ======= =====================
+0, 7                     ``clk``       764     no
+5, 8, 9, 11, 12          ``clk``       765     no
+1 to 4, 6, 10, 13, 14    ``clk``       765     yes
+15                       ``cfg_clk``   62      no
+======================== ============= ======= =====================
 
 Release set-up script
 ~~~~~~~~~~~~~~~~~~~~~

@@ -771,7 +771,9 @@ reports it.
 Timing budgets
 --------------
 
-The clock is 1.25 ns with 40 ps setup uncertainty and 5% OCV. Hold is checked
+This section gives the 800 MHz level's budgets and margins; those of the
+900 MHz grade are in the section 900 MHz grade. The clock is 1.25 ns with
+40 ps setup uncertainty and 5% OCV. Hold is checked
 at the slow and fast corners with 8 ps uncertainty. External delays are taken
 against the mean clock arrival at the registers, with a driver of
 ``BUFx2_ASAP7_75t_R`` and a load of 5 fF on every port.
@@ -1028,9 +1030,15 @@ the grade's goal is setup at SS of at least 0 in ``func``. The flow's hold
 repair keeps the setup goal of the level that it builds: 60 ps at 800 MHz
 and 0 in the grade, since a 60 ps floor would skip every end that the grade
 closes between 0 and 60 ps. The grade repairs hold to 10 ps, from the gap
-between the flow's and the sign-off's extraction at SS: the base read its
-worst hold end at SS (``scan_in[6]``) 7.7 ps better on the flow's extraction
-than the sign-off did, which the 800 MHz level's 8 ps margin barely covered.
+between the flow's and the sign-off's hold at SS: the base read its worst
+hold end at SS (``scan_in[6]``) 7.7 ps better in the flow than the sign-off
+did, which the 800 MHz level's 8 ps margin barely covered. The grade's first
+layout showed that most of such a gap comes from the constraints, not the
+extraction: each port budget's reference register is picked when the
+constraints are read, and the flow read them before any parasitics while
+the sign-off reads them on its extraction. The grade's flow reads them
+again once estimated or extracted parasitics are in place (review row G6),
+and the extractions alone then differ by at most 4.3 ps at FF.
 Hold must reach at least 0 at SS and FF in both modes, with at most 1,500
 hold buffers, and SLVT at most 32% of the cells on the final netlist.
 

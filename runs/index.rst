@@ -28,6 +28,9 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 17   release 1.2, release run         44        GDS        +94.8 s  0        +4.2 s     0         0     8,658 (53,508)
 18   release 1.2, second release run  44        GDS        +94.8 s  0        +4.2 s     0         0     8,658 (53,508)
 19   release 1.2, signed off          44        GDS        +94.8 s  0        +4.2 s     0         0     8,658 (53,508)
+20   release 1.2 layout at 1.111 ns   44        timing     -22.8 s  -79 s    +3.8 s     n/a       n/a   8,658 (53,508)
+21   900 MHz grade, first layout      44        GDS        +54.4 s  0        -3.9 s     0         0 r   (53,961)
+22   900 MHz grade, signed off        44        GDS        +26.1 s  0        +6.6 s     0         0     8,768 (54,021)
 ==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
@@ -83,5 +86,16 @@ Records
   sides of the edge that decides it, and the scoreboard's bad inputs;
   SIGNOFF PASS.
 
+* `20_g900_release_paths.rst`: the release 1.2 layout timed at the 900 MHz
+  grade's clock without a new layout; the failing path classes with their
+  stages, and the plan for the grade's first layout.
+* `21_g900_first_layout.rst`: the grade laid out from RTL; hold at FF read
+  14 ps apart by the flow and the sign-off, and the constraints' reference
+  registers as its cause.
+* `22_g900_signoff.rst`: the grade's second layout through the whole
+  sign-off (SIGNOFF PASS), with what each measure served, hold by class and
+  the grade's first recorded figures.
+
 The picture ``ancona_lsq.png`` is the routed block of run 16, the release 1.2
-layout, which runs 17 to 19 rebuilt byte for byte.
+layout, which runs 17 to 19 rebuilt byte for byte. ``ancona_lsq_g900.png``
+is the 900 MHz grade's routed block of run 22.

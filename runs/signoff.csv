@@ -41,3 +41,24 @@ ancona_lsq_base,setup_slack_ns,0.092204
 ancona_lsq_base,synth_cells,47138
 ancona_lsq_base,timed_endpoints,60514
 ancona_lsq_base,wire_length_um,481782
+ancona_lsq_g900,bench_cycles,1348
+ancona_lsq_g900,bench_drains_per_kcycle,1000
+ancona_lsq_g900,bench_load_forward_latency_cycles,5
+ancona_lsq_g900,bench_load_lookups_per_kcycle,2000
+ancona_lsq_g900,bench_store_flush_latency_cycles,4
+ancona_lsq_g900,bench_store_searches_per_kcycle,1000
+ancona_lsq_g900,bench_store_writes_per_kcycle,1000
+ancona_lsq_g900,bench_window_end_ns,1466
+ancona_lsq_g900,bench_window_start_ns,354
+ancona_lsq_g900,cell_area_um2,8768.35
+ancona_lsq_g900,core_area_um2,21678.6
+ancona_lsq_g900,die_area_um2,23006.9
+ancona_lsq_g900,excepted_endpoints,0
+ancona_lsq_g900,exceptions,1
+ancona_lsq_g900,hold_slack_ns,0.006633
+ancona_lsq_g900,period_ns,1.111
+ancona_lsq_g900,power_mw,60.271
+ancona_lsq_g900,setup_slack_ns,0.0261
+ancona_lsq_g900,synth_cells,47172
+ancona_lsq_g900,timed_endpoints,60524
+ancona_lsq_g900,wire_length_um,481668

@@ -128,6 +128,35 @@ foreach {label options} [list "into the memories" [list -through $memory_inputs]
     [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
 
+# HOLD SLACK BY CLASS
+# The worst hold slack of each class with the buffers in place, on the
+# flow's extraction, at each corner, over the ends within 30 ps.
+foreach corner [dict keys $timing_corners] {
+  set worst_by_class {}
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 30 -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [get_property $path_end endpoint]]
+    set class [path_class $start $end [get_name [get_property $path_end startpoint_clock]] \
+      [get_name [get_property $path_end endpoint_clock]]]
+    set slack [get_property $path_end slack]
+    if {![dict exists $worst_by_class $class]} {
+      dict set worst_by_class $class [list $slack 0 $end]
+    }
+    lassign [dict get $worst_by_class $class] worst count worst_end
+    if {$slack < $worst} {
+      set worst $slack
+      set worst_end $end
+    }
+    dict set worst_by_class $class [list $worst [expr {$count + 1}] $worst_end]
+  }
+  puts $out "\nhold slack at $corner with the hold buffers, flow extraction, ends within 30 ps"
+  dict for {class figures} $worst_by_class {
+    lassign $figures worst count worst_end
+    puts $out [format "  %-44s %5d ends  worst %6.1f ps  %s" $class $count $worst $worst_end]
+  }
+}
+
 # SLACK WITHOUT THE HOLD BUFFERS
 # The buffers are taken out and the rest is timed on placement estimates,
 # which gives each class's worst paths as the repair first saw them.

@@ -6,17 +6,60 @@ store data to loads (full and partial), checks each resolving store address
 against the younger loads that have already executed and flushes the oldest
 one that read stale bytes, drains retired stores to the L1 in program order,
 and tells dispatch which loads must wait through a store-set predictor. It is
-one flat hard block in ASAP7 at 800 MHz: a 44-entry load queue, a 48-entry
-store queue, three store-data copies on twelve 32x46 two-port macros and the
-predictor on one 256x64 macro, about 47,000 cells.
+one flat hard block in ASAP7 in two speed grades, 800 MHz and 900 MHz, with
+the same boundary: a 44-entry load queue, a 48-entry store queue, three
+store-data copies on twelve 32x46 two-port macros and the predictor on one
+256x64 macro, about 47,000 cells.
 
 ![Routed layout](runs/ancona_lsq.png)
 
 The routed block is 191.9 x 119.9 um. The two load-pipe store-data copies sit
 at the west edge, the drain copy at the south-east corner and the predictor
-at the north edge.
+at the north edge. The picture is the 800 MHz level; the 900 MHz grade keeps
+the same floorplan ([runs/ancona_lsq_g900.png](runs/ancona_lsq_g900.png)).
 
-## Release 1.2
+## Release 1.3
+
+Release 1.3 holds both levels of the block:
+
+- `ancona_lsq`, the 800 MHz level, which is release 1.2 unchanged: its
+  release layout (the base layers and the metal-only ECO) comes out of
+  `make all` as run 19 built it, and `make check-release12` holds its DEF
+  and netlist to run 19's checksums and its GDS to run 19's apart from the
+  streamer's timestamps;
+- `ancona_lsq_g900`, the 900 MHz grade: the release 1.2 RTL (CONTROL bit 2
+  in the RTL), bench, cases, outline, pins, pin order, layers and 13 macros,
+  laid out afresh from RTL in build/g900 (`make g900`) and closed at a
+  1.111 ns core clock and a 2.222 ns `cfg_clk`, with the limits of
+  `signoff/ancona_lsq_g900.limits.toml` (specification, section 900 MHz
+  grade).
+
+Both levels read one set of constraints: `constraints/ancona_lsq_func.sdc`
+takes each level's periods and port budgets from one table by `LSQ_LEVEL`,
+every budget the same share of the period (65%, 44.8%, 54.4%, 50%, and 50%
+of `cfg_clk`). The grade's budgets are 723 ps (`ld`, `fwd`), 498 ps (`st`,
+`drain`), 605 ps (`ret`, `flush`), 556 ps (`disp` and the rest) and
+1.111 ns (`axi`); its macros count 1.35 and 2.82 mW, the 800 MHz figures
+times 9/8. Each level carries its own goals: setup of at least +60 ps at
+800 MHz, at least 0 in the grade, and each level's hold repair keeps its
+own floor.
+
+The grade closed on its second layout (runs 20 to 22). Timed at 1.111 ns,
+the release 1.2 layout missed setup by 22.8 ps on 12 ends inside five units
+([runs/20_g900_release_paths.rst](runs/20_g900_release_paths.rst));
+synthesis at the grade's clock closed those, and SLVT (0.48% of the cells)
+went onto the `fwd` ready paths. The first layout missed hold at FF by
+3.9 ps on the store-address inputs, because the flow picked the port
+budgets' reference registers before any parasitics existed and the
+sign-off on its extraction (review row G6,
+[runs/21_g900_first_layout.rst](runs/21_g900_first_layout.rst)). With the
+constraints read again on the parasitics, the second layout passed every
+check of the sign-off: SIGNOFF PASS, 29 checks
+([runs/22_g900_signoff.rst](runs/22_g900_signoff.rst)). Its LEF matches
+release 1.2's at the boundary (`make check-lef-boundary`), and its views
+stand in `views/g900`, apart from the 800 MHz level's.
+
+## Release 1.2 (the 800 MHz level)
 
 Release 1.2 is the release 1.1 block with one functional change made on the
 metals alone. CONTROL bit 2 (`train_disable`) is read-write and 0 after a
@@ -101,45 +144,83 @@ again after release 1.1 and passed with 30 checks.
 
 ## Targets and results
 
-Release 1.2 figures come from its release run (run 19, commit 1fa0281). It
-built the layout of run 16 byte for byte and repeated every figure that run
-16 wrote to `runs/signoff.csv`, which was therefore not renewed. Release
-1.1 figures come from its release run (run 13). Sign-off figures are the
-command's own. Every figure that passes a memory rests on the memories'
-typical-only Liberty views with a 10% derate and is an estimate.
+The 900 MHz grade's figures come from its sign-off run 22 (the grade's
+layout of commit b20d004, judged at commit 31c85eb, SIGNOFF PASS), which
+wrote the grade's rows of `runs/signoff.csv`. Release 1.2 figures come from
+its release run (run 19, commit 1fa0281), which built the layout of run 16
+byte for byte; release 1.1 figures from its release run (run 13). Where the
+grade's specification differs from the 800 MHz level's, both are given.
+Sign-off figures are the command's own. Every figure that passes a memory
+rests on the memories' typical-only Liberty views with a 10% derate and is
+an estimate.
 
-| target | specification | release 1.1 | release 1.2 | by |
-|---|---|---|---|---|
-| power in the workload window at TT | at most 65 mW | 53.69 mW | 53.46 mW | sign-off, goal |
-| core clock, setup at SS (0.63 V, 100 C, 5% OCV, 40 ps) | 1.25 ns met, at least +60 ps | +67.9 ps | +94.8 ps | sign-off, `func`, goal |
-| hold at FF (8 ps) | met in both modes | +6.5 ps | +4.2 ps | sign-off, both modes |
-| hold at SS | met in both modes | +20.9 ps | +3.8 ps | sign-off, both modes |
-| hold buffers | at most 1,500 | 784 | 731 | own check |
-| frozen against the base | no cell added, removed, moved or resized; M6 to M9, V5 to V9 unchanged | n/a | met | sign-off, `frozen` |
-| configuration clock | 2.5 ns, synchronous | met | met | sign-off |
-| scan shift, `scan_en` timed | 10 ns | +3,810 ps | +3,837 ps | sign-off, `shift` |
-| load address to forwarded data | at most 5 cycles | 5 edges | 5 edges | bench, latency run |
-| store address to flush | at most 5 cycles | 4 edges | 4 edges | bench, latency run |
-| throughput per 1,000 cycles: load lookups, store searches, store-data writes, drains | 2000, 1000, 1000, 1000 | met | met | bench, workload run |
-| cells | about 47,000 | 47,138 synthesized, 53,185 routed | 47,326 synthesized, 53,508 routed with 531 spares | synthesis, sign-off |
-| standard-cell area | none set | 8,641.1 um2 | 8,657.5 um2 | sign-off |
-| spare cells | islands within 20 um of every row point, about 1% | none | 35 islands, 531 cells, 18.8 um, 9 used | own check |
-| macros | 13, no withdrawn macro | 12 x 32x46, 1 x 256x64 | the same | own check |
-| SLVT share | at most 32% | 0.43% | 0.47% | own check |
-| outline | 1.6:1 at 46% starting utilization, die at most 23,007 um2 | die 191.916 x 119.880 um | the same | layout, sign-off |
-| static IR drop | 3% per rail | 1.18% VDD, 1.25% VSS | 1.18% VDD, 1.25% VSS | sign-off |
-| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7 | the same | sign-off |
-| scan | 16 chains, 0 to 14 on `clk` within 1% | 760 to 761 flops, chain 15 of 55 | 764 to 765 flops, chain 15 of 61 | own check |
-| clock trees | one per clock, balanced | means 3.0 ps apart at SS, 12.4 ps at FF, skew 53 ps | means 2.7 ps apart at SS, 8.1 ps at FF, skew 63 ps | own check |
-| DRC, LVS | no error beyond a stock block's | 0 and 0 | 0 and 0 | sign-off |
-| testbench, coverage, mutants | bench passes; 85% of mutants, 70% of control | met | 12 of 12 runs, 750 of 750 lines, 261 of 261 branches, 30 of 30 and 19 of 20 mutants | sign-off |
+| target | specification (800 MHz; grade where it differs) | release 1.1 (run 13) | release 1.2 (run 19) | 900 MHz grade (run 22) | by |
+|---|---|---|---|---|---|
+| power in the workload window at TT | at most 65 mW (grade: memories at 1.35 and 2.82 mW) | 53.69 mW | 53.46 mW | 60.27 mW | sign-off, goal |
+| core clock, setup at SS (0.63 V, 100 C, 5% OCV, 40 ps) | 1.25 ns, at least +60 ps; grade 1.111 ns, at least 0 | +67.9 ps | +94.8 ps | +26.1 ps | sign-off, `func`, goal |
+| hold at FF (8 ps) | met in both modes | +6.5 ps | +4.2 ps | +6.6 ps | sign-off, both modes |
+| hold at SS | met in both modes | +20.9 ps | +3.8 ps | +14.6 ps | sign-off, both modes |
+| hold buffers | at most 1,500 | 784 | 731 | 1,164 | own check |
+| frozen against the base | release 1.2: no cell added, removed, moved or resized; M6 to M9, V5 to V9 unchanged | n/a | met | n/a (laid out from RTL) | sign-off, `frozen` |
+| configuration clock | 2.5 ns; grade 2.222 ns; synchronous | met | met | met | sign-off |
+| port budgets | 810, 560, 680, 625, 1,250 ps; grade 723, 498, 605, 556, 1,111 ps | met | met | met | sign-off, `sdc`, `slack` |
+| scan shift, `scan_en` timed | 10 ns | +3,810 ps | +3,837 ps | +3,883 ps | sign-off, `shift` |
+| load address to forwarded data | at most 5 cycles | 5 edges | 5 edges | 5 edges | bench, latency run |
+| store address to flush | at most 5 cycles | 4 edges | 4 edges | 4 edges | bench, latency run |
+| throughput per 1,000 cycles: load lookups, store searches, store-data writes, drains | 2000, 1000, 1000, 1000 | met | met | met | bench, workload run |
+| cells | about 47,000 | 47,138 synthesized, 53,185 routed | 47,326 synthesized, 53,508 routed with 531 spares | 47,172 synthesized, 54,021 routed with 531 spares | synthesis, sign-off |
+| standard-cell area | none set | 8,641.1 um2 | 8,657.5 um2 | 8,768.4 um2 | sign-off |
+| spare cells | islands within 20 um of every row point, about 1% | none | 35 islands, 531 cells, 18.8 um, 9 used | 35 islands, 531 cells (0.98%), 18.8 um, none used | own check |
+| macros | 13, no withdrawn macro | 12 x 32x46, 1 x 256x64 | the same | the same | own check |
+| SLVT share | at most 32% | 0.43% | 0.47% | 0.48% | own check |
+| outline | die at most 23,007 um2; the grade keeps release 1.2's | die 191.916 x 119.880 um | the same | the same, LEF boundary equal to release 1.2's | layout, sign-off, own check |
+| static IR drop | 3% per rail | 1.18% VDD, 1.25% VSS | 1.18% VDD, 1.25% VSS | 1.33% VDD, 1.41% VSS | sign-off |
+| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7 | the same | the same | sign-off |
+| scan | 16 chains, 0 to 14 on `clk` within 1% | 760 to 761 flops, chain 15 of 55 | 764 to 765 flops, chain 15 of 61 | 764 to 765 flops, chain 15 of 62 | own check |
+| clock trees | one per clock, balanced | means 3.0 ps apart at SS, 12.4 ps at FF, skew 53 ps | means 2.7 ps apart at SS, 8.1 ps at FF, skew 63 ps | means 15.8 ps apart at worst (SS), skew 49.1 ps; port registers within 24.5 ps of the mean (sign-off) | own check, sign-off |
+| DRC, LVS | no error beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | sign-off |
+| testbench, coverage, mutants | bench passes; 85% of mutants, 70% of control | met | 12 of 12 runs, 750 of 750 lines, 261 of 261 branches, 30 of 30 and 19 of 20 mutants | the same | sign-off |
 
 ## Status
 
-Release 1.2 is signed off at commit 1fa0281 (run 19, SIGNOFF PASS, nothing
-pending), and CI passed on it.
+Release 1.3 is not yet signed off: its release run (both levels with the
+release bars in a clean clone of the release commit) has not been run on
+this commit. The 900 MHz grade passed the whole sign-off without the
+release bars in run 22 (SIGNOFF PASS, 29 checks, nothing pending), and its
+own checks passed and failed on their bad inputs. In this work tree the
+800 MHz level's layout came out of `make all` as run 19 built it (DEF and
+netlist checksums, GDS apart from timestamps, and the committed views), with
+the flow changes of the grade in place. Release 1.2 is signed off at commit
+1fa0281 (run 19, SIGNOFF PASS, nothing pending), and CI passed on it.
 
-Closed:
+Closed for the 900 MHz grade:
+
+- its limits (locked), configuration, design file (`scripts/level_design.py`
+  from design.json), one constraints table for both levels, the layout
+  settings by level, the build in build/g900 and its hand-off set, the views
+  in `views/g900`;
+- the release 1.2 layout timed at the grade's clock with its path classes
+  (`make g900-release-paths`, run 20), and the grade's own table
+  (`make g900-paths`);
+- the grade's layout: SIGNOFF PASS in run 22, setup +26.1 ps, hold +6.6 ps
+  at FF and +14.6 ps at SS, 1,164 hold buffers, SLVT 0.48%, 60.27 mW, IR
+  1.41%;
+- its own checks, each failing on its bad input: the layout checks of the
+  800 MHz level run on the grade (`make g900-own-checks`), and the LEF
+  boundary against release 1.2 (`make check-lef-boundary`,
+  `make check-lef-boundary-bad`);
+- the 800 MHz level's release layout check (`make check-release12`,
+  `make check-release12-bad`, in `make signoff`);
+- CI places the grade and runs the sign-off's early check on it;
+- specification section 900 MHz grade, integration notes on the grade with
+  its scan chains, review rows G1 to G6, runs 20 to 22.
+
+Open for release 1.3:
+
+- the release run of both levels in a clean clone of the release commit,
+  and CI on that commit.
+
+Closed before release 1.3:
 
 - specification, interface, integration notes with the hand-off section
   and the use of CONTROL bit 2, review table (R1 to R41), rebank note, and
@@ -175,6 +256,28 @@ Open: nothing of release 1.2.
 
 Known weaknesses, listed so that they are not lost:
 
+- the 800 MHz level keeps the flow that reads the constraints before any
+  parasitics, so its reference registers are not the sign-off's (review row
+  G6); its hold margins at sign-off (+4.2 ps at FF, +3.8 ps at SS) are what
+  that flow left, and only the grade reads the constraints again;
+- the grade's flow reads hold 3.2 to 3.5 ps better than the sign-off at its
+  worst ends, within its 10 ps margin; the margin was set from the 7.7 ps of
+  R30 before G6 showed where most of that came from, and was not lowered;
+- the grade's input hold class holds 569 of its 1,164 hold buffers, for the
+  reason of R24 below;
+- the grade's power run clocks the bench at 1.112 ns, the bench's nearest
+  whole picoseconds of a half period, against the 1.111 ns signed off;
+- the 800 MHz level's GDS carries the streamer's timestamps, so its check
+  against run 19 compares the stream with them blanked, by a script of the
+  project's own (`scripts/compare_gds.py`), and the DEF and netlist by
+  checksum;
+- the grade's LEF boundary check compares pins, shapes, outline and the M8
+  and M9 obstructions; obstructions on M1 to M7 may differ, as the routing
+  inside does;
+- the grade's own checks are those that read its layout; the checks of the
+  RTL alone (four-state reset, clock gates, the bit's benches) read the
+  same files at both levels and run under `make signoff` of the 800 MHz
+  level;
 - most hold buffers sit on the input paths (557 of release 1.1's 784; the
   731 of release 1.2 were not classed again): every input has a minimum
   external delay of 0, and the derates put the two clocks of an input's hold
@@ -240,7 +343,8 @@ mutants) and on the base RTL with the base bench (`make signoff-ci-base`),
 the two clock-gate checks, the CONTROL bit 2 bench, the bit's main-bench
 case and its bad inputs, synthesis of both RTLs, the base layout
 through global placement with its checks, the proof that the placed netlist
-equals the base RTL and the early constraint check.
+equals the base RTL, the early constraint check, and the 900 MHz grade
+through global placement with the sign-off's early check.
 
 | target | what it does |
 |---|---|
@@ -257,6 +361,12 @@ equals the base RTL and the early constraint check.
 | `make own-checks` | the project's own checks and their bad-input runs, the hold-buffer count and the spare cells of the base and release databases among them |
 | `make hold-classes`, `make hold-correlation` | hold buffers by class, and hold slack on the flow's against the sign-off's extraction |
 | `make flat-read` | the hand-off set read flat in OpenSTA at SS and at FF, as the parent reads it |
+| `make g900` | the 900 MHz grade from RTL: its synthesis, layout to GDS in build/g900 and its hand-off set in build/g900/handoff |
+| `make signoff-g900` | `make g900`, the grade's own checks and the grade's whole sign-off run; `SIGNOFF_FLAGS` as above |
+| `make g900-own-checks` | the layout checks on the grade, with the LEF boundary against release 1.2 and their bad inputs |
+| `make g900-handoff-update` | copies the grade's LEF, Liberty and SDC views into views/g900 |
+| `make g900-release-paths`, `make g900-paths` | setup path classes at the grade's clock, of the release 1.2 layout and of the grade's own |
+| `make check-release12`, `make check-release12-bad` | the 800 MHz level's release layout held to run 19's, and the base layers' refused |
 | `make metal-eco`, `make metal-eco-bad` | the metal-only ECO of release 1.2 (CONTROL bit 2 on spare cells) on the base layout in build/base, written to build/eco/final, and its two guards failing on bad inputs |
 
 The project needs the installed `signoff` command, which is its sign-off, and
@@ -275,11 +385,11 @@ withdrawn 64x64 two-port macro, and every step reads that copy.
 | tb/ | the testbench, the clock-gate checker, the four-state reset bench and the macro models; all but the scoreboard are locked |
 | model/ | the Python reference model, the case generator and the Murphi models |
 | tests/ | directed cases, bad inputs of the own checks, the scan shift bench, the memory clock-gate checker, the CONTROL bit 2 bench, the listed bench misses |
-| constraints/ | SDC of the `func` and `shift` modes |
+| constraints/ | SDC of the `func` and `shift` modes, with each level's periods and budgets in one table |
 | flow/ | the layout scripts, by stage |
 | scripts/ | the release set-up script, the own checks and the hand-off scripts |
 | tools/ | everything that names the four tools |
-| signoff/ | the sign-off configurations of the release and of the base, their shared part, the specification's limits and the pending list |
+| signoff/ | the sign-off configurations of the 800 MHz level, its base and the 900 MHz grade, their shared parts, the specification's limits of both levels and the pending list |
 | doc/ | specification, interface, integration notes, review table, protocol models, rebank note |
 | runs/ | the run table, run records and sign-off excerpts |
-| views/ | LEF, Liberty (SS, FF) and SDC of the signed-off layout, generated by `make handoff-update` |
+| views/ | LEF, Liberty (SS, FF) and SDC of the signed-off 800 MHz layout, generated by `make handoff-update`, and in views/g900 those of the 900 MHz grade, generated by `make g900-handoff-update` |
