@@ -31,6 +31,7 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 20   release 1.2 layout at 1.111 ns   44        timing     -22.8 s  -79 s    +3.8 s     n/a       n/a   8,658 (53,508)
 21   900 MHz grade, first layout      44        GDS        +54.4 s  0        -3.9 s     0         0 r   (53,961)
 22   900 MHz grade, signed off        44        GDS        +26.1 s  0        +6.6 s     0         0     8,768 (54,021)
+23   release 1.3: grade, 800 as 19    44        GDS        +26.1 s  0        +6.6 s     0         0     8,768 (54,021)
 ==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
@@ -95,6 +96,9 @@ Records
 * `22_g900_signoff.rst`: the grade's second layout through the whole
   sign-off (SIGNOFF PASS), with what each measure served, hold by class and
   the grade's first recorded figures.
+* `23_release13.rst`: the release run of release 1.3, both levels with the
+  release bars in one clean clone; the 800 MHz level's layout held to run
+  19's, the grade's rebuilt as run 22's; SIGNOFF PASS for both.
 
 The picture ``ancona_lsq.png`` is the routed block of run 16, the release 1.2
 layout, which runs 17 to 19 rebuilt byte for byte. ``ancona_lsq_g900.png``

@@ -44,6 +44,13 @@ times 9/8. Each level carries its own goals: setup of at least +60 ps at
 800 MHz, at least 0 in the grade, and each level's hold repair keeps its
 own floor.
 
+Release 1.3 is commit 594e2bf, signed off by its release run (run 23,
+[runs/23_release13.rst](runs/23_release13.rst)): in one clean clone with an
+empty build folder beside the lock, `make signoff SIGNOFF_FLAGS=--release`
+(800 MHz level, SIGNOFF PASS, 31 checks) and `make signoff-g900
+SIGNOFF_FLAGS=--release` (grade, SIGNOFF PASS, 30 checks), nothing
+pending. CI passed on the same commit.
+
 The grade closed on its second layout (runs 20 to 22). Timed at 1.111 ns,
 the release 1.2 layout missed setup by 22.8 ps on 12 ends inside five units
 ([runs/20_g900_release_paths.rst](runs/20_g900_release_paths.rst));
@@ -146,15 +153,18 @@ again after release 1.1 and passed with 30 checks.
 
 The 900 MHz grade's figures come from its sign-off run 22 (the grade's
 layout of commit b20d004, judged at commit 31c85eb, SIGNOFF PASS), which
-wrote the grade's rows of `runs/signoff.csv`. Release 1.2 figures come from
-its release run (run 19, commit 1fa0281), which built the layout of run 16
-byte for byte; release 1.1 figures from its release run (run 13). Where the
+wrote the grade's rows of `runs/signoff.csv`; the release run of release
+1.3 (run 23, commit 594e2bf) rebuilt that layout byte for byte and repeated
+every figure. Release 1.2 figures come from its release run (run 19, commit
+1fa0281), which built the layout of run 16 byte for byte, and run 23
+repeated them at commit 594e2bf; release 1.1 figures from its release run
+(run 13). Where the
 grade's specification differs from the 800 MHz level's, both are given.
 Sign-off figures are the command's own. Every figure that passes a memory
 rests on the memories' typical-only Liberty views with a 10% derate and is
 an estimate.
 
-| target | specification (800 MHz; grade where it differs) | release 1.1 (run 13) | release 1.2 (run 19) | 900 MHz grade (run 22) | by |
+| target | specification (800 MHz; grade where it differs) | release 1.1 (run 13) | release 1.2, 800 MHz level of release 1.3 (runs 19, 23) | 900 MHz grade, release 1.3 (runs 22, 23) | by |
 |---|---|---|---|---|---|
 | power in the workload window at TT | at most 65 mW (grade: memories at 1.35 and 2.82 mW) | 53.69 mW | 53.46 mW | 60.27 mW | sign-off, goal |
 | core clock, setup at SS (0.63 V, 100 C, 5% OCV, 40 ps) | 1.25 ns, at least +60 ps; grade 1.111 ns, at least 0 | +67.9 ps | +94.8 ps | +26.1 ps | sign-off, `func`, goal |
@@ -183,15 +193,15 @@ an estimate.
 
 ## Status
 
-Release 1.3 is not yet signed off: its release run (both levels with the
-release bars in a clean clone of the release commit) has not been run on
-this commit. The 900 MHz grade passed the whole sign-off without the
-release bars in run 22 (SIGNOFF PASS, 29 checks, nothing pending), and its
-own checks passed and failed on their bad inputs. In this work tree the
-800 MHz level's layout came out of `make all` as run 19 built it (DEF and
-netlist checksums, GDS apart from timestamps, and the committed views), with
-the flow changes of the grade in place. Release 1.2 is signed off at commit
-1fa0281 (run 19, SIGNOFF PASS, nothing pending), and CI passed on it.
+Release 1.3 is signed off at commit 594e2bf: its release run (run 23, both
+levels with the release bars in a clean clone with an empty build folder,
+beside the lock) gave SIGNOFF PASS for the 800 MHz level (31 checks) and
+for the 900 MHz grade (30 checks), nothing pending, every own check passing
+and failing on its bad input. The 800 MHz level's release layout came out
+as run 19 built it (DEF and netlist checksums, GDS apart from its
+timestamps), and the grade's as run 22 built it. CI passed on the same
+commit. The commits after it hold the run record and documents only.
+Release 1.2 is commit 1fa0281 (run 19).
 
 Closed for the 900 MHz grade:
 
@@ -215,10 +225,7 @@ Closed for the 900 MHz grade:
 - specification section 900 MHz grade, integration notes on the grade with
   its scan chains, review rows G1 to G6, runs 20 to 22.
 
-Open for release 1.3:
-
-- the release run of both levels in a clean clone of the release commit,
-  and CI on that commit.
+Open: nothing of release 1.3.
 
 Closed before release 1.3:
 
