@@ -54,8 +54,9 @@ pending. CI passed on the same commit.
 The grade closed on its second layout (runs 20 to 22). Timed at 1.111 ns,
 the release 1.2 layout missed setup by 22.8 ps on 12 ends inside five units
 ([runs/20_g900_release_paths.rst](runs/20_g900_release_paths.rst));
-synthesis at the grade's clock closed those, and SLVT (0.48% of the cells)
-went onto the `fwd` ready paths. The first layout missed hold at FF by
+synthesis at the grade's clock closed those, and repair put SLVT cells on
+the paths that needed them, the `fwd` ready paths among them (0.48% of the
+cells in all). The first layout missed hold at FF by
 3.9 ps on the store-address inputs, because the flow picked the port
 budgets' reference registers before any parasitics existed and the
 sign-off on its extraction (review row G6,
@@ -281,6 +282,9 @@ Known weaknesses, listed so that they are not lost:
 - the grade's LEF boundary check compares pins, shapes, outline and the M8
   and M9 obstructions; obstructions on M1 to M7 may differ, as the routing
   inside does;
+- CI grew with the grade's placement and early check: 2,079 s on the
+  release commit with both release runs beside it on the machine, against
+  an aim of 20 minutes;
 - the grade's own checks are those that read its layout; the checks of the
   RTL alone (four-state reset, clock gates, the bit's benches) read the
   same files at both levels and run under `make signoff` of the 800 MHz
@@ -292,7 +296,9 @@ Known weaknesses, listed so that they are not lost:
   above 0 (review row R24);
 - hold at SS fell to +3.8 ps in the base layers, on a scan input path that
   the flow read 7.7 ps better than the sign-off (review row R30); the flow's
-  8 ps hold margin was set at FF;
+  8 ps hold margin was set at FF, and most of such a gap comes from the
+  constraints' reference registers (review row G6), which the 800 MHz
+  level's flow still picks before any parasitics;
 - the two equivalent mutants of release 1.1 (the wrap compare of store-queue
   entry 5's allocation range, and the reset of `retire.port_valid`) stay
   unproved; the release run's draw held no mutant of the bit's register or
