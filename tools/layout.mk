@@ -99,6 +99,22 @@ $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.def scripts/picture.tcl
 	PLATFORM_DIR=$(RELEASE_PLATFORM) PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) scripts/picture.tcl \
 	    > $(FLOW_BUILD)/logs/$(notdir $@).log 2>&1
 
+# CONGESTION MAP
+# The placement's global route run again on its database, its gcell grid
+# drawn as a map with the hot spots and the nets through them. The route
+# is the one whose figures the placement's congestion report gives.
+CONGESTION := $(FLOW_BUILD)/reports/4_place
+
+$(CONGESTION)/congestion_grid.csv: $(FLOW_BUILD)/4_place.odb $(FLOW_COMMON) scripts/congestion_grid.tcl
+	$(call run_stage,FLOW_INPUT=$< CONGESTION_GRID=$@ CONGESTION_GUIDES=$(CONGESTION)/guides.txt,scripts/congestion_grid.tcl)
+
+$(CONGESTION)/congestion_map.png: $(CONGESTION)/congestion_grid.csv $(FLOW_BUILD)/4_place.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py --grid $< --guides $(CONGESTION)/guides.txt --def $(FLOW_BUILD)/4_place.def \
+	    --png $@ --report $(CONGESTION)/congestion_map.txt --title $(LSQ_LEVEL)
+
+.PHONY: congestion-map
+congestion-map: $(CONGESTION)/congestion_map.png
+
 .PHONY: floorplan pdn gplace place cts route eco final clean-flow
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb
@@ -170,13 +186,13 @@ early: $(FLOW_BUILD)/3_gplace.def $(BASE_DIR)/design.json
 	signoff run $(EARLY_CONFIG) --early $< -j 4
 
 check-floorplan: $(FLOW_BUILD)/1_floorplan.def $(FLOW_BUILD)/3_gplace.def
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(RELEASE_PLATFORM) \
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(RELEASE_PLATFORM) --level $(LSQ_LEVEL) \
 	    --floorplan $(FLOW_BUILD)/1_floorplan.def --placed $(FLOW_BUILD)/3_gplace.def
 
 # The check must give its failing verdict (1, not 2 for an unreadable
 # input) on a layout that breaks the floorplan and scan rules.
 check-floorplan-bad:
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(RELEASE_PLATFORM) \
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(RELEASE_PLATFORM) --level $(LSQ_LEVEL) \
 	    --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def; test $$? -eq 1
 
 # LAYOUT SIGN-OFF
