@@ -1,15 +1,18 @@
 # LEVELS
 # The block is closed at two speed grades from these constraints: the
 # 800 MHz level ancona_lsq and the 900 MHz grade ancona_lsq_g900. The
-# environment variable LSQ_LEVEL names the level, and each level takes its
-# clock periods and port budgets, in ps, from this table. Every budget is
-# the same share of its clock's period at both levels, rounded up to the ps:
+# compact derivative ancona_lsq_compact, the 800 MHz block in a smaller
+# outline, takes the 800 MHz level's values exactly. The environment
+# variable LSQ_LEVEL names the level, and each level takes its clock
+# periods and port budgets, in ps, from this table. Every budget is the
+# same share of its clock's period at every level, rounded up to the ps:
 # load issue and forward results 65%, store address, store data and drain
 # 44.8%, retire and flush 54.4%, dispatch, resets and scan 50%, AXI4-Lite
 # 50% of cfg_clk.
 set level_values [dict create \
     ancona_lsq      {clk 1250 cfg_clk 2500 load 810 store 560 retire 680 rest 625 axi 1250} \
     ancona_lsq_g900 {clk 1111 cfg_clk 2222 load 723 store 498 retire 605 rest 556 axi 1111}]
+dict set level_values ancona_lsq_compact [dict get $level_values ancona_lsq]
 set level [dict get $level_values $::env(LSQ_LEVEL)]
 
 # CLOCKS

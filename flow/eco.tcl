@@ -74,10 +74,11 @@ set clock_step 5.0                        ;# ps, a quarter of one delay buffer a
 puts [format "7_eco: before, cfg_clk %.1f ps after clk at %s" $clock_gap $slow_corner]
 
 # The stage always runs, and changes nothing where every check passes
-# with the hold margin of the earlier repairs in hand. Without that margin
+# with the level's setup goal and the hold margin of the earlier repairs
+# in hand. Without that margin
 # the fast corner came to sign-off with 3 ps of hold.
 set markers {}
-if {$setup_slack < 0 || $hold_slack < $hold_margin || $misses > 0 || abs($clock_gap) > $clock_step} {
+if {$setup_slack < $setup_goal || $hold_slack < $hold_margin || $misses > 0 || abs($clock_gap) > $clock_step} {
   set before {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {

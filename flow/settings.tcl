@@ -99,6 +99,9 @@ set memory_clock_lift 2                   ;# tree levels above the leaves, 17 to
 set clock_max_skew 40                     ;# ps
 set clock_max_slew 60                     ;# ps
 set setup_margin 10                       ;# ps
+# The level's sign-off setup goal at SS. The ECO stage on the routed
+# database repairs again where the extracted setup falls below it.
+set setup_goal 60                         ;# ps
 # The hold margin covers the gap between the flow's extraction and the
 # sign-off's. On run 07 the widest gap at the fast corner was 5.3 ps, on
 # a store-address input, and 99% of the ends within 30 ps read under
@@ -117,23 +120,50 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # LEVELS
-# The block is laid out at two levels, named by LSQ_LEVEL as in the
-# constraints: the 800 MHz level ancona_lsq, whose values stand above,
-# and the 900 MHz grade ancona_lsq_g900. Each level's hold repair keeps
-# that level's own setup goal, which for the grade is 0 (at 60 ps it
-# would skip every end that the grade closes between 0 and 60 ps). The
-# grade's hold margin is set from the gap at SS: the base read its worst
-# hold end 7.7 ps better on the flow's extraction than on the
+# The block is laid out at three levels, named by LSQ_LEVEL as in the
+# constraints: the 800 MHz level ancona_lsq, whose values stand above, the
+# 900 MHz grade ancona_lsq_g900 and the compact derivative
+# ancona_lsq_compact. Each level sets only what differs from the values
+# above, in the table below, which the floorplan check reads too.
+#
+# Each level's hold repair keeps that level's own setup goal, which for
+# the grade is 0 (at 60 ps it would skip every end that the grade closes
+# between 0 and 60 ps) and for the derivative the 800 MHz level's 60 ps.
+# The grade's hold margin is set from the gap at SS: the base read its
+# worst hold end 7.7 ps better on the flow's extraction than on the
 # sign-off's (scan_in[6], run 14), which the 8 ps margin barely covered.
-set flow_level $::env(LSQ_LEVEL)
-switch -- $flow_level {
+# The grade and the derivative read the constraints again on parasitics.
+# The derivative's setup repair aims at its goal plus the 10 ps margin:
+# at 10 ps, the first layout kept two fwd1_ready ends 52.5 and 59.2 ps
+# after extraction, each behind three hold buffers placed on estimates.
+#
+# The derivative is the 800 MHz block in 80% of the release's die at the
+# same 1.6:1: 3,096 sites by 381 rows, a 171.504 x 107.190 um die, 58.0%
+# utilization at the floorplan. Its placement density is no fixed figure:
+# it is the fill of the rows by the movable cells at global placement,
+# plus the headroom given here (global_place.tcl).
+set level_settings {
   ancona_lsq {}
   ancona_lsq_g900 {
-    set hold_margin 10                    ;# ps
-    set hold_repair_setup_margin 0        ;# ps
-    set constraints_on_parasitics 1
+    setup_goal 0
+    hold_margin 10
+    hold_repair_setup_margin 0
+    constraints_on_parasitics 1
   }
-  default {
-    error "settings: no level $flow_level"
+  ancona_lsq_compact {
+    core_utilization 0.58
+    frozen_core {3096 381}
+    place_density {}
+    place_density_headroom 0.08
+    setup_margin 70
+    hold_margin 10
+    constraints_on_parasitics 1
   }
+}
+set flow_level $::env(LSQ_LEVEL)
+if {![dict exists $level_settings $flow_level]} {
+  error "settings: no level $flow_level"
+}
+dict for {name value} [dict get $level_settings $flow_level] {
+  set $name $value
 }

@@ -16,6 +16,16 @@ REGFILE = "fakeregfile_32x46"
 PREDICTOR = "fakeram_256x64"
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
 
+# The plan's floorplan targets by level: utilization at the floorplan in
+# percent, and the core in sites and rows. The 800 MHz level and the
+# 900 MHz grade share the release's outline at 46%; the compact derivative
+# is 80% of its die at 58.0%.
+LEVEL_TARGETS = {
+    "ancona_lsq": (46.0, (3474, 428)),
+    "ancona_lsq_g900": (46.0, (3474, 428)),
+    "ancona_lsq_compact": (58.0, (3096, 381)),
+}
+
 
 # SETTINGS
 
@@ -42,6 +52,52 @@ def read_settings(path):
             value = text[start:end].split(";")[0].split("#")[0].strip()
             position = end
         settings[match.group(1)] = value
+
+
+def tcl_words(text):
+    """Split a Tcl list into its words, braces keeping their content whole."""
+    words = []
+    position = 0
+    while True:
+        while position < len(text) and text[position].isspace():
+            position += 1
+        if position >= len(text):
+            return words
+        if text[position] == "{":
+            depth = 0
+            for end in range(position, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+            else:
+                raise ValueError("settings: unbalanced braces in a level's table")
+            words.append(text[position + 1:end])
+            position = end + 1
+        else:
+            end = position
+            while end < len(text) and not text[end].isspace():
+                end += 1
+            words.append(text[position:end])
+            position = end
+
+
+def level_settings(settings, level):
+    """The settings of one level: the unindented values, overlaid with the
+    level's own entries of the level_settings table."""
+    if "level_settings" not in settings:
+        raise KeyError("level_settings")
+    table = tcl_words(settings["level_settings"])
+    if len(table) % 2:
+        raise ValueError("settings: the level table has an odd number of words")
+    levels = dict(zip(table[0::2], table[1::2]))
+    if level not in levels:
+        raise KeyError(f"level {level} is not in the settings' level table")
+    entries = tcl_words(levels[level])
+    if len(entries) % 2:
+        raise ValueError(f"settings: level {level} has an odd number of words")
+    merged = dict(settings)
+    merged.update(zip(entries[0::2], entries[1::2]))
+    return merged
 
 
 def layer_number(name):
@@ -250,10 +306,14 @@ class Netlist:
 
 # CHECKS
 
-def check_settings(settings):
+def check_settings(settings, target):
     failures = []
-    if float(settings.get("core_utilization", 0)) != 0.46:
-        failures.append("settings: core_utilization is not 0.46")
+    utilization, core = target
+    if abs(float(settings.get("core_utilization", 0)) - utilization / 100.0) > 1e-9:
+        failures.append(f"settings: core_utilization is not {utilization / 100.0:g}")
+    frozen = tuple(int(word) for word in settings.get("frozen_core", "").split())
+    if frozen != core:
+        failures.append(f"settings: frozen_core is {' '.join(map(str, frozen)) or 'empty'}, not {core[0]} {core[1]}")
     if float(settings.get("die_aspect", 0)) != 1.6:
         failures.append("settings: die_aspect is not 1.6")
     for name in ("signal_layers", "clock_layers"):
@@ -281,7 +341,7 @@ def check_outline(design):
     return failures, (width, height)
 
 
-def check_utilization(design, masters):
+def check_utilization(design, masters, target):
     dbu = design["dbu"]
     rows = design["rows"]
     core_x0 = min(row[0] for row in rows) / dbu
@@ -296,8 +356,14 @@ def check_utilization(design, masters):
         area += width * height
     utilization = 100.0 * area / ((core_x1 - core_x0) * (core_y1 - core_y0))
     failures = []
-    if abs(utilization - 46.0) > 0.5:
-        failures.append(f"utilization: {utilization:.1f} % at the floorplan, not 46 %")
+    percent, (sites, rows) = target
+    if abs(utilization - percent) > 0.5:
+        failures.append(f"utilization: {utilization:.1f} % at the floorplan, not {percent:g} %")
+    site_width = 0.054
+    core_sites = round((core_x1 - core_x0) / site_width)
+    core_rows = len(heights)
+    if (core_sites, core_rows) != (sites, rows):
+        failures.append(f"utilization: core of {core_sites} sites by {core_rows} rows, not {sites} by {rows}")
     return failures, utilization, (core_x0, core_y0, core_x1, core_y1)
 
 
@@ -518,9 +584,12 @@ def main():
     parser.add_argument("--platform", type=Path, required=True)
     parser.add_argument("--floorplan", type=Path, required=True, help="DEF at the floorplan")
     parser.add_argument("--placed", type=Path, required=True, help="DEF after placement")
+    parser.add_argument("--level", required=True, choices=sorted(LEVEL_TARGETS),
+                        help="the level whose settings and targets are held")
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.settings)
+    target = LEVEL_TARGETS[arguments.level]
+    settings = level_settings(read_settings(arguments.settings), arguments.level)
     lef_dir = arguments.platform / "lef"
     lefs = [lef_dir / "asap7_tech_1x_201209.lef"]
     lefs += [lef_dir / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in settings["threshold_flavours"].split()]
@@ -532,10 +601,10 @@ def main():
     netlist = Netlist(placed, masters)
     boxes = macro_boxes(placed, masters)
 
-    failures = check_settings(settings)
+    failures = check_settings(settings, target)
     outline_failures, size = check_outline(placed)
     failures += outline_failures
-    utilization_failures, utilization, core = check_utilization(floorplan, masters)
+    utilization_failures, utilization, core = check_utilization(floorplan, masters, target)
     failures += utilization_failures
     failures += check_keepouts(placed, masters, settings, boxes)
     failures += check_pins(placed, layers, size)
@@ -544,7 +613,8 @@ def main():
     failures += scan_failures
     failures += check_layers(placed)
 
-    print(f"outline {size[0]:.2f} x {size[1]:.2f} um, utilization at the floorplan {utilization:.1f} %")
+    print(f"level {arguments.level}: outline {size[0]:.3f} x {size[1]:.3f} um ({size[0] * size[1]:.1f} um2), "
+          f"utilization at the floorplan {utilization:.1f} % (target {target[0]:g} %)")
     print("scan chains " + " ".join(str(lengths.get(chain, "-")) for chain in range(16)))
     for failure in failures[:60]:
         print(f"FAIL {failure}")

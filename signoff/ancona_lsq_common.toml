@@ -1,6 +1,7 @@
-# The parts that both levels of the block, the 800 MHz level with its base
-# and the 900 MHz grade, share: macros, scan, the inputs and outputs that
-# carry no information, the power goal and its window.
+# The parts that every level of the block, the 800 MHz level with its base,
+# the 900 MHz grade and the compact derivative, shares: macros, scan, the
+# inputs and outputs that carry no information, the power goal and its
+# window.
 
 # MACROS
 
