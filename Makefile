@@ -6,9 +6,10 @@ SHELL := /bin/bash
 CI_TARGETS :=
 
 # LEVEL
-# The block is built at two levels: the 800 MHz level ancona_lsq, which is
-# the default, and the 900 MHz grade ancona_lsq_g900 (section 900 MHz
-# GRADE below). The constraints and the layout settings read the level's
+# The block is built at three levels: the 800 MHz level ancona_lsq, which
+# is the default, the 900 MHz grade ancona_lsq_g900 (section 900 MHz GRADE
+# below) and the compact derivative ancona_lsq_compact (section COMPACT
+# DERIVATIVE). The constraints and the layout settings read the level's
 # values by this name, so every tool that reads them gets it.
 LSQ_LEVEL ?= ancona_lsq
 export LSQ_LEVEL
@@ -197,7 +198,8 @@ BASE_OWN_CHECKS := check-withdrawn check-withdrawn-layout scan-shift scan-shift-
     memory-gate-check memory-gate-check-bad check-hold-buffers check-hold-buffers-bad \
     check-spares check-spares-bad bench-outcome-bad
 own-checks: $(BASE_OWN_CHECKS) memory-gate-check-train-bad train-disable train-disable-bad bench-case bench-case-bad \
-    bench-control-bad check-spares-release check-spares-release-bad check-release12 check-release12-bad
+    bench-control-bad check-spares-release check-spares-release-bad check-release12 check-release12-bad \
+    check-release12-pins
 
 # CONTROL BIT 2 CASE
 # The main bench plays a case from the reference model that sets and
@@ -553,6 +555,125 @@ check-lef-boundary-bad: $(HANDOFF)/ancona_lsq.lef
 	  > $(OWN_DIR)/lef_boundary_bad.log; status=$$?; cat $(OWN_DIR)/lef_boundary_bad.log; test $$status -eq 1
 	grep -qxF 'FAIL pin $(LEF_BOUNDARY_PIN): shapes M5 RECT 77.136 0 77.16 0.084, the reference has M5 RECT 77.088 0 77.112 0.084' \
 	    $(OWN_DIR)/lef_boundary_bad.log
+
+# COMPACT DERIVATIVE
+# The release 1.2 RTL at 800 MHz, laid out afresh from RTL in build/compact
+# in 80% of the release's die at the same 1.6:1 (3,096 sites by 381 rows).
+# Its clocks, budgets and synthesis are the 800 MHz level's, so its design
+# file is the block's. Every rule above serves it through a make of its
+# own whose level, synthesis, layout, view and check folders are the
+# derivative's. It has no metal-only ECO, so its final layout is the one
+# that it hands off. Its committed views stand in views/compact.
+COMPACT := build/compact
+COMPACT_LEVEL := ancona_lsq_compact
+COMPACT_VARS := LSQ_LEVEL=$(COMPACT_LEVEL) SYNTH_DIR=$(COMPACT)/synth FLOW_BUILD=$(COMPACT) \
+    LAYOUT_NETLIST=$(COMPACT)/synth/ancona_lsq.v VIEW_FINAL=$(COMPACT)/final OWN_LAYOUT=$(COMPACT)/final \
+    OWN_DIR=$(COMPACT)/own VIEWS=$(COMPACT)/views HANDOFF=$(COMPACT)/handoff SPARES_USED=
+COMPACT_MAKE = $(MAKE) --no-print-directory $(COMPACT_VARS)
+COMPACT_SIGNOFF_CONFIG := signoff/ancona_lsq_compact.toml
+COMPACT_VIEWS := views/compact
+
+# The derivative's own checks are those that read its layout, as for the
+# grade, with its pins held to the release's layers and widths in place of
+# the grade's boundary.
+COMPACT_OWN_CHECKS := check-withdrawn-layout scan-shift scan-shift-bad check-vt check-vt-bad check-clocks \
+    check-clocks-bad check-hold-buffers check-hold-buffers-bad check-spares check-spares-bad check-floorplan \
+    check-floorplan-bad check-pin-layers check-pin-layers-bad
+
+.PHONY: compact compact-synth compact-place compact-route compact-handoff compact-handoff-update \
+    compact-own-checks signoff-compact
+compact:
+	$(COMPACT_MAKE) final handoff
+
+compact-synth:
+	$(COMPACT_MAKE) synth
+
+compact-place:
+	$(COMPACT_MAKE) place congestion-map
+
+compact-route:
+	$(COMPACT_MAKE) route
+
+compact-handoff:
+	$(COMPACT_MAKE) handoff
+
+compact-handoff-update:
+	mkdir -p $(COMPACT_VIEWS)
+	$(COMPACT_MAKE) handoff-update HANDOFF_UPDATE_DIR=$(COMPACT_VIEWS)
+
+compact-own-checks:
+	$(COMPACT_MAKE) $(COMPACT_OWN_CHECKS) check-floorplan-46
+
+signoff-compact: compact compact-own-checks
+	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/compact $(SIGNOFF_FLAGS)
+
+# The floorplan check's bad input at the derivative's level: its netlist
+# floorplanned by its own settings with the utilization set back to the
+# other levels' 46% and no frozen core, which gives about the release's
+# outline. The check must refuse the settings, the utilization and the core.
+FLOORPLAN46 := $(COMPACT)/own/floorplan46
+
+.PHONY: check-floorplan-46
+check-floorplan-46: $(COMPACT)/3_gplace.def
+	rm -rf $(FLOORPLAN46)
+	mkdir -p $(FLOORPLAN46)
+	cp -r flow $(FLOORPLAN46)/flow
+	sed -i -e '/^  $(COMPACT_LEVEL) {/,/^  }/{s/core_utilization 0.58/core_utilization 0.46/;s/frozen_core {3096 381}/frozen_core {}/}' \
+	    $(FLOORPLAN46)/flow/settings.tcl
+	test $$(diff flow/settings.tcl $(FLOORPLAN46)/flow/settings.tcl | grep -c '^>') -eq 2
+	$(call run_stage,LSQ_LEVEL=$(COMPACT_LEVEL) FLOW_BUILD=$(FLOORPLAN46) FLOW_NETLIST=$(COMPACT)/synth/ancona_lsq.v,$(FLOORPLAN46)/flow/floorplan.tcl)
+	python3 scripts/check_floorplan.py --settings $(FLOORPLAN46)/flow/settings.tcl --platform $(RELEASE_PLATFORM) \
+	    --level $(COMPACT_LEVEL) --floorplan $(FLOORPLAN46)/1_floorplan.def --placed $(COMPACT)/3_gplace.def \
+	    > $(FLOORPLAN46)/check.log; status=$$?; cat $(FLOORPLAN46)/check.log; test $$status -eq 1
+	grep -qxF 'FAIL settings: core_utilization is not 0.58' $(FLOORPLAN46)/check.log
+	grep -qxF 'FAIL utilization: 46.0 % at the floorplan, not 58 %' $(FLOORPLAN46)/check.log
+	grep -q '^FAIL utilization: core of [0-9]* sites by [0-9]* rows, not 3096 by 381$$' $(FLOORPLAN46)/check.log
+
+# CI places the derivative from its own synthesis and has the sign-off
+# command judge its constraints and taps, as for the grade.
+CI_TARGETS += compact-early
+
+.PHONY: compact-early
+compact-early:
+	$(COMPACT_MAKE) gplace
+	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT)/3_gplace.def -j 4 --out build/signoff/compact_early
+
+# THE DERIVATIVE'S PINS
+# Each pin of the derivative keeps release 1.2's layer and shape size,
+# though it stands elsewhere on its edge; the sign-off's frozen table
+# holds its edge and order. The bad input is the derivative's LEF with one
+# pin's shape moved from its layer to another.
+PIN_LAYERS_PIN := ld0_valid
+PIN_LAYERS_BAD := $(OWN_DIR)/pin_layers_bad.lef
+
+.PHONY: check-pin-layers check-pin-layers-bad
+check-pin-layers: $(HANDOFF)/ancona_lsq.lef
+	python3 scripts/check_pin_layers.py $(LEF_BOUNDARY_REFERENCE) $<
+
+check-pin-layers-bad: $(HANDOFF)/ancona_lsq.lef
+	mkdir -p $(OWN_DIR)
+	awk -v pin='$(PIN_LAYERS_PIN)' '$$1 == "PIN" { inside = ($$2 == pin) } \
+	  inside && $$1 == "LAYER" { $$2 = ($$2 == "M4" ? "M2" : "M4"); moved++ } \
+	  $$1 == "END" && $$2 == pin { inside = 0 } { print } END { if (moved != 1) exit 3 }' $< > $(PIN_LAYERS_BAD)
+	python3 scripts/check_pin_layers.py $(LEF_BOUNDARY_REFERENCE) $(PIN_LAYERS_BAD) \
+	  > $(OWN_DIR)/pin_layers_bad.log; status=$$?; cat $(OWN_DIR)/pin_layers_bad.log; test $$status -eq 1
+	grep -qxF 'FAIL pin $(PIN_LAYERS_PIN): M2 0.084 x 0.024, the reference has M4 0.084 x 0.024' \
+	    $(OWN_DIR)/pin_layers_bad.log
+
+# THE RELEASE'S PINS FOR THE DERIVATIVE
+# The derivative's frozen table starts from release 1.2's pins, committed
+# as written by scripts/pins_def.py from the release's final DEF. The
+# committed file must be what the script writes from the release layout.
+RELEASE12_PINS := views/compact/release12_pins.def
+
+.PHONY: check-release12-pins release12-pins-update
+check-release12-pins: $(RELEASE_FINAL)/ancona_lsq.def scripts/pins_def.py
+	mkdir -p $(OWN_DIR)
+	python3 scripts/pins_def.py $< --source-name "the release 1.2 final DEF" > $(OWN_DIR)/release12_pins.def
+	cmp $(OWN_DIR)/release12_pins.def $(RELEASE12_PINS)
+
+release12-pins-update: $(RELEASE_FINAL)/ancona_lsq.def scripts/pins_def.py
+	python3 scripts/pins_def.py $< --source-name "the release 1.2 final DEF" > $(RELEASE12_PINS)
 
 # CI runs every target that the includes and the sections above added.
 ci: $(CI_TARGETS)
