@@ -1,25 +1,12 @@
 #!/usr/bin/env python3
-"""Hold each pin of a LEF view to a reference view's layer and width.
-
-The compact derivative has a smaller outline than release 1.2, so its pins
-stand elsewhere along their edges, but the parent's router reaches each
-one on the same layer with the same shape. For every pin of the reference
-this compares, in the view: that the pin exists with the same direction
-and use, and that its shapes have the same layers and the same sizes
-(width along the edge and depth into the block), position aside. Supply
-pins are the grid's top straps, whose length and number follow the
-outline, so only their layers are compared. Pins of the view that the
-reference lacks fail too. Exit 0 when they agree, 1 when
-they differ, 2 when a view can't be read.
-"""
 import argparse
 import sys
 
 from check_lef_boundary import LefError, read_macro
 
 
+# Positions move with the outline, so only layer and size are compared.
 def shape_sizes(pin):
-    """Layer and size of each shape, its position left out."""
     sizes = []
     for layer, kind, values in pin['shapes']:
         if kind != 'RECT' or len(values) != 4:
@@ -54,6 +41,7 @@ def main():
         for key in ('DIRECTION', 'USE'):
             if old.get(key) != new.get(key):
                 faults.append('pin %s: %s %s, the reference has %s' % (name, key, new.get(key), old.get(key)))
+        # Supply pins are the top straps, whose length follows the outline.
         if old.get('USE') in ('POWER', 'GROUND'):
             if {shape[0] for shape in old_pins[name]} != {shape[0] for shape in new_pins[name]}:
                 faults.append('supply pin %s on %s, the reference on %s' % (

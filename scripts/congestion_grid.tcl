@@ -1,10 +1,6 @@
-# Congestion grid of a placed layout, for the congestion map.
-# The global route of the placement stage's report is run again on its
-# database (FLOW_INPUT), and each gcell's track capacity and usage on each
-# signal layer is written to CONGESTION_GRID, with the route guides to
-# CONGESTION_GUIDES. Nothing is saved into the database.
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
+# The placement stage's route, run again for its gcell grid and guides
 estimate_parasitics -placement
 global_route -allow_congestion -verbose -guide_file $::env(CONGESTION_GUIDES)
 

@@ -1,25 +1,4 @@
 #!/usr/bin/env python3
-"""Congestion map of a placed layout, its hot spots and the nets through them.
-
-Reads the gcell grid that scripts/congestion_grid.tcl writes (track
-capacity and usage of the global route on each signal layer), the route
-guides of the same route and the placed DEF. A window of WINDOW x WINDOW
-gcells reads the usage over capacity of its fuller direction: the
-horizontal layers (M2, M4, M6) summed, or the vertical ones (M3, M5, M7).
-Writes:
-
-- a PNG map of the window around each gcell, dark blue at 0 through green
-  and yellow to red at 100% and white above, the macros outlined in grey
-  and the explained hot spots in magenta;
-- a text report: the share of windows above 80, 90 and 100%, the
-  hottest windows that do not overlap, and for the hottest ones the nets
-  whose guides enter them, classed by what they join (a macro of a
-  store-data copy, a port group, a named unit or unnamed logic).
-
-The figure here is usage over the global router's capacity; the router's
-own tightest-spot figure in its log is a different measure and is quoted
-from there. Exit 0 when written, 2 when an input can't be read.
-"""
 import argparse
 import re
 import struct
@@ -172,6 +151,10 @@ def main():
         print("congestion_map: cannot read: %s" % error)
         return 2
 
+    # WINDOWS
+    # A window reads the usage over capacity of its fuller direction, the
+    # horizontal layers summed or the vertical ones. The router's own
+    # tightest-spot figure is another measure and is quoted from its log.
     w = args.window
     windows = {}
     fullest = {}
@@ -232,6 +215,7 @@ def main():
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
 
+    # MAP
     scale = args.scale
     width, height = nx * scale, ny * scale
     pixels = [[(0, 0, 0)] * width for _ in range(height)]

@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Write the boundary of a layout as a DEF of its own: the header, the die
-and the PINS section, copied as they stand, and nothing inside.
-
-The compact derivative's sign-off holds its ports and each edge's pin
-order to release 1.2's. Its start is this file, written from the release
-1.2 final DEF, so that the derivative's sign-off does not wait for the
-release layout to be rebuilt. Exit 0 when written, 2 when the input
-lacks a part.
-"""
 import argparse
 import sys
 
