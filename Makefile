@@ -661,19 +661,22 @@ check-pin-layers-bad: $(HANDOFF)/ancona_lsq.lef
 	    $(OWN_DIR)/pin_layers_bad.log
 
 # THE RELEASE'S PINS FOR THE DERIVATIVE
-# The derivative's frozen table starts from release 1.2's pins, committed
-# as written by scripts/pins_def.py from the release's final DEF. The
-# committed file must be what the script writes from the release layout.
+# The derivative's frozen table starts from release 1.2's pins and macros,
+# committed as written by scripts/pins_def.py from the release's final DEF.
+# The sign-off reads a start DEF as a netlist and refuses one without
+# cells, so the 13 macros stand beside the pins. The committed file must be
+# what the script writes from the release layout.
 RELEASE12_PINS := views/compact/release12_pins.def
+RELEASE12_PINS_MASTERS := fakeram_256x64 fakeregfile_32x46
 
 .PHONY: check-release12-pins release12-pins-update
 check-release12-pins: $(RELEASE_FINAL)/ancona_lsq.def scripts/pins_def.py
 	mkdir -p $(OWN_DIR)
-	python3 scripts/pins_def.py $< --source-name "the release 1.2 final DEF" > $(OWN_DIR)/release12_pins.def
+	python3 scripts/pins_def.py $< --source-name "the release 1.2 final DEF" --masters $(RELEASE12_PINS_MASTERS) > $(OWN_DIR)/release12_pins.def
 	cmp $(OWN_DIR)/release12_pins.def $(RELEASE12_PINS)
 
 release12-pins-update: $(RELEASE_FINAL)/ancona_lsq.def scripts/pins_def.py
-	python3 scripts/pins_def.py $< --source-name "the release 1.2 final DEF" > $(RELEASE12_PINS)
+	python3 scripts/pins_def.py $< --source-name "the release 1.2 final DEF" --masters $(RELEASE12_PINS_MASTERS) > $(RELEASE12_PINS)
 
 # CI runs every target that the includes and the sections above added.
 ci: $(CI_TARGETS)

@@ -38,7 +38,8 @@ gds = "$layout/ancona_lsq.gds"
 # THE RELEASE'S PINS
 # The parent gives the derivative a smaller slot, so its pins move, but
 # each keeps its edge and its place in that edge's order. The start is
-# release 1.2's pins, as its final DEF gives them.
+# release 1.2's pins and its 13 macros, as its final DEF gives them; the
+# macros are there because a start without cells is refused.
 
 [frozen]
 start = "views/compact/release12_pins.def"
