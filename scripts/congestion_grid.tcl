@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
-# The placement stage's route, run again for its gcell grid and guides
+# A stage's global route, run again on its database for its gcell grid and guides
 estimate_parasitics -placement
 global_route -allow_congestion -verbose -guide_file $::env(CONGESTION_GUIDES)
 

@@ -112,8 +112,21 @@ $(CONGESTION)/congestion_map.png: $(CONGESTION)/congestion_grid.csv $(FLOW_BUILD
 	python3 scripts/congestion_map.py --grid $< --guides $(CONGESTION)/guides.txt --def $(FLOW_BUILD)/4_place.def \
 	    --png $@ --report $(CONGESTION)/congestion_map.txt --title $(LSQ_LEVEL)
 
-.PHONY: congestion-map
+# The route stage's own global route, the last before detailed routing, is
+# drawn the same way from the tree's database, which that stage starts from.
+ROUTE_CONGESTION := $(FLOW_BUILD)/reports/6_route_global
+
+$(ROUTE_CONGESTION)/congestion_grid.csv: $(FLOW_BUILD)/5_cts.odb $(FLOW_COMMON) scripts/congestion_grid.tcl
+	@mkdir -p $(ROUTE_CONGESTION)
+	$(call run_stage,FLOW_INPUT=$< CONGESTION_GRID=$@ CONGESTION_GUIDES=$(ROUTE_CONGESTION)/guides.txt,scripts/congestion_grid.tcl)
+
+$(ROUTE_CONGESTION)/congestion_map.png: $(ROUTE_CONGESTION)/congestion_grid.csv $(FLOW_BUILD)/5_cts.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py --grid $< --guides $(ROUTE_CONGESTION)/guides.txt --def $(FLOW_BUILD)/5_cts.def \
+	    --png $@ --report $(ROUTE_CONGESTION)/congestion_map.txt --title "$(LSQ_LEVEL) route stage"
+
+.PHONY: congestion-map route-congestion-map
 congestion-map: $(CONGESTION)/congestion_map.png
+route-congestion-map: $(ROUTE_CONGESTION)/congestion_map.png
 
 .PHONY: floorplan pdn gplace place cts route eco final clean-flow
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
