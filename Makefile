@@ -592,7 +592,7 @@ compact-place:
 	$(COMPACT_MAKE) place congestion-map
 
 compact-route:
-	$(COMPACT_MAKE) route
+	$(COMPACT_MAKE) route route-congestion-map
 
 compact-handoff:
 	$(COMPACT_MAKE) handoff
