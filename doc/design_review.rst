@@ -32,6 +32,12 @@ the release's records (runs 13, 16 and 19), before the grade was laid out,
 and G6 from the grade's first layout (run 21). The grade is the subject of
 the specification's section 900 MHz grade.
 
+C1 to C5 come from a reading of the compact derivative's plan and limits
+against the release's records (runs 05, 19, 22 and 23) and the floorplan,
+pin, macro, grid and spare scripts, before the derivative was laid out.
+The derivative is the subject of the specification's section Compact
+derivative.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 12 30 20
@@ -476,6 +482,69 @@ the specification's section 900 MHz grade.
        view stages. The 800 MHz level keeps its flow as built, so that its
        release layout stays as run 19 built it.
      - run 21 against run 22
+   * - C1
+     - The floorplan check failed any floorplan more than half a point from
+       46% and read only unindented settings. The derivative holds 8,056 um2
+       of cells and 1,928 um2 of macros in a 17,198 um2 core (58.1%), so the
+       check would fail it, and a level's own settings would never be judged.
+     - serious, own check
+     - Each level's settings stand in one table of the flow settings, which
+       the check reads too, and the check takes its targets by level: 46% at
+       3,474 by 428 for the 800 MHz level and the grade, 58.0% at 3,096 by
+       381 for the derivative.
+     - floorplan check on the derivative (run 25); ``make
+       check-floorplan-46``, the derivative's netlist floorplanned at 46%,
+       refused for its settings, utilization and core
+   * - C2
+     - With the macros and halos taking about 3,080 um2, the derivative's
+       rows hold 14,110 um2, which the placed cells fill to 57.5%. The
+       release's fixed density of 0.60 leaves 2.5 points, and two sites of
+       padding on the search fabric would pass it. Pin spread and
+       timing-driven placement were already used.
+     - serious, congestion
+     - The derivative's density is its rows' fill plus 8 points (0.66), and
+       padding gets only what that leaves. The load-pipe copies' channels
+       (18.36 um or more) are the lever for the release's 117% spot at the
+       pipe 1 copy.
+     - global route of the first floorplan (run 24): no overflow, tightest
+       spot 121%, 0.8% of the die above 100%; routed with 0 violations
+   * - C3
+     - Nothing held the derivative's pins to their order and layers. The
+       grade's boundary check compares exact shapes, so it fails on every
+       pin of a smaller outline, and the floorplan check reads only each
+       pin's edge. ``ld1_`` before ``fwd0_`` on the west edge, or M2 for
+       M6, would pass.
+     - serious, hand-off
+     - The sign-off's frozen table keeps ports and pin order against release
+       1.2's pins and macros, written from its final DEF. ``make check-pin-layers``
+       holds each pin's layer and shape size to the release LEF.
+     - sign-off ``frozen`` of the derivative (run 25);
+       ``make check-pin-layers-bad`` (``ld0_valid`` moved to M2)
+   * - C4
+     - The plan took hold handling "as in the grade", whose settings set the
+       hold-repair setup floor to 0. At the +60 ps goal a floor of 0 lets
+       repair put a 56 ps buffer on a net that the ``fwd1_ready`` paths
+       share, which took the release from +66.2 to +37.8 ps in run 08.
+     - minor
+     - The derivative reads the constraints on parasitics as the grade does
+       and keeps the 800 MHz level's 60 ps floor. Its setup repair aims at
+       the goal plus 10 ps, and the ECO stage repairs below the goal (run 24
+       found two ``fwd1_ready`` ends under 60 ps after extraction).
+     - derivative sign-off setup and hold buffers (run 25)
+   * - C5
+     - The derivative could run under neither existing level name: under
+       ``ancona_lsq`` the settings freeze the release's 3,474 by 428 core
+       (23,007 um2, over the goal), and a new name stopped in the
+       constraints' table and the settings. Both files feed every stage of
+       the other levels, so adding rows re-lays them all.
+     - minor
+     - The derivative joins the constraints' table with the 800 MHz values
+       and the settings' level table with its outline and density. The
+       change that added them reran ``make check-release12`` and the grade's
+       rebuild.
+     - release 1.2 layout checksums and the grade's DEF, netlist, SPEF and
+       LEF as run 22 at commit c2a0457 (run 25) and in the release run
+       (run 26)
 
 The review also worked these cases through the plan and found them consistent:
 a store-data write against a forward read of the same entry, a drained entry

@@ -360,6 +360,62 @@ chains                   clock         flops   ``scan_out`` inverted
 15                       ``cfg_clk``   62      no
 ======================== ============= ======= =====================
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative (level ``ancona_lsq_compact``) is the 800 MHz block
+in a smaller outline for a later die: the release 1.2 RTL laid out afresh
+at the same clocks and budgets in 80% of the die area. Port behaviour,
+latencies in cycles, throughput, the register map, the clocks, the external
+delays, drivers and loads, and the rules above are the 800 MHz level's.
+
+The die is 171.504 x 107.190 um (18,383.5 um\ :sup:`2`, 1.6:1), against
+191.916 x 119.880 um for release 1.2, with the same 2.16 um margin between
+die and core. Every pin keeps its edge, its place in that edge's order, its
+layer and its shape, so the parent's slot changes in size and pin places,
+not in order. Pins stand evenly along each edge between 6 um corner
+keep-outs. West and east edges run from north to south, north and south
+edges from west to east, and layers alternate from pin to pin as in the
+release. Positions are the pin centres along the edge (run 25):
+
+======= ====== ========================================= ========================================= ========== ==========
+edge    pins   first pin                                 last pin                                  pitch      layers
+======= ====== ========================================= ========================================= ========== ==========
+west    278    ``fwd0_data[0]`` at y = 101.004           ``fwd1_valid`` at y = 6.160               0.342 um   M4, M6
+north   262    ``sta_addr[0]`` at x = 6.300              ``disp_resp_wait_sq_index[27]``           0.609 um   M5, M7
+                                                         at x = 165.200
+east    156    ``flush_lq_index[0]`` at y = 100.908      ``drain_valid`` at y = 6.288              0.610 um   M4, M6
+south   143    ``axi_awaddr[0]`` at x = 6.540            ``scan_out[15]`` at x = 164.940           1.115 um   M5, M7
+======= ====== ========================================= ========================================= ========== ==========
+
+The release's pitches are 0.388, 0.687, 0.692 and 1.258 um. The supply pins
+are the M9 straps, as in the release, and M8 and M9 carry nothing else.
+
+What differs in the derivative's views, which stand in ``views/compact``:
+
+* The LEF has the smaller outline, the pins at the positions above and the
+  derivative's own supply straps and obstructions.
+* The Liberty views time the derivative's own layout, so every arc and the
+  clock latency differ from the release's. The SDC views carry the 800 MHz
+  periods and budgets, with ``-reference_pin`` registers of the derivative's
+  own tree.
+* The netlist, SPEF and GDS are the derivative's own. Cell names inside the
+  block differ from the release's, and the scan chains are stitched afresh.
+* As in the grade, the 35 spare islands are in place and unused, and
+  CONTROL bit 2's register is an ordinary flop of chain 15.
+
+The chains of the derivative's netlist (run 25), as the scan shift check
+traces them:
+
+======================== ============= ======= =====================
+chains                   clock         flops   ``scan_out`` inverted
+======================== ============= ======= =====================
+0, 7                     ``clk``       764     yes
+1, 2, 13                 ``clk``       765     yes
+3 to 6, 8 to 12, 14      ``clk``       765     no
+15                       ``cfg_clk``   62      no
+======================== ============= ======= =====================
+
 Release set-up script
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -1055,6 +1055,116 @@ both modes, LEF, netlist, SPEF, GDS) are built by ``make g900`` into
 build/g900/handoff and committed in ``views/g900``, a folder of their own,
 so that neither level's view comparison matches the other's views.
 
+Compact derivative
+------------------
+
+The die carries 96 of these queues, so a later die takes a compact
+derivative of the 800 MHz block: the same function, clocks, port budgets,
+macros and boundary signals in 80% of the release's die area. The
+derivative is level ``ancona_lsq_compact``. It is the release 1.2 RTL,
+bench and cases, laid out afresh from RTL in its own build folder
+(``make compact``, build/compact). Its synthesis reads the same RTL and
+constraint values as the 800 MHz level's and gives the same netlist. The
+800 MHz level and the grade stay as they are.
+
+Outline
+~~~~~~~
+
+The outline keeps 1.6:1 and the release's 2.16 um margin. The largest core
+of whole sites and rows inside 18,405 um\ :sup:`2` at that ratio is 3,096
+sites by 381 rows:
+
+============================== ===================== =====================
+figure                         release 1.2           derivative
+============================== ===================== =====================
+core (sites x rows)            3,474 x 428           3,096 x 381
+core (um)                      187.596 x 115.560     167.184 x 102.870
+die (um)                       191.916 x 119.880     171.504 x 107.190
+die area (um\ :sup:`2`)        23,006.9              18,383.5 (79.9%)
+aspect ratio                   1.601                 1.600
+utilization at the floorplan   46.0%                 58.1%
+============================== ===================== =====================
+
+Utilization counts the cells after synthesis at their scan-flop area
+(8,056.2 um\ :sup:`2`) plus the 13 macros (1,928.0 um\ :sup:`2`) over the
+17,198.2 um\ :sup:`2` core. For 96 queues the derivative saves 96 x 4,623.4
+um\ :sup:`2`, or 0.444 mm\ :sup:`2` of the die (2.209 against 1.765
+mm\ :sup:`2`).
+
+The macros and their halos take about 3,080 um\ :sup:`2` of the core, so
+the rows hold 14,110.4 um\ :sup:`2` with 96.7 um\ :sup:`2` of taps in them.
+The cells that global placement moves fill 57.5% of that, against 43.5% in
+the release, whose fixed placement density of 0.60 would leave only 2.5
+points. The derivative therefore derives its density from its own rows:
+the fill plus 8 points of headroom, rounded up to the hundredth, which gives
+0.66. Padding around the search fabric's cells costs about 2.3 points a site
+on each side and must fit inside the same headroom. The first floorplan
+routed without it.
+
+Floorplan and structure
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan rules are the release's, applied to the smaller core by the
+same scripts:
+
+* The load-pipe copies stand at the west edge, pipe 0's at the top and
+  pipe 1's at the bottom, with a 14.04 um strip of rows for the forward
+  result registers between them and the west pins. Between the copies
+  33.5 um of rows remain.
+* Each copy is two stacked columns, ``MY`` on the left and ``R0`` on the
+  right, their pins facing an 18.36 um channel (the 14.04 um minimum row
+  piece that gets taps, plus a halo on each side).
+* The predictor stands at the north edge, centred under the dispatch pins,
+  and the drain copy at the south-east near the drain pins, with 25.1 um
+  of rows between them.
+* Every pin keeps its edge, its place in its edge's order, its layer and
+  its shape. Pins spread evenly along each edge between 6 um corner
+  keep-outs, so they stand closer than in the release (0.342 against 0.388 um on the west
+  edge). M8 and M9 carry only the supply straps and pins.
+* The power grid keeps the release's straps, widths and pitches (M5 and
+  M6 at 5.4 um, M7 to M9 at 10.8 um, 2 um from the core's lower left) and
+  the memory grids over each macro, laid out again by the grid script for
+  the new core and macro places. The 10.8 um pitch leaves 1.6 to 2.1 um at
+  the far ends of the core, as 2 um at the near ends.
+* The 35 spare islands keep the 7 by 5 grid over the smaller core. Each grid
+  cell is 23.9 x 20.6 um, and the farthest row point lies 16.0 um from an
+  island (531 spares, 0.98% of the cells).
+* Scan has 16 chains, 0 to 14 on ``clk`` within 1% and 15 on ``cfg_clk``,
+  with the clock gates and memory clock gates, and one balanced tree per
+  clock.
+
+The floorplan check holds each level to its own targets: 46.0% at 3,474 by
+428 for the 800 MHz level and the grade, 58.0% at 3,096 by 381 for the
+derivative, each within half a point. It reads each level's settings from
+the level table of the flow settings.
+
+Timing and repair
+~~~~~~~~~~~~~~~~~
+
+Clocks, budgets, uncertainties, OCV, corners and macro powers are the 800
+MHz level's, and so is the setup goal (at least +60 ps at SS in ``func``).
+The derivative reads the constraints again once parasitics are in place, as
+the grade does. Hold repair keeps the 60 ps setup floor of the 800 MHz level
+with a 10 ps hold margin. Setup repair aims at the goal plus 10 ps. At the
+800 MHz level's 10 ps target, the first layout kept two ``fwd1_ready`` ends
+at +52.5 and +59.2 ps after extraction, each behind three hold buffers that
+were placed on estimated wires. The ECO stage on the routed database repairs
+wherever setup is below the level's goal (60 ps here and at 800 MHz, 0 in
+the grade).
+
+Hand-off
+~~~~~~~~
+
+The derivative's views (Liberty at SS and FF, the SDC of both modes, LEF,
+netlist, SPEF and GDS) are built by ``make compact`` into
+build/compact/handoff and committed in ``views/compact``, a folder of their
+own. Its LEF differs from the release's in the outline, the pin positions
+and the supply straps. The sign-off's frozen table holds its ports and each
+edge's pin order to release 1.2's pins, which ``views/compact`` also holds as
+written from the release's final DEF together with the release's 13 macros
+(the sign-off reads that start as a netlist and refuses one without cells). An own check holds each pin's layer
+and shape size to the release LEF.
+
 Verification
 ------------
 
