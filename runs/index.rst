@@ -32,13 +32,16 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 21   900 MHz grade, first layout      44        GDS        +54.4 s  0        -3.9 s     0         0 r   (53,961)
 22   900 MHz grade, signed off        44        GDS        +26.1 s  0        +6.6 s     0         0     8,768 (54,021)
 23   release 1.3: grade, 800 as 19    44        GDS        +26.1 s  0        +6.6 s     0         0     8,768 (54,021)
+24   compact derivative, first layout 44        GDS        +52.5    0        +10.1      0         0 r   not kept
+25   compact derivative, signed off   44        GDS        +69.8 s  0        +8.1 s     0         0     8,717 (54,247)
 ==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
 ``s`` from the sign-off command (extracted parasitics, propagated clocks,
 5% OCV, 10% on the macros). ``t`` from a trial global route after placement.
 DRC is the router's count and the sign-off deck's, which agreed, and ``r`` the
-router's count alone.
+router's count alone. Run 24's cells were not counted before its database was
+replaced by run 25's.
 
 Records
 -------
@@ -99,7 +102,20 @@ Records
 * `23_release13.rst`: the release run of release 1.3, both levels with the
   release bars in one clean clone; the 800 MHz level's layout held to run
   19's, the grade's rebuilt as run 22's; SIGNOFF PASS for both.
+* `24_compact_floorplan.rst`: the compact derivative's first floorplan at
+  global route against the release, its congestion map and hot spots, and
+  its first layout, which missed the setup goal on two ``fwd1_ready`` ends
+  behind hold buffers.
+* `25_compact_signoff.rst`: the derivative's second layout, with setup
+  repair aimed at its goal, through the whole sign-off (SIGNOFF PASS), the
+  other two levels rebuilt unchanged, and the derivative's first recorded
+  figures.
 
 The picture ``ancona_lsq.png`` is the routed block of run 16, the release 1.2
 layout, which runs 17 to 19 rebuilt byte for byte. ``ancona_lsq_g900.png``
-is the 900 MHz grade's routed block of run 22.
+is the 900 MHz grade's routed block of run 22. ``ancona_lsq_compact.png``
+is the compact derivative's routed block of run 25, and
+``ancona_lsq_compact_congestion.png`` the congestion map of its placement's
+global route (runs 24 and 25 share the placement), and
+``ancona_lsq_compact_route_congestion.png`` that of run 25's route stage, the
+last global route before detailed routing.

@@ -41,6 +41,27 @@ ancona_lsq_base,setup_slack_ns,0.092204
 ancona_lsq_base,synth_cells,47138
 ancona_lsq_base,timed_endpoints,60514
 ancona_lsq_base,wire_length_um,481782
+ancona_lsq_compact,bench_cycles,1348
+ancona_lsq_compact,bench_drains_per_kcycle,1000
+ancona_lsq_compact,bench_load_forward_latency_cycles,5
+ancona_lsq_compact,bench_load_lookups_per_kcycle,2000
+ancona_lsq_compact,bench_store_flush_latency_cycles,4
+ancona_lsq_compact,bench_store_searches_per_kcycle,1000
+ancona_lsq_compact,bench_store_writes_per_kcycle,1000
+ancona_lsq_compact,bench_window_end_ns,1648
+ancona_lsq_compact,bench_window_start_ns,398
+ancona_lsq_compact,cell_area_um2,8717.48
+ancona_lsq_compact,core_area_um2,17198.2
+ancona_lsq_compact,die_area_um2,18383.5
+ancona_lsq_compact,excepted_endpoints,0
+ancona_lsq_compact,exceptions,1
+ancona_lsq_compact,hold_slack_ns,0.008121
+ancona_lsq_compact,period_ns,1.25
+ancona_lsq_compact,power_mw,53.5272
+ancona_lsq_compact,setup_slack_ns,0.069788
+ancona_lsq_compact,synth_cells,47326
+ancona_lsq_compact,timed_endpoints,60524
+ancona_lsq_compact,wire_length_um,466574
 ancona_lsq_g900,bench_cycles,1348
 ancona_lsq_g900,bench_drains_per_kcycle,1000
 ancona_lsq_g900,bench_load_forward_latency_cycles,5
