@@ -6,8 +6,9 @@ store data to loads (full and partial), checks each resolving store address
 against the younger loads that have already executed and flushes the oldest
 one that read stale bytes, drains retired stores to the L1 in program order,
 and tells dispatch which loads must wait through a store-set predictor. It is
-one flat hard block in ASAP7 in two speed grades, 800 MHz and 900 MHz, with
-the same boundary: a 44-entry load queue, a 48-entry store queue, three
+one flat hard block in ASAP7 at three levels with the same boundary: the
+800 MHz level, a 900 MHz grade, and a compact derivative at 800 MHz in 80%
+of the die. Each has a 44-entry load queue, a 48-entry store queue, three
 store-data copies on twelve 32x46 two-port macros and the predictor on one
 256x64 macro, about 47,000 cells.
 
@@ -17,10 +18,60 @@ The routed block is 191.9 x 119.9 um. The two load-pipe store-data copies sit
 at the west edge, the drain copy at the south-east corner and the predictor
 at the north edge. The picture is the 800 MHz level; the 900 MHz grade keeps
 the same floorplan ([runs/ancona_lsq_g900.png](runs/ancona_lsq_g900.png)).
+The compact derivative is 171.5 x 107.2 um with the same placement of
+macros and pins by edge
+([runs/ancona_lsq_compact.png](runs/ancona_lsq_compact.png)).
+
+## Release 1.4
+
+Release 1.4 holds all three levels of the block:
+
+- `ancona_lsq`, the 800 MHz level: release 1.2 unchanged, its release
+  layout held to run 19's by `make check-release12`;
+- `ancona_lsq_g900`, the 900 MHz grade of release 1.3, rebuilt from RTL as
+  run 22 built it;
+- `ancona_lsq_compact`, the compact derivative: the release 1.2 RTL (CONTROL
+  bit 2 in the RTL), bench, cases, clocks, port budgets, uncertainties,
+  OCV, corners and macro powers of the 800 MHz level, laid out afresh from
+  RTL in build/compact (`make compact`) in a die of 171.504 x 107.190 um
+  (18,383.5 um2, 79.9% of the release's 23,006.9 um2, 1.6:1), with the
+  limits of `signoff/ancona_lsq_compact.limits.toml` (specification,
+  section Compact derivative). Across 96 queues it saves 0.444 mm2 of the
+  die.
+
+The derivative keeps the 13 macros in the release's places by edge (load
+pipe copies at the west edge, predictor at the north edge, drain copy at
+the south-east), every pin on its release edge in the release order, on
+its release layer and size, and the release's scan chains, clock gates,
+trees, grid pitches and spare islands. Its core is 3,096 sites by 381 rows,
+58.1% utilized at the floorplan, and its placement density (0.66) is its
+rows' fill plus 8 points. The first floorplan routed with no overflow
+(tightest spot 121%, run 24), so no second attempt was needed. The first
+layout missed the +60 ps setup goal on two `fwd1_ready` ends behind hold
+buffers (+52.5 ps); with setup repair aimed at the goal plus 10 ps and the
+ECO stage repairing below the goal, the second layout passed every check of
+the sign-off: SIGNOFF PASS, 30 checks, setup +69.8 ps, hold +8.1 ps at FF
+and +19.8 ps at SS (run 25, [runs/25_compact_signoff.rst](runs/25_compact_signoff.rst)).
+The sign-off's `[frozen]` table holds its ports and each edge's pin order
+to release 1.2's pins (with the release's macros, since a start without
+cells is refused), and `make check-pin-layers` holds each pin's layer and
+size. Its views stand in `views/compact`.
+
+The derivative's rows in the constraints' table carry the 800 MHz values,
+and its row in the layout settings' level table its outline, utilization,
+density headroom, 70 ps setup target and the constraints read again on
+parasitics. The change that added them kept the other levels: `make
+check-release12` passed and the grade's DEF, netlist, SPEF and LEF came out
+as run 22's (run 25).
+
+Release 1.4's release run (all three levels with the release bars in one
+clean clone) is run 26. Until its record lands, the figures of the
+derivative are run 25's, at commit 1d9c3c5 with the documents of this
+commit.
 
 ## Release 1.3
 
-Release 1.3 holds both levels of the block:
+Release 1.3 held the first two levels of the block:
 
 - `ancona_lsq`, the 800 MHz level, which is release 1.2 unchanged: its
   release layout (the base layers and the metal-only ECO) comes out of
@@ -159,40 +210,79 @@ wrote the grade's rows of `runs/signoff.csv`; the release run of release
 every figure. Release 1.2 figures come from its release run (run 19, commit
 1fa0281), which built the layout of run 16 byte for byte, and run 23
 repeated them at commit 594e2bf; release 1.1 figures from its release run
-(run 13). Where the
-grade's specification differs from the 800 MHz level's, both are given.
+(run 13). The compact derivative's figures come from its sign-off run 25
+(commit 1d9c3c5 with this README's documents, SIGNOFF PASS), which wrote the
+derivative's rows of `runs/signoff.csv`. Where the grade's or the
+derivative's specification differs from the 800 MHz level's, both are
+given.
 Sign-off figures are the command's own. Every figure that passes a memory
 rests on the memories' typical-only Liberty views with a 10% derate and is
 an estimate.
 
-| target | specification (800 MHz; grade where it differs) | release 1.1 (run 13) | release 1.2, 800 MHz level of release 1.3 (runs 19, 23) | 900 MHz grade, release 1.3 (runs 22, 23) | by |
-|---|---|---|---|---|---|
-| power in the workload window at TT | at most 65 mW (grade: memories at 1.35 and 2.82 mW) | 53.69 mW | 53.46 mW | 60.27 mW | sign-off, goal |
-| core clock, setup at SS (0.63 V, 100 C, 5% OCV, 40 ps) | 1.25 ns, at least +60 ps; grade 1.111 ns, at least 0 | +67.9 ps | +94.8 ps | +26.1 ps | sign-off, `func`, goal |
-| hold at FF (8 ps) | met in both modes | +6.5 ps | +4.2 ps | +6.6 ps | sign-off, both modes |
-| hold at SS | met in both modes | +20.9 ps | +3.8 ps | +14.6 ps | sign-off, both modes |
-| hold buffers | at most 1,500 | 784 | 731 | 1,164 | own check |
-| frozen against the base | release 1.2: no cell added, removed, moved or resized; M6 to M9, V5 to V9 unchanged | n/a | met | n/a (laid out from RTL) | sign-off, `frozen` |
-| configuration clock | 2.5 ns; grade 2.222 ns; synchronous | met | met | met | sign-off |
-| port budgets | 810, 560, 680, 625, 1,250 ps; grade 723, 498, 605, 556, 1,111 ps | met | met | met | sign-off, `sdc`, `slack` |
-| scan shift, `scan_en` timed | 10 ns | +3,810 ps | +3,837 ps | +3,883 ps | sign-off, `shift` |
-| load address to forwarded data | at most 5 cycles | 5 edges | 5 edges | 5 edges | bench, latency run |
-| store address to flush | at most 5 cycles | 4 edges | 4 edges | 4 edges | bench, latency run |
-| throughput per 1,000 cycles: load lookups, store searches, store-data writes, drains | 2000, 1000, 1000, 1000 | met | met | met | bench, workload run |
-| cells | about 47,000 | 47,138 synthesized, 53,185 routed | 47,326 synthesized, 53,508 routed with 531 spares | 47,172 synthesized, 54,021 routed with 531 spares | synthesis, sign-off |
-| standard-cell area | none set | 8,641.1 um2 | 8,657.5 um2 | 8,768.4 um2 | sign-off |
-| spare cells | islands within 20 um of every row point, about 1% | none | 35 islands, 531 cells, 18.8 um, 9 used | 35 islands, 531 cells (0.98%), 18.8 um, none used | own check |
-| macros | 13, no withdrawn macro | 12 x 32x46, 1 x 256x64 | the same | the same | own check |
-| SLVT share | at most 32% | 0.43% | 0.47% | 0.48% | own check |
-| outline | die at most 23,007 um2; the grade keeps release 1.2's | die 191.916 x 119.880 um | the same | the same, LEF boundary equal to release 1.2's | layout, sign-off, own check |
-| static IR drop | 3% per rail | 1.18% VDD, 1.25% VSS | 1.18% VDD, 1.25% VSS | 1.33% VDD, 1.41% VSS | sign-off |
-| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7 | the same | the same | sign-off |
-| scan | 16 chains, 0 to 14 on `clk` within 1% | 760 to 761 flops, chain 15 of 55 | 764 to 765 flops, chain 15 of 61 | 764 to 765 flops, chain 15 of 62 | own check |
-| clock trees | one per clock, balanced | means 3.0 ps apart at SS, 12.4 ps at FF, skew 53 ps | means 2.7 ps apart at SS, 8.1 ps at FF, skew 63 ps | means 15.8 ps apart at worst (SS), skew 49.1 ps; port registers within 24.5 ps of the mean (sign-off) | own check, sign-off |
-| DRC, LVS | no error beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | sign-off |
-| testbench, coverage, mutants | bench passes; 85% of mutants, 70% of control | met | 12 of 12 runs, 750 of 750 lines, 261 of 261 branches, 30 of 30 and 19 of 20 mutants | the same | sign-off |
+| target | specification (800 MHz; grade and derivative where they differ) | release 1.1 (run 13) | release 1.2, 800 MHz level of release 1.3 (runs 19, 23) | 900 MHz grade, release 1.3 (runs 22, 23) | compact derivative, release 1.4 (run 25) | by |
+|---|---|---|---|---|---|---|
+| power in the workload window at TT | at most 65 mW (grade: memories at 1.35 and 2.82 mW) | 53.69 mW | 53.46 mW | 60.27 mW | 53.53 mW | sign-off, goal |
+| core clock, setup at SS (0.63 V, 100 C, 5% OCV, 40 ps) | 1.25 ns, at least +60 ps; grade 1.111 ns, at least 0 | +67.9 ps | +94.8 ps | +26.1 ps | +69.8 ps | sign-off, `func`, goal |
+| hold at FF (8 ps) | met in both modes | +6.5 ps | +4.2 ps | +6.6 ps | +8.1 ps | sign-off, both modes |
+| hold at SS | met in both modes | +20.9 ps | +3.8 ps | +14.6 ps | +19.8 ps | sign-off, both modes |
+| hold buffers | at most 1,500 | 784 | 731 | 1,164 | 1,214 | own check |
+| frozen against the base | release 1.2: no cell added, removed, moved or resized; M6 to M9, V5 to V9 unchanged; derivative: ports and pin order of release 1.2 | n/a | met | n/a (laid out from RTL) | ports and pin order against release 1.2: 0 changes | sign-off, `frozen` |
+| configuration clock | 2.5 ns; grade 2.222 ns; synchronous | met | met | met | met | sign-off |
+| port budgets | 810, 560, 680, 625, 1,250 ps; grade 723, 498, 605, 556, 1,111 ps | met | met | met | met (800 MHz budgets) | sign-off, `sdc`, `slack` |
+| scan shift, `scan_en` timed | 10 ns | +3,810 ps | +3,837 ps | +3,883 ps | +3,923 ps | sign-off, `shift` |
+| load address to forwarded data | at most 5 cycles | 5 edges | 5 edges | 5 edges | 5 edges | bench, latency run |
+| store address to flush | at most 5 cycles | 4 edges | 4 edges | 4 edges | 4 edges | bench, latency run |
+| throughput per 1,000 cycles: load lookups, store searches, store-data writes, drains | 2000, 1000, 1000, 1000 | met | met | met | met | bench, workload run |
+| cells | about 47,000 | 47,138 synthesized, 53,185 routed | 47,326 synthesized, 53,508 routed with 531 spares | 47,172 synthesized, 54,021 routed with 531 spares | 47,326 synthesized, 54,247 routed with 531 spares | synthesis, sign-off |
+| standard-cell area | none set | 8,641.1 um2 | 8,657.5 um2 | 8,768.4 um2 | 8,717.5 um2 | sign-off |
+| spare cells | islands within 20 um of every row point, about 1% | none | 35 islands, 531 cells, 18.8 um, 9 used | 35 islands, 531 cells (0.98%), 18.8 um, none used | 35 islands, 531 cells (0.98%), 16.0 um, none used | own check |
+| macros | 13, no withdrawn macro | 12 x 32x46, 1 x 256x64 | the same | the same | the same | own check |
+| SLVT share | at most 32% | 0.43% | 0.47% | 0.48% | 0.45% | own check |
+| outline | die at most 23,007 um2; the grade keeps release 1.2's; the derivative at most 18,405 um2 at 1.6:1 | die 191.916 x 119.880 um | the same | the same, LEF boundary equal to release 1.2's | die 171.504 x 107.190 um, 18,383.5 um2; pins held by edge, order, layer and size | layout, sign-off, own check |
+| static IR drop | 3% per rail | 1.18% VDD, 1.25% VSS | 1.18% VDD, 1.25% VSS | 1.33% VDD, 1.41% VSS | 1.29% VDD, 1.27% VSS | sign-off |
+| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7 | the same | the same | the same | sign-off |
+| scan | 16 chains, 0 to 14 on `clk` within 1% | 760 to 761 flops, chain 15 of 55 | 764 to 765 flops, chain 15 of 61 | 764 to 765 flops, chain 15 of 62 | 764 to 765 flops, chain 15 of 62 | own check |
+| clock trees | one per clock, balanced | means 3.0 ps apart at SS, 12.4 ps at FF, skew 53 ps | means 2.7 ps apart at SS, 8.1 ps at FF, skew 63 ps | means 15.8 ps apart at worst (SS), skew 49.1 ps; port registers within 24.5 ps of the mean (sign-off) | means 7.6 ps apart at worst (FF), skew 60.2 ps; port registers within 33.2 ps of the mean (sign-off) | own check, sign-off |
+| DRC, LVS | no error beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off |
+| testbench, coverage, mutants | bench passes; 85% of mutants, 70% of control | met | 12 of 12 runs, 750 of 750 lines, 261 of 261 branches, 30 of 30 and 19 of 20 mutants | the same | the same | sign-off |
 
 ## Status
+
+Release 1.4 adds the compact derivative to the two levels of release 1.3.
+The derivative passed its whole sign-off (run 25, SIGNOFF PASS, 30 checks,
+nothing pending). Release 1.4's release run, all three levels with the
+release bars in one clean clone with an empty build folder, is run 26, and
+CI on the release commit goes with it; their record follows in a
+documents-only commit.
+
+Closed for the compact derivative:
+
+- its limits (locked), configuration (`signoff/ancona_lsq_compact.toml`),
+  its rows in the constraints' table (the 800 MHz values) and in the
+  layout settings' level table, the floorplan check by level with the 46%
+  kept for the other two levels, the placement density derived from the
+  rows, the build in build/compact and its hand-off set, the views in
+  `views/compact`;
+- the first floorplan judged at global route with the congestion map and
+  its hot spots (run 24), the first layout's setup miss and its cause, and
+  the second layout signed off (run 25);
+- its own checks, each failing on its bad input: the layout checks of the
+  800 MHz level run on the derivative (`make compact-own-checks`), the pin
+  layers and sizes against release 1.2 (`make check-pin-layers`,
+  `make check-pin-layers-bad`), and the derivative floorplanned at 46%,
+  refused (`make check-floorplan-46`);
+- the frozen start of release 1.2's pins and macros, written from the
+  release's final DEF and held to it (`make check-release12-pins`, in
+  `make signoff`);
+- the other two levels unchanged by the derivative's rows: `make
+  check-release12` and the grade's DEF, netlist, SPEF and LEF as run 22;
+- CI places the derivative and runs the sign-off's early check on it;
+- specification section Compact derivative, integration notes on the
+  derivative with its pins by edge and scan chains, review rows C1 to C5,
+  runs 24 and 25, the layout picture and both congestion maps.
+
+Open: release 1.4's release run (run 26) and CI on the release commit, to
+be recorded.
 
 Release 1.3 is signed off at commit 594e2bf: its release run (run 23, both
 levels with the release bars in a clean clone with an empty build folder,
@@ -264,6 +354,24 @@ Open: nothing of release 1.2.
 
 Known weaknesses, listed so that they are not lost:
 
+- the derivative closed on its first floorplan, so its channels are the
+  plan's rule (18.36 um, the shortest row piece with taps plus halos), judged
+  by the congestion map and not narrowed or widened by a second attempt;
+  its route stage's hottest windows read 98% of capacity beside the pipe 1
+  and drain copies, and 0.9% of the die is above 100% by the router's
+  figure against the release's 0.2%;
+- the derivative's setup is +69.8 ps against the +60 ps goal, 25 ps less
+  than the release's, on the `fwd1_ready` paths into the pipe 1 result
+  buffer; its flow reads hold 1.9 ps better than the sign-off at FF (+10.0
+  against +8.1 ps) and 1.8 ps at SS;
+- the derivative has 1,214 hold buffers against the release's 731, 696 of
+  them on input ports to `clk` registers (review row R24);
+- the sign-off reads the derivative's frozen start as a netlist and refuses
+  one without cells, so the start holds release 1.2's 13 macros beside its
+  pins; its figures then count every cell of the derivative as added and 9
+  macros as moved, and only ports and pin order are kept;
+- the derivative's west-edge pins stand 0.342 um apart (release 0.388 um);
+
 - the 800 MHz level keeps the flow that reads the constraints before any
   parasitics, so its reference registers are not the sign-off's (review row
   G6); its hold margins at sign-off (+4.2 ps at FF, +3.8 ps at SS) are what
@@ -282,9 +390,10 @@ Known weaknesses, listed so that they are not lost:
 - the grade's LEF boundary check compares pins, shapes, outline and the M8
   and M9 obstructions; obstructions on M1 to M7 may differ, as the routing
   inside does;
-- CI grew with the grade's placement and early check: 2,079 s on the
-  release commit with both release runs beside it on the machine, against
-  an aim of 20 minutes;
+- CI grew with the grade's and the derivative's placements and early
+  checks: 2,079 s on release 1.3's commit with both release runs beside it,
+  and 1,941 s on commit c35f593 with a sign-off beside it, against an aim of
+  20 minutes;
 - the grade's own checks are those that read its layout; the checks of the
   RTL alone (four-state reset, clock gates, the bit's benches) read the
   same files at both levels and run under `make signoff` of the 800 MHz
@@ -356,8 +465,9 @@ mutants) and on the base RTL with the base bench (`make signoff-ci-base`),
 the two clock-gate checks, the CONTROL bit 2 bench, the bit's main-bench
 case and its bad inputs, synthesis of both RTLs, the base layout
 through global placement with its checks, the proof that the placed netlist
-equals the base RTL, the early constraint check, and the 900 MHz grade
-through global placement with the sign-off's early check.
+equals the base RTL, the early constraint check, and the 900 MHz grade and
+the compact derivative through global placement with the sign-off's early
+check on each.
 
 | target | what it does |
 |---|---|
@@ -379,6 +489,13 @@ through global placement with the sign-off's early check.
 | `make g900-own-checks` | the layout checks on the grade, with the LEF boundary against release 1.2 and their bad inputs |
 | `make g900-handoff-update` | copies the grade's LEF, Liberty and SDC views into views/g900 |
 | `make g900-release-paths`, `make g900-paths` | setup path classes at the grade's clock, of the release 1.2 layout and of the grade's own |
+| `make compact` | the compact derivative from RTL: its synthesis, layout to GDS in build/compact and its hand-off set in build/compact/handoff |
+| `make compact-place`, `make compact-route` | the derivative to placement with the congestion map of its global route, and to the route stage with that stage's map |
+| `make signoff-compact` | `make compact`, the derivative's own checks and its whole sign-off run; `SIGNOFF_FLAGS` as above |
+| `make compact-own-checks` | the layout checks on the derivative, the pin layers and sizes against release 1.2, the derivative floorplanned at 46%, and their bad inputs |
+| `make compact-handoff-update` | copies the derivative's LEF, Liberty and SDC views into views/compact |
+| `make check-release12-pins`, `make release12-pins-update` | the derivative's frozen start (release 1.2's pins and macros) held to, or written from, the release's final DEF |
+| `make congestion-map`, `make route-congestion-map` | the congestion map of a level's placement and of its route stage's global route |
 | `make check-release12`, `make check-release12-bad` | the 800 MHz level's release layout held to run 19's, and the base layers' refused |
 | `make metal-eco`, `make metal-eco-bad` | the metal-only ECO of release 1.2 (CONTROL bit 2 on spare cells) on the base layout in build/base, written to build/eco/final, and its two guards failing on bad inputs |
 
@@ -402,7 +519,7 @@ withdrawn 64x64 two-port macro, and every step reads that copy.
 | flow/ | the layout scripts, by stage |
 | scripts/ | the release set-up script, the own checks and the hand-off scripts |
 | tools/ | everything that names the four tools |
-| signoff/ | the sign-off configurations of the 800 MHz level, its base and the 900 MHz grade, their shared parts, the specification's limits of both levels and the pending list |
+| signoff/ | the sign-off configurations of the 800 MHz level, its base, the 900 MHz grade and the compact derivative, their shared parts, the specification's limits of the three levels and the pending list |
 | doc/ | specification, interface, integration notes, review table, protocol models, rebank note |
 | runs/ | the run table, run records and sign-off excerpts |
-| views/ | LEF, Liberty (SS, FF) and SDC of the signed-off 800 MHz layout, generated by `make handoff-update`, and in views/g900 those of the 900 MHz grade, generated by `make g900-handoff-update` |
+| views/ | LEF, Liberty (SS, FF) and SDC of the signed-off 800 MHz layout, generated by `make handoff-update`, in views/g900 those of the 900 MHz grade, generated by `make g900-handoff-update`, and in views/compact those of the compact derivative, generated by `make compact-handoff-update`, with the derivative's frozen start written by `make release12-pins-update` |
