@@ -199,7 +199,7 @@ BASE_OWN_CHECKS := check-withdrawn check-withdrawn-layout scan-shift scan-shift-
     check-spares check-spares-bad bench-outcome-bad
 own-checks: $(BASE_OWN_CHECKS) memory-gate-check-train-bad train-disable train-disable-bad bench-case bench-case-bad \
     bench-control-bad check-spares-release check-spares-release-bad check-release12 check-release12-bad \
-    check-release12-pins
+    check-release12-pins check-release12-pins-bad
 
 # CONTROL BIT 2 CASE
 # The main bench plays a case from the reference model that sets and
@@ -674,6 +674,17 @@ check-release12-pins: $(RELEASE_FINAL)/ancona_lsq.def scripts/pins_def.py
 	mkdir -p $(OWN_DIR)
 	python3 scripts/pins_def.py $< --source-name "the release 1.2 final DEF" --masters $(RELEASE12_PINS_MASTERS) > $(OWN_DIR)/release12_pins.def
 	cmp $(OWN_DIR)/release12_pins.def $(RELEASE12_PINS)
+
+# The bad input is the release's final DEF with ld0_valid moved 1.44 um
+# along its edge, which the written start must show.
+.PHONY: check-release12-pins-bad
+check-release12-pins-bad: $(RELEASE_FINAL)/ancona_lsq.def scripts/pins_def.py
+	mkdir -p $(OWN_DIR)
+	sed -e '/^    - ld0_valid /,/;$$/s/+ FIXED ( 42 60156 ) N ;/+ FIXED ( 42 61596 ) N ;/' $< > $(OWN_DIR)/release12_pins_bad_source.def
+	! cmp -s $< $(OWN_DIR)/release12_pins_bad_source.def
+	python3 scripts/pins_def.py $(OWN_DIR)/release12_pins_bad_source.def --source-name "the release 1.2 final DEF" \
+	    --masters $(RELEASE12_PINS_MASTERS) > $(OWN_DIR)/release12_pins_bad.def
+	! cmp $(OWN_DIR)/release12_pins_bad.def $(RELEASE12_PINS)
 
 release12-pins-update: $(RELEASE_FINAL)/ancona_lsq.def scripts/pins_def.py
 	python3 scripts/pins_def.py $< --source-name "the release 1.2 final DEF" --masters $(RELEASE12_PINS_MASTERS) > $(RELEASE12_PINS)
