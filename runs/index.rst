@@ -34,6 +34,7 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 23   release 1.3: grade, 800 as 19    44        GDS        +26.1 s  0        +6.6 s     0         0     8,768 (54,021)
 24   compact derivative, first layout 44        GDS        +52.5    0        +10.1      0         0 r   not kept
 25   compact derivative, signed off   44        GDS        +69.8 s  0        +8.1 s     0         0     8,717 (54,247)
+26   release 1.4, derivative shown    44        GDS        +69.8 s  0        +8.1 s     0         0     8,717 (54,247)
 ==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
@@ -110,6 +111,10 @@ Records
   repair aimed at its goal, through the whole sign-off (SIGNOFF PASS), the
   other two levels rebuilt unchanged, and the derivative's first recorded
   figures.
+* `26_release14.rst`: the release run of release 1.4, all three levels with
+  the release bars in one clean clone; the 800 MHz level held to run 19's,
+  the grade rebuilt as run 22's and the derivative as run 25's; SIGNOFF
+  PASS for all three.
 
 The picture ``ancona_lsq.png`` is the routed block of run 16, the release 1.2
 layout, which runs 17 to 19 rebuilt byte for byte. ``ancona_lsq_g900.png``

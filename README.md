@@ -64,10 +64,15 @@ parasitics. The change that added them kept the other levels: `make
 check-release12` passed and the grade's DEF, netlist, SPEF and LEF came out
 as run 22's (run 25).
 
-Release 1.4's release run (all three levels with the release bars in one
-clean clone) is run 26. Until its record lands, the figures of the
-derivative are run 25's, at commit 1d9c3c5 with the documents of this
-commit.
+Release 1.4 is commit 7d0b1d4, signed off by its release run (run 26,
+[runs/26_release14.rst](runs/26_release14.rst)): in one clean clone with an
+empty build folder beside the lock, `make signoff SIGNOFF_FLAGS=--release`
+(800 MHz level, SIGNOFF PASS, 31 checks, `make check-release12` passing),
+`make signoff-compact SIGNOFF_FLAGS=--release` (derivative, SIGNOFF PASS,
+31 checks) and `make signoff-g900 SIGNOFF_FLAGS=--release` (grade, SIGNOFF
+PASS, 30 checks, its layout byte for byte as run 22), nothing pending. CI
+passed on the same commit. The commits after it hold the run record, the
+documents and the bad input of `make check-release12-pins`.
 
 ## Release 1.3
 
@@ -211,15 +216,17 @@ every figure. Release 1.2 figures come from its release run (run 19, commit
 1fa0281), which built the layout of run 16 byte for byte, and run 23
 repeated them at commit 594e2bf; release 1.1 figures from its release run
 (run 13). The compact derivative's figures come from its sign-off run 25
-(commit 1d9c3c5 with this README's documents, SIGNOFF PASS), which wrote the
-derivative's rows of `runs/signoff.csv`. Where the grade's or the
+(commit 1d9c3c5 with release 1.4's documents, SIGNOFF PASS), which wrote the
+derivative's rows of `runs/signoff.csv`; the release run of release 1.4 (run
+26, commit 7d0b1d4) rebuilt that layout byte for byte and repeated every
+figure, and repeated those of the grade and the 800 MHz level. Where the grade's or the
 derivative's specification differs from the 800 MHz level's, both are
 given.
 Sign-off figures are the command's own. Every figure that passes a memory
 rests on the memories' typical-only Liberty views with a 10% derate and is
 an estimate.
 
-| target | specification (800 MHz; grade and derivative where they differ) | release 1.1 (run 13) | release 1.2, 800 MHz level of release 1.3 (runs 19, 23) | 900 MHz grade, release 1.3 (runs 22, 23) | compact derivative, release 1.4 (run 25) | by |
+| target | specification (800 MHz; grade and derivative where they differ) | release 1.1 (run 13) | release 1.2, 800 MHz level of release 1.3 (runs 19, 23) | 900 MHz grade, release 1.3 (runs 22, 23) | compact derivative, release 1.4 (runs 25, 26) | by |
 |---|---|---|---|---|---|---|
 | power in the workload window at TT | at most 65 mW (grade: memories at 1.35 and 2.82 mW) | 53.69 mW | 53.46 mW | 60.27 mW | 53.53 mW | sign-off, goal |
 | core clock, setup at SS (0.63 V, 100 C, 5% OCV, 40 ps) | 1.25 ns, at least +60 ps; grade 1.111 ns, at least 0 | +67.9 ps | +94.8 ps | +26.1 ps | +69.8 ps | sign-off, `func`, goal |
@@ -248,12 +255,17 @@ an estimate.
 
 ## Status
 
-Release 1.4 adds the compact derivative to the two levels of release 1.3.
-The derivative passed its whole sign-off (run 25, SIGNOFF PASS, 30 checks,
-nothing pending). Release 1.4's release run, all three levels with the
-release bars in one clean clone with an empty build folder, is run 26, and
-CI on the release commit goes with it; their record follows in a
-documents-only commit.
+Release 1.4 is signed off at commit 7d0b1d4: its release run (run 26, all
+three levels with the release bars in one clean clone with an empty build
+folder, beside the lock) gave SIGNOFF PASS for the 800 MHz level (31
+checks), the compact derivative (31 checks) and the 900 MHz grade (30
+checks), nothing pending, every own check passing and failing on its bad
+input. The 800 MHz level's release layout came out as run 19 built it, the
+grade's as run 22 built it and the derivative's as run 25 built it. CI
+passed on the same commit. The commits after it hold the run record, the
+documents, and the bad input of the derivative's frozen-start check
+(`make check-release12-pins-bad`, the release DEF with `ld0_valid` moved,
+seen to fail), which was written after the release commit.
 
 Closed for the compact derivative:
 
@@ -273,16 +285,15 @@ Closed for the compact derivative:
   refused (`make check-floorplan-46`);
 - the frozen start of release 1.2's pins and macros, written from the
   release's final DEF and held to it (`make check-release12-pins`, in
-  `make signoff`);
+  `make signoff`, with its bad input `make check-release12-pins-bad`);
 - the other two levels unchanged by the derivative's rows: `make
   check-release12` and the grade's DEF, netlist, SPEF and LEF as run 22;
 - CI places the derivative and runs the sign-off's early check on it;
 - specification section Compact derivative, integration notes on the
   derivative with its pins by edge and scan chains, review rows C1 to C5,
-  runs 24 and 25, the layout picture and both congestion maps.
+  runs 24 to 26, the layout picture and both congestion maps.
 
-Open: release 1.4's release run (run 26) and CI on the release commit, to
-be recorded.
+Open: nothing of release 1.4.
 
 Release 1.3 is signed off at commit 594e2bf: its release run (run 23, both
 levels with the release bars in a clean clone with an empty build folder,
@@ -391,9 +402,8 @@ Known weaknesses, listed so that they are not lost:
   and M9 obstructions; obstructions on M1 to M7 may differ, as the routing
   inside does;
 - CI grew with the grade's and the derivative's placements and early
-  checks: 2,079 s on release 1.3's commit with both release runs beside it,
-  and 1,941 s on commit c35f593 with a sign-off beside it, against an aim of
-  20 minutes;
+  checks: 2,107 s on release 1.4's commit with the machine idle (run 26),
+  against an aim of 20 minutes;
 - the grade's own checks are those that read its layout; the checks of the
   RTL alone (four-state reset, clock gates, the bit's benches) read the
   same files at both levels and run under `make signoff` of the 800 MHz
@@ -494,7 +504,7 @@ check on each.
 | `make signoff-compact` | `make compact`, the derivative's own checks and its whole sign-off run; `SIGNOFF_FLAGS` as above |
 | `make compact-own-checks` | the layout checks on the derivative, the pin layers and sizes against release 1.2, the derivative floorplanned at 46%, and their bad inputs |
 | `make compact-handoff-update` | copies the derivative's LEF, Liberty and SDC views into views/compact |
-| `make check-release12-pins`, `make release12-pins-update` | the derivative's frozen start (release 1.2's pins and macros) held to, or written from, the release's final DEF |
+| `make check-release12-pins`, `make check-release12-pins-bad`, `make release12-pins-update` | the derivative's frozen start (release 1.2's pins and macros) held to, or written from, the release's final DEF |
 | `make congestion-map`, `make route-congestion-map` | the congestion map of a level's placement and of its route stage's global route |
 | `make check-release12`, `make check-release12-bad` | the 800 MHz level's release layout held to run 19's, and the base layers' refused |
 | `make metal-eco`, `make metal-eco-bad` | the metal-only ECO of release 1.2 (CONTROL bit 2 on spare cells) on the base layout in build/base, written to build/eco/final, and its two guards failing on bad inputs |
