@@ -747,9 +747,11 @@ Each reset pin is registered once, and the registered copy resets its domain
 from the next edge. Let R be the first edge that samples ``rst_n`` low and X
 the first edge that samples it high again.
 
-* The ready outputs and the output valids take the pin directly. They are low
-  from R to X, so no ``clk`` port transfers at any edge from R+1 to X. A
-  transfer at R is accepted and then lost with the rest of the state.
+* The ready outputs and the output valids take the pin and its registered
+  copy. They are low from R to X, so no ``clk`` port transfers at any edge
+  from R+1 to X. A transfer at R is accepted and then lost with the rest of
+  the state. At X they load as from the emptied state, also when X = R+1, so
+  after X every output valid stays low until a new request gives a result.
 * At R+1 every pointer goes to 0, and every pipe, buffer, flush and training
   register empties. The ID table reads as invalid and the set counter
   is 0. Data fields are not reset, so data outputs can be unknown until their
@@ -764,8 +766,9 @@ Let K be the first ``cfg_clk`` edge that samples ``cfg_rst_n`` low and Y the
 first that samples it high again. K+1 is the next ``cfg_clk`` edge after K.
 
 * ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low from K to Y.
-* A write or read that has not completed by K is lost. A B or R transfer can
-  still happen at K+1, never later.
+* A write or read that has not completed by K is lost. ``axi_bvalid`` and
+  ``axi_rvalid`` are low from K to Y, so a response that has not transferred
+  by K is lost.
 * At K+1 CONTROL returns to its reset value, with bits 0 and 1 at 1 and bit 2
   at 0. The core keeps running and sees bits 0 and 1 at 1 from then on, and
   the counters keep counting. A flush that transfers before K+2 takes the

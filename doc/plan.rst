@@ -349,8 +349,11 @@ before it gates the training request, which moves its application point one
 ``rst_n`` (core) and ``cfg_rst_n`` (configuration) are active low and
 synchronous to their own clocks. Each is registered once, and the registered
 copy resets its domain from the next edge. The ready flops and the output
-valid flops take the pin directly, so no port accepts a transfer while the
-logic behind it is in reset. A reset of one domain leaves the other running.
+valid flops take the pin, so no port accepts a transfer while the logic
+behind it is in reset. The ``clk`` ones also take the registered copy, so
+that at the edge that ends a reset of one cycle they load from the emptied
+state and not from the state that the reset discards. A reset of one domain
+leaves the other running.
 
 Modes, scan and clock gating
 ----------------------------

@@ -86,12 +86,12 @@ module lsq_config #(
     end
   end
 
-  // The ready flops take the reset pin itself, so no transfer is accepted
-  // while the logic behind them is in reset.
+  // The ready and valid flops take the reset pin itself, so no transfer
+  // happens while the logic behind them is in reset.
   always_ff @(posedge cfg_clk) begin
     aw_held <= aw_held_next;
     w_held <= w_held_next;
-    axi_bvalid <= bvalid_next;
+    axi_bvalid <= cfg_rst_n_raw & bvalid_next;
     axi_awready <= cfg_rst_n_raw & ~aw_held_next & ~bvalid_next;
     axi_wready <= cfg_rst_n_raw & ~w_held_next & ~bvalid_next;
   end
@@ -251,8 +251,9 @@ module lsq_config #(
     end
   end
 
+  // Like the write channel's, these flops take the reset pin itself.
   always_ff @(posedge cfg_clk) begin
-    axi_rvalid <= rvalid_next;
+    axi_rvalid <= cfg_rst_n_raw & rvalid_next;
     axi_arready <= cfg_rst_n_raw & ~rvalid_next;
   end
 

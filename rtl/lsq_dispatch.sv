@@ -343,7 +343,7 @@ module lsq_dispatch
   end
 
   always_ff @(posedge clk) begin
-    disp_ready <= rst_n & lq_room & sq_room & room_next & ~train_pending_next & ~training_next;
+    disp_ready <= rst_n & (rst | (lq_room & sq_room & room_next & ~train_pending_next & ~training_next));
   end
 
 endmodule

@@ -81,9 +81,9 @@ module lsq_drain
 
   always_ff @(posedge clk) begin
     if (load_out)
-      drain_valid <= rst_n & stage_valid;
+      drain_valid <= rst_n & ~rst & stage_valid;
     else
-      drain_valid <= rst_n;
+      drain_valid <= rst_n & ~rst;
   end
 
   assign drain_done = drain_valid & drain_ready;

@@ -79,7 +79,7 @@ module lsq_load_search
 
   // PORT
   always_ff @(posedge clk) begin
-    ld_ready <= rst_n & room_next;
+    ld_ready <= rst_n & (rst | room_next);
   end
 
   assign accept = ld_valid & ld_ready;

@@ -151,9 +151,9 @@ module lsq_output_buffer #(
 
   always_ff @(posedge clk) begin
     if (load_out)
-      out_valid <= rst_n & source_present & source_alive;
+      out_valid <= rst_n & ~rst & source_present & source_alive;
     else
-      out_valid <= rst_n & ~out_kill;
+      out_valid <= rst_n & ~rst & ~out_kill;
   end
 
 endmodule

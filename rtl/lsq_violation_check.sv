@@ -269,7 +269,7 @@ module lsq_violation_check
   end
 
   always_ff @(posedge clk) begin
-    flush_valid <= rst_n & pending_next & ~train_pending_next;
+    flush_valid <= rst_n & ~rst & pending_next & ~train_pending_next;
   end
 
   assign held_valid = held;
