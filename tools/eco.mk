@@ -1,12 +1,12 @@
 # METAL-ONLY ECO
 # The patch in eco/ is mapped onto the spare cells of the routed base and
 # only its nets are routed again, on M5 and below, while every other wire
-# is held. The release layout is written to build/eco/final. The router
+# is held. The release 1.2 layout is written to build/eco/final. The router
 # runs on a fixed thread count, so that a rerun repeats the routes.
 
 ECO_BASE ?= build/base
 ECO_BUILD := build/eco
-ECO_FINAL := $(RELEASE_FINAL)
+ECO_FINAL := $(RELEASE12_FINAL)
 ECO_SCRIPT := eco/train_disable.tcl
 ECO_CPUS ?= $(LAYOUT_CPUS)
 ECO_THREADS := 4
