@@ -85,8 +85,9 @@ training. It has two uses:
 
 * Debug. The table is frozen in a known state, so the waits that dispatch is
   told follow from that state alone while the workload runs and flushes.
-* Measurement. A training holds dispatch for the six cycles after its flush
-  when no other training waits (run ``training`` of the CONTROL bit 2 bench).
+* Measurement. When no other training waits, a training holds dispatch for
+  the six cycles after its flush, or seven when a dispatch group transfers at
+  the flush edge (run ``training`` of the CONTROL bit 2 bench).
   With the bit set a run shows the cost of the flushes without those stalls,
   and VIOLATIONS still counts every flush while TRAININGS stays still.
 

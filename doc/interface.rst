@@ -1,7 +1,7 @@
 Ancona-LSQ interface
 ====================
 
-The top module is ``ancona_lsq`` with one parameter, ``LQ_DEPTH`` (default 48,
+The top module is ``ancona_lsq`` with one parameter, ``LQ_DEPTH`` (default 44,
 legal 40 to 64). The store queue has 48 entries. Every interface is
 valid/ready, and a transfer happens at a rising ``clk`` edge at which valid and
 ready are both high (``cfg_clk`` for the AXI4-Lite port). Every output, ready
@@ -444,13 +444,15 @@ Each store slot with a valid entry that is the youngest store slot of its set in
 the group writes its SQ index into the last-fetched-store entry of its set and
 makes it valid. The last-fetched-store table changes at these points:
 
-* A group sees the updates of every group that transferred before it.
+* A group sees the updates of every group that transferred before it. A
+  group writes the table at D0+3.
 * A store address that transfers at edge X clears, at X+1, every entry that
   holds its SQ index. A group that transferred at D0 sees the clear when
   X <= D0+1. An update and a clear of one entry at the same edge leave the
   update.
 * A squash clears every entry. Groups that transferred at or before the squash
-  edge write nothing.
+  edge write nothing. A group that transferred at D0 sees the clear when
+  R0 <= D0+1.
 
 The table forgets a store when its address transfers, but a group looks it up
 only up to D0+1. A store whose address transfers later, or that has drained
@@ -629,9 +631,10 @@ or later is allocated from the restored tails and answered, so the front end
 must send no group of the discarded path after R0. A group that is allocated
 but not yet answered
 is discarded when its oldest valid slot is discarded (with no valid slot, when
-the LQ tail at its allocation is discarded). A group that is only partly
-discarded is answered as usual. The reorder buffer ignores its slots past the
-squash point and drops them by tag.
+the LQ tail at its allocation is not older than ``ret_squash_lq_index``, also
+when the squash discards no load). A group that is only partly discarded is
+answered as usual. The reorder buffer ignores its slots past the squash point
+and drops them by tag.
 
 ``ret_load_limit`` is the oldest of these, and the LQ tail when there is none:
 
@@ -717,9 +720,12 @@ read returns every event up to at least eight ``clk`` cycles before its address
 transfers, and is exact when no event happened in those eight cycles. VIOLATIONS,
 REPLAYS and FORWARDS count transfers, so a result killed by a squash is not
 counted. PREDICTOR_WAITS counts the waits of every accepted group, including
-groups that a squash discards. A clear takes effect at the first ``clk`` edge after the
-``cfg_clk`` edge that writes it, and an event in that cycle is counted after the
-clear.
+groups that a squash discards. A group that transfers at R0 has no lookup and
+counts no waits.
+
+A clear written at ``cfg_clk`` edge W removes the events before W, and the
+events from W on are counted after it. A transfer is an event at its edge, the
+waits of a group at D0+4, and a training at the edge after it starts.
 
 The slave takes one write and one read at a time. AW and W can transfer in
 either order or together. The register is written at the ``cfg_clk`` edge after
@@ -753,10 +759,10 @@ the first edge that samples it high again.
   the state. At X they load as from the emptied state, also when X = R+1, so
   after X every output valid stays low until a new request gives a result.
 * At R+1 every pointer goes to 0, and every pipe, buffer, flush and training
-  register empties. The ID table reads as invalid and the set counter
-  is 0. Data fields are not reset, so data outputs can be unknown until their
-  first transfer, while every valid, every ready and ``ret_load_limit`` are
-  known from R+1.
+  register empties. The ID table reads as invalid, the last-fetched-store
+  table is empty and the set counter is 0. Data fields are not reset, so data
+  outputs can be unknown until their first transfer, while every valid, every
+  ready and ``ret_load_limit`` are known from R+1.
 * Every ``clk`` port can transfer again at X+1.
 * The configuration registers keep their values, CONTROL bit 2 included, and
   AXI transfers go on. A counter read whose address transfers from R+1 to X
@@ -766,9 +772,10 @@ Let K be the first ``cfg_clk`` edge that samples ``cfg_rst_n`` low and Y the
 first that samples it high again. K+1 is the next ``cfg_clk`` edge after K.
 
 * ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low from K to Y.
-* A write or read that has not completed by K is lost. ``axi_bvalid`` and
-  ``axi_rvalid`` are low from K to Y, so a response that has not transferred
-  by K is lost.
+* A write or read that has not completed by K is lost. A write whose AW and
+  W have both transferred before K is applied, at K at the latest.
+  ``axi_bvalid`` and ``axi_rvalid`` are low from K to Y, so a response that
+  has not transferred by K is lost.
 * At K+1 CONTROL returns to its reset value, with bits 0 and 1 at 1 and bit 2
   at 0. The core keeps running and sees bits 0 and 1 at 1 from then on, and
   the counters keep counting. A flush that transfers before K+2 takes the
@@ -866,7 +873,7 @@ Where requests meet
    * - CONTROL written during traffic
      - see Configuration registers
    * - counter cleared during traffic
-     - events in the clearing cycle are counted after the clear
+     - events from the writing edge on are counted after the clear
    * - core reset or configuration reset in mid-traffic
      - see Resets
 

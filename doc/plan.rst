@@ -50,7 +50,7 @@ Configuration and event counters sit behind an AXI4-Lite port on the slower
 Sizing
 ~~~~~~
 
-The sizing parameter is ``LQ_DEPTH`` (legal 40 to 64, default 48). The store
+The sizing parameter is ``LQ_DEPTH`` (legal 40 to 64, default 44). The store
 queue stays at 48 entries because the store-data buffer is 48 entries deep.
 Queue indices carry a wrap bit, so an LQ or SQ index is 7 bits wide.
 
@@ -651,9 +651,10 @@ Pins
      - 143
      - M5, M7
 
-There are 839 signal pins. On the west edge, 278 pins at four M4 tracks
-(0.192 um) take 53 um of the 114 um edge, so the pins of each interface are
-grouped opposite the unit that uses them. The supply pins are on M9.
+There are 839 signal pins. Each edge takes its pins grouped by interface,
+spread evenly between 6 um keep-outs at the corners, and the layers alternate
+from pin to pin. The pitch is 0.388 um on the west edge, 0.687 um on the north,
+0.692 um on the east and 1.258 um on the south. The supply pins are on M9.
 
 Spare cells
 ~~~~~~~~~~~

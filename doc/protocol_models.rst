@@ -192,13 +192,14 @@ what is left fails:
    * - every store drains
      - a store in the SQ
 
-The longest flat stretch in the passing model is 11 edges. A load whose
-forwarding store drains between its compare and its select replays, and it
-makes a second trip through the pipe before it can retire. A state with a
-group in the dispatch register is covered by the state after the next edge,
-which allocates the group whatever the inputs, so its quiesce takes one edge
-more. The stale marks are cleared when a quiesce starts, because the normal
-search checks data on the same edges.
+The longest flat stretch in the passing model is 11 edges. In the model a
+load whose forwarding store drains between its compare and its select
+replays, and it makes a second trip through the pipe before it can retire.
+The block forwards such a load. A state with a group in the dispatch register
+is covered by the state after the next edge, which allocates the group
+whatever the inputs, so its quiesce takes one edge more. The stale marks are
+cleared when a quiesce starts, because the normal search checks data on the
+same edges.
 
 Rumur's own ``liveness`` properties were tried first. A branch squash
 always leads to a state that satisfies them, so they need a flag for "no
@@ -310,11 +311,13 @@ carries them.
 * A replay clears ``executed`` when the forwarding fields are written, so no
   check flags a load that holds no data. A check that sampled the load in the
   cycle between may still flush it needlessly.
-* Store data valid is cleared when the entry is freed by drain or squash,
-  and set at the edge that writes the macros. A load whose select falls on
-  the edge after its store drained replays. A full run with the macros and
-  the valid bit written at the capture edge also passed, so either timing is
-  safe with the split L1.
+* In the model, store data valid is cleared when the entry is freed by drain
+  or squash, and set at the edge that writes the macros. A load whose select
+  falls on the edge after its store drained therefore replays in the model.
+  The block takes the SQ as of the state after the load's E0 and forwards
+  such a load, which is correct because the load issued before the drain
+  handshake. A full run with the macros and the valid bit written at the
+  capture edge also passed, so either timing is safe with the split L1.
 * The flush register holds ``ret_load_limit`` from the edge its load enters,
   and the pipeline model holds it from the store's position while the flush
   is pending, as the specification does. A squash that discards the held
