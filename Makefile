@@ -16,15 +16,19 @@ export LSQ_LEVEL
 
 # BASE LAYERS
 # The layout is built from the release 1.1 RTL, which is rtl/ with the
-# release 1.2 patch taken back out. The metal-only ECO of that patch then
-# goes onto the base's spare cells.
+# patches of release 1.5 and release 1.2 taken back out, in that order. The
+# metal-only ECOs of those patches then go onto the base's spare cells.
 BASE_DIR := build/base
-BASE_PATCH := eco/train_disable.patch
+BASE_PATCHES := eco/reset_release.patch eco/train_disable.patch
 BASE_NETLIST := $(BASE_DIR)/synth/ancona_lsq.v
 
-# The release layout is the base after the metal-only ECO. The views, the
-# hand-off set and the own checks are taken from it.
-RELEASE_FINAL := build/eco/final
+# The release 1.2 layout is the base after the metal-only ECO, and the
+# release layout is the release 1.2 layout with the reset release patch
+# (section RELEASE LAYOUT). The views, the hand-off set and the own checks
+# are taken from the release layout.
+RELEASE12_FINAL := build/eco/final
+RELEASE_DIR := build/release
+RELEASE_FINAL := $(RELEASE_DIR)/final
 OWN_LAYOUT ?= $(RELEASE_FINAL)
 
 -include tools/synth.mk
@@ -33,11 +37,12 @@ OWN_LAYOUT ?= $(RELEASE_FINAL)
 -include model/model.mk
 -include tb/bench.mk
 -include tests/train_disable/bench.mk
+-include tests/reset_release/bench.mk
 -include tools/sim.mk
 -include tools/scan.mk
 
 .PHONY: all ci FORCE
-all: final metal-eco $(SYNTH_NETLIST) handoff
+all: final metal-eco release-layout $(SYNTH_NETLIST) handoff
 
 
 FORCE:
@@ -53,11 +58,13 @@ BASE_RTL_FILES := $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(filter %_pkg.sv,$(BASE_SO
 base-rtl: $(BASE_DIR)/rtl.sum
 base-synth: $(BASE_NETLIST)
 
-$(BASE_DIR)/rtl.sum: $(BASE_SOURCES) $(BASE_PATCH)
+$(BASE_DIR)/rtl.sum: $(BASE_SOURCES) $(BASE_PATCHES)
 	rm -rf $(BASE_DIR)/rtl.new
 	mkdir -p $(BASE_DIR)/rtl.new/rtl $(BASE_DIR)/rtl
 	cp $(BASE_SOURCES) $(BASE_DIR)/rtl.new/rtl/
-	patch -R -p1 -s --no-backup-if-mismatch -d $(BASE_DIR)/rtl.new < $(BASE_PATCH)
+	for patch in $(BASE_PATCHES); do \
+	  patch -R -p1 -s --no-backup-if-mismatch -d $(BASE_DIR)/rtl.new < $$patch || exit 1; \
+	done
 	for file in $(BASE_DIR)/rtl.new/rtl/*.sv; do \
 	  cmp -s $$file $(BASE_DIR)/rtl/$${file##*/} || cp $$file $(BASE_DIR)/rtl/; \
 	done
@@ -68,6 +75,37 @@ $(BASE_DIR)/rtl.sum: $(BASE_SOURCES) $(BASE_PATCH)
 	cd $(BASE_DIR) && sha256sum rtl/*.sv > rtl.sum
 
 $(BASE_RTL_FILES): $(BASE_DIR)/rtl.sum ;
+
+# RELEASE 1.2 RTL
+# rtl/ with the reset release patch taken back out. The grade and the
+# derivative were laid out from it in release 1.4, and those layouts are the
+# start of their reset release patch. Each level synthesizes it in a folder
+# of its own (START_SYNTH_DIR), at its own clocks.
+RTL12_DIR := build/rtl12
+RTL12_PATCH := eco/reset_release.patch
+RTL12_RTL_FILES := $(patsubst rtl/%,$(RTL12_DIR)/rtl/%,$(filter %_pkg.sv,$(BASE_SOURCES)) \
+    $(filter-out %_pkg.sv,$(BASE_SOURCES)))
+
+$(RTL12_DIR)/rtl.sum: $(BASE_SOURCES) $(RTL12_PATCH)
+	rm -rf $(RTL12_DIR)/rtl.new
+	mkdir -p $(RTL12_DIR)/rtl.new/rtl $(RTL12_DIR)/rtl
+	cp $(BASE_SOURCES) $(RTL12_DIR)/rtl.new/rtl/
+	patch -R -p1 -s --no-backup-if-mismatch -d $(RTL12_DIR)/rtl.new < $(RTL12_PATCH)
+	for file in $(RTL12_DIR)/rtl.new/rtl/*.sv; do \
+	  cmp -s $$file $(RTL12_DIR)/rtl/$${file##*/} || cp $$file $(RTL12_DIR)/rtl/; \
+	done
+	rm -rf $(RTL12_DIR)/rtl.new
+	cd $(RTL12_DIR) && sha256sum rtl/*.sv > rtl.sum
+
+$(RTL12_RTL_FILES): $(RTL12_DIR)/rtl.sum ;
+
+START_SYNTH_DIR ?=
+ifneq ($(START_SYNTH_DIR),)
+ifneq ($(SYNTH_DIR),$(START_SYNTH_DIR))
+$(START_SYNTH_DIR)/ancona_lsq.v: $(RTL12_DIR)/rtl.sum FORCE
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(START_SYNTH_DIR) RTL_FILES="$(RTL12_RTL_FILES)"
+endif
+endif
 
 # The base is synthesized by a make of its own, which follows the
 # synthesis inputs by itself. That make has the base folder as SYNTH_DIR
@@ -107,6 +145,79 @@ $(BASE_DIR)/design.json: design.json $(BASE_DIR)/rtl.sum $(BASE_CASES)/axi.hex $
 	python3 scripts/base_design.py $< --rtl $(BASE_DIR)/rtl --cases $(BASE_CASES) --case-names $(BASE_CASE_NAMES) \
 	    --scoreboard $(BASE_SCOREBOARD) --runs $(BENCH_RUNS) > $@.new
 	mv $@.new $@
+
+# RELEASE LAYOUT
+# The reset release patch adds ten gates on the ready and valid paths of
+# the ports. Each is placed beside the cell that it serves on the release
+# 1.2 layout, with every other cell locked, and only the nets that it
+# touches are routed again, so the clock tree, the pins, the macros and
+# every other cell stay where release 1.2 has them. On the spare cells the
+# same change cost the load pipes' ready paths up to 132 ps at SS, and a
+# layout afresh from the RTL kept 8 ps of setup at SS (run 27).
+RESET_PATCH := eco/reset_release.tcl
+RELEASE_START := $(RELEASE12_FINAL)/ancona_lsq
+RELEASE_SUMS := $(RELEASE_DIR)/sums
+RELEASE_ENV = PLATFORM_DIR=$(RELEASE_PLATFORM) FLOW_BUILD=$(RELEASE_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(FLOW_HOOKS) \
+    FLOW_CLOCKED=1
+
+define run_release
+	@mkdir -p $(RELEASE_DIR)/logs
+	$(RELEASE_ENV) $(1) $(LAYOUT_RUN) $(2) 2>&1 | tee $(RELEASE_DIR)/logs/$(3).log
+endef
+
+$(RELEASE_SUMS)/1_patch.sum: $(RELEASE_START).odb $(RESET_PATCH) flow/patch.tcl $(FLOW_COMMON) FORCE
+	$(stage_sum)
+
+$(RELEASE_SUMS)/7_eco.sum: $(RELEASE_DIR)/1_patch.odb $(RELEASE_DIR)/1_patch.spef flow/eco.tcl flow/reports.tcl \
+    $(FLOW_COMMON) FORCE
+	$(stage_sum)
+
+$(RELEASE_SUMS)/final.sum: $(RELEASE_DIR)/7_eco.odb flow/finish.tcl flow/reports.tcl $(FLOW_COMMON) FORCE
+	$(stage_sum)
+
+$(RELEASE_SUMS)/gds.sum: $(RELEASE_FINAL)/ancona_lsq.def scripts/stream_gds.py $(RELEASE_RECORD) FORCE
+	$(stage_sum)
+
+$(RELEASE_SUMS)/picture.sum: $(RELEASE_FINAL)/ancona_lsq.def scripts/picture.tcl $(RELEASE_RECORD) FORCE
+	$(stage_sum)
+
+$(RELEASE_DIR)/1_patch.odb $(RELEASE_DIR)/1_patch.def $(RELEASE_DIR)/1_patch.spef &: $(RELEASE_SUMS)/1_patch.sum
+	$(call run_release,FLOW_INPUT=$(RELEASE_START).odb PATCH_SCRIPT=$(RESET_PATCH),flow/patch.tcl,1_patch)
+
+# The layout's own ECO stage repairs on the patched layout's parasitics,
+# and changes nothing where the level's setup goal and hold margin hold.
+$(RELEASE_DIR)/7_eco.odb: $(RELEASE_SUMS)/7_eco.sum
+	$(call run_release,FLOW_INPUT=$(RELEASE_DIR)/1_patch.odb FLOW_SPEF=$(RELEASE_DIR)/1_patch.spef,flow/eco.tcl,7_eco)
+
+# The release 1.2 layout was read back from DEF, so an abstract written
+# from it would gain the supply pins. The patch changes no pin, outline or
+# layer use, so the 800 MHz level keeps release 1.2's abstract, which the
+# metal-only ECO wrote from its edited database (RELEASE_LEF). The grade
+# and the derivative start from the flow's own databases and write theirs.
+RELEASE_LEF ?= $(RELEASE12_FINAL)/ancona_lsq.lef
+
+ifeq ($(RELEASE_LEF),)
+$(addprefix $(RELEASE_FINAL)/ancona_lsq,.odb .def .v .spef .lef) &: $(RELEASE_SUMS)/final.sum
+	$(call run_release,FLOW_INPUT=$(RELEASE_DIR)/7_eco.odb,flow/finish.tcl,final)
+else
+$(addprefix $(RELEASE_FINAL)/ancona_lsq,.odb .def .v .spef) &: $(RELEASE_SUMS)/final.sum
+	$(call run_release,FLOW_INPUT=$(RELEASE_DIR)/7_eco.odb FLOW_NO_ABSTRACT=1,flow/finish.tcl,final)
+
+$(RELEASE_FINAL)/ancona_lsq.lef: $(RELEASE_LEF) | $(RELEASE_FINAL)/ancona_lsq.odb
+	cp $< $@
+endif
+
+$(RELEASE_FINAL)/ancona_lsq.gds: $(RELEASE_SUMS)/gds.sum
+	$(GDS_RUN) -rd def_file=$(RELEASE_FINAL)/ancona_lsq.def -rd gds_file=$@ -rd platform=$(RELEASE_PLATFORM) \
+	    -rd 'allow_empty=fake.*' > $(RELEASE_DIR)/logs/$(notdir $@).log 2>&1 \
+	    || { tail -5 $(RELEASE_DIR)/logs/$(notdir $@).log; exit 1; }
+
+$(RELEASE_FINAL)/ancona_lsq.png: $(RELEASE_SUMS)/picture.sum
+	PLATFORM_DIR=$(RELEASE_PLATFORM) PICTURE_DEF=$(RELEASE_FINAL)/ancona_lsq.def PICTURE_PNG=$@ $(PICTURE_RUN) \
+	    scripts/picture.tcl > $(RELEASE_DIR)/logs/$(notdir $@).log 2>&1
+
+.PHONY: release-layout
+release-layout: $(addprefix $(RELEASE_FINAL)/ancona_lsq,.odb .def .v .spef .lef .gds .png)
 
 # HAND-OFF
 # The whole set is written to build/handoff from the final database, with a
@@ -192,14 +303,14 @@ signoff-ci-base: $(BASE_DIR)/design.json $(BASE_NETLIST)
 	    --out build/signoff/ci_base
 
 # The base layers carry the release 1.1 RTL, so their own checks leave out
-# those of CONTROL bit 2.
+# those of CONTROL bit 2 and of the reset release.
 BASE_OWN_CHECKS := check-withdrawn check-withdrawn-layout scan-shift scan-shift-bad check-vt check-vt-bad \
     check-clocks check-clocks-bad xcheck xcheck-bad gate-check gate-check-bad \
     memory-gate-check memory-gate-check-bad check-hold-buffers check-hold-buffers-bad \
     check-spares check-spares-bad bench-outcome-bad
-own-checks: $(BASE_OWN_CHECKS) memory-gate-check-train-bad train-disable train-disable-bad bench-case bench-case-bad \
-    bench-control-bad check-spares-release check-spares-release-bad check-release12 check-release12-bad \
-    check-release12-pins check-release12-pins-bad
+own-checks: $(BASE_OWN_CHECKS) memory-gate-check-train-bad train-disable train-disable-bad bench-case \
+    bench-case-bad bench-control-bad reset-release reset-release-bad check-spares-release check-spares-release-bad \
+    check-release12 check-release12-bad check-release12-pins check-release12-pins-bad
 
 # CONTROL BIT 2 CASE
 # The main bench plays a case from the reference model that sets and
@@ -309,7 +420,7 @@ check-hold-buffers-bad:
 # The islands of spare cells in the layout, with their reach over the rows.
 # After a metal-only ECO, SPARES_USED names the spares that it took, which
 # then count as used and not as tied. Every spare must also be fixed and
-# dont_touch in the base database, which DEF cannot show, so the layout
+# dont_touch in the layout's database, which DEF cannot show, so the layout
 # tool lists the spares of the database for the check. The bad inputs are
 # the same layout with the centre island renamed away and one XOR2 taken
 # from another, and a copy of the base database with one spare unfixed.
@@ -327,13 +438,13 @@ define list_spares
 	mv $@.new $@
 endef
 
-$(SPARE_STATUS): $(FINAL)/ancona_lsq.odb scripts/spare_status.tcl
+$(SPARE_STATUS): $(OWN_LAYOUT)/ancona_lsq.odb scripts/spare_status.tcl
 	$(list_spares)
 
 $(SPARE_STATUS_BAD): $(SPARES_BAD_ODB) scripts/spare_status.tcl
 	$(list_spares)
 
-$(SPARES_BAD_ODB): $(FINAL)/ancona_lsq.odb scripts/spare_unfix.tcl
+$(SPARES_BAD_ODB): $(OWN_LAYOUT)/ancona_lsq.odb scripts/spare_unfix.tcl
 	mkdir -p $(@D)
 	SPARE_ODB=$< SPARE_NAME=$(SPARE_UNFIXED) SPARE_BAD_ODB=$@ $(LAYOUT_RUN) scripts/spare_unfix.tcl \
 	  > $(OWN_DIR)/spares_bad_odb.log 2>&1 || { tail -5 $(OWN_DIR)/spares_bad_odb.log; exit 1; }
@@ -354,12 +465,12 @@ check-spares-bad: $(OWN_DEF) $(SPARE_STATUS_BAD)
 	  status=$$?; grep '^FAIL\|^base database\|^check_spares' $(OWN_DIR)/spares_unfixed.log; test $$status -eq 1
 	grep -q '^FAIL $(SPARE_UNFIXED): PLACED in the base database, not fixed' $(OWN_DIR)/spares_unfixed.log
 
-# SPARES OF THE RELEASE DATABASE
-# The release database is held to the base database and to the patch. Every
+# SPARES OF THE RELEASE 1.2 DATABASE
+# The release 1.2 database is held to the base database and to the patch. Every
 # spare stays fixed, dont_touch and in place, each pin of a used spare is on
 # the net that the patch gives it, and every other pin is where the base has
 # it. The patch's pins come from the ECO script, and the spares that it took
-# from the edit's patch table. The bad input is a copy of the release
+# from the edit's patch table. The bad input is a copy of the release 1.2
 # database with an unused gate's output on a net of the patch and a used
 # gate's pin put back on its tie.
 PATCH_REPORTS := $(ECO_BUILD)/reports/1_edit
@@ -368,8 +479,9 @@ SPARE_STATUS_RELEASE := $(OWN_DIR)/spare_status_release.txt
 SPARES_REWIRED := spare_3_4_nand0 Y _046011_ spare_3_4_oai0 A1 spare_3_4_tie
 SPARES_RELEASE_BAD_ODB := $(OWN_DIR)/spares_release_bad.odb
 SPARE_STATUS_RELEASE_BAD := $(OWN_DIR)/spare_status_release_bad.txt
-SPARE_RELEASE_INPUTS := $(SPARE_STATUS) $(PATCH_PINS) $(PATCH_REPORTS)/patch.rpt $(PATCH_REPORTS)/spares_used.txt
-SPARE_RELEASE_ARGS = --status $(SPARE_STATUS) --used $(PATCH_REPORTS)/spares_used.txt --patch-pins $(PATCH_PINS) \
+SPARE_STATUS_BASE := $(OWN_DIR)/spare_status_base.txt
+SPARE_RELEASE_INPUTS := $(SPARE_STATUS_BASE) $(PATCH_PINS) $(PATCH_REPORTS)/patch.rpt $(PATCH_REPORTS)/spares_used.txt
+SPARE_RELEASE_ARGS = --status $(SPARE_STATUS_BASE) --used $(PATCH_REPORTS)/spares_used.txt --patch-pins $(PATCH_PINS) \
     --patch-table $(PATCH_REPORTS)/patch.rpt
 
 $(PATCH_REPORTS)/patch.rpt $(PATCH_REPORTS)/spares_used.txt: $(ECO_BUILD)/1_edit.odb ;
@@ -380,13 +492,16 @@ $(PATCH_PINS): $(ECO_SCRIPT) scripts/patch_pins.tcl
 	  || { tail -5 $(basename $@).log; exit 1; }
 	mv $@.new $@
 
-$(SPARE_STATUS_RELEASE): $(RELEASE_FINAL)/ancona_lsq.odb scripts/spare_status.tcl
+$(SPARE_STATUS_BASE): $(FINAL)/ancona_lsq.odb scripts/spare_status.tcl
+	$(list_spares)
+
+$(SPARE_STATUS_RELEASE): $(RELEASE12_FINAL)/ancona_lsq.odb scripts/spare_status.tcl
 	$(list_spares)
 
 $(SPARE_STATUS_RELEASE_BAD): $(SPARES_RELEASE_BAD_ODB) scripts/spare_status.tcl
 	$(list_spares)
 
-$(SPARES_RELEASE_BAD_ODB): $(RELEASE_FINAL)/ancona_lsq.odb scripts/spare_rewire.tcl
+$(SPARES_RELEASE_BAD_ODB): $(RELEASE12_FINAL)/ancona_lsq.odb scripts/spare_rewire.tcl
 	mkdir -p $(@D)
 	SPARE_ODB=$< SPARE_REWIRE="$(SPARES_REWIRED)" SPARE_BAD_ODB=$@ $(LAYOUT_RUN) scripts/spare_rewire.tcl \
 	  > $(OWN_DIR)/spares_release_bad_odb.log 2>&1 || { tail -5 $(OWN_DIR)/spares_release_bad_odb.log; exit 1; }
@@ -406,8 +521,8 @@ check-spares-release-bad: $(SPARE_STATUS_RELEASE_BAD) $(SPARE_RELEASE_INPUTS)
 	    $(OWN_DIR)/spares_release_bad.log
 
 # RELEASE 1.2 LAYOUT
-# The 800 MHz level is release 1.2, which later releases leave as it is:
-# its release layout must come out as run 19 built it. The DEF and netlist
+# The release 1.2 layout, which the release 1.5 ECO starts from, must come
+# out as run 19 built it. The DEF and netlist
 # are held to run 19's checksums, and the GDS to run 19's apart from the
 # timestamps that the streamer writes into it. The bad input is the base
 # layers' layout, which lacks the ECO's wires and pins.
@@ -416,10 +531,10 @@ RELEASE12_NETLIST_SHA := 046744a986f218d6798b475d8bab50437b22daf738e2da916f11efb
 RELEASE12_GDS_SHA := c04e326574ce76883156ab0125aaaf9f6944f6e73b939a94b38a429789c9e76b
 
 .PHONY: check-release12 check-release12-bad
-check-release12: $(addprefix $(RELEASE_FINAL)/ancona_lsq,.def .v .gds)
-	printf '%s  %s\n' $(RELEASE12_DEF_SHA) $(RELEASE_FINAL)/ancona_lsq.def \
-	  $(RELEASE12_NETLIST_SHA) $(RELEASE_FINAL)/ancona_lsq.v | sha256sum -c
-	python3 scripts/compare_gds.py --expect $(RELEASE12_GDS_SHA) $(RELEASE_FINAL)/ancona_lsq.gds
+check-release12: $(addprefix $(RELEASE12_FINAL)/ancona_lsq,.def .v .gds)
+	printf '%s  %s\n' $(RELEASE12_DEF_SHA) $(RELEASE12_FINAL)/ancona_lsq.def \
+	  $(RELEASE12_NETLIST_SHA) $(RELEASE12_FINAL)/ancona_lsq.v | sha256sum -c
+	python3 scripts/compare_gds.py --expect $(RELEASE12_GDS_SHA) $(RELEASE12_FINAL)/ancona_lsq.gds
 
 check-release12-bad: $(addprefix $(FINAL)/ancona_lsq,.def .v .gds)
 	printf '%s  %s\n' $(RELEASE12_DEF_SHA) $(FINAL)/ancona_lsq.def | sha256sum -c; test $$? -eq 1
@@ -454,8 +569,10 @@ signoff-base: final $(BASE_DIR)/design.json
 G900 := build/g900
 G900_LEVEL := ancona_lsq_g900
 G900_CLOCKS := --clock clk=1.111 --clock cfg_clk=2.222
-G900_VARS := LSQ_LEVEL=$(G900_LEVEL) SYNTH_DIR=$(G900)/synth FLOW_BUILD=$(G900) \
-    LAYOUT_NETLIST=$(G900)/synth/ancona_lsq.v VIEW_FINAL=$(G900)/final OWN_LAYOUT=$(G900)/final OWN_DIR=$(G900)/own \
+G900_VARS := LSQ_LEVEL=$(G900_LEVEL) SYNTH_DIR=$(G900)/synth FLOW_BUILD=$(G900) START_SYNTH_DIR=$(G900)/start_synth \
+    LAYOUT_NETLIST=$(G900)/start_synth/ancona_lsq.v RELEASE_DIR=$(G900)/release RELEASE_START=$(G900)/final/ancona_lsq \
+    RELEASE_LEF= \
+    VIEW_FINAL=$(G900)/release/final OWN_LAYOUT=$(G900)/release/final OWN_DIR=$(G900)/own \
     VIEWS=$(G900)/views HANDOFF=$(G900)/handoff SPARES_USED=
 G900_MAKE = $(MAKE) --no-print-directory $(G900_VARS)
 G900_SIGNOFF_CONFIG := signoff/ancona_lsq_g900.toml
@@ -469,7 +586,7 @@ G900_OWN_CHECKS := check-withdrawn-layout scan-shift scan-shift-bad check-vt che
 
 .PHONY: g900 g900-synth g900-place g900-route g900-handoff g900-handoff-update g900-own-checks signoff-g900
 g900: $(G900)/design.json
-	$(G900_MAKE) final handoff
+	$(G900_MAKE) final release-layout handoff
 
 g900-synth:
 	$(G900_MAKE) synth
@@ -513,7 +630,7 @@ g900-early: $(G900)/design.json
 # SETUP_LIMIT ps, classed by the units that they join, with the stages of
 # each class's worst path. This table opened the grade's run record.
 SETUP_LIMIT ?= 30
-G900_RELEASE_PATHS := $(RELEASE_FINAL)/setup_classes_$(G900_LEVEL).rpt
+G900_RELEASE_PATHS := $(RELEASE12_FINAL)/setup_classes_$(G900_LEVEL).rpt
 
 # The same table of the grade's own final layout.
 G900_PATHS := $(G900)/final/setup_classes_$(G900_LEVEL).rpt
@@ -527,10 +644,10 @@ $(G900_PATHS): $(G900)/final/ancona_lsq.odb $(G900)/final/ancona_lsq.spef script
 	$(call run_stage,LSQ_LEVEL=$(G900_LEVEL) FLOW_BUILD=$(G900) FLOW_CLOCKED=1 FLOW_CORNER=ss FLOW_INPUT=$< \
 	    FLOW_SPEF=$(G900)/final/ancona_lsq.spef SETUP_LIMIT=$(SETUP_LIMIT) SETUP_REPORT=$@,scripts/setup_classes.tcl)
 
-$(G900_RELEASE_PATHS): $(RELEASE_FINAL)/ancona_lsq.odb $(RELEASE_FINAL)/ancona_lsq.spef scripts/setup_classes.tcl \
+$(G900_RELEASE_PATHS): $(RELEASE12_FINAL)/ancona_lsq.odb $(RELEASE12_FINAL)/ancona_lsq.spef scripts/setup_classes.tcl \
     constraints/ancona_lsq_func.sdc
 	$(call run_stage,LSQ_LEVEL=$(G900_LEVEL) FLOW_CLOCKED=1 FLOW_CORNER=ss FLOW_INPUT=$< \
-	    FLOW_SPEF=$(RELEASE_FINAL)/ancona_lsq.spef SETUP_LIMIT=$(SETUP_LIMIT) SETUP_REPORT=$@,scripts/setup_classes.tcl)
+	    FLOW_SPEF=$(RELEASE12_FINAL)/ancona_lsq.spef SETUP_LIMIT=$(SETUP_LIMIT) SETUP_REPORT=$@,scripts/setup_classes.tcl)
 
 # THE GRADE'S BOUNDARY
 # The parent swaps one grade for the other in the same place, so the
@@ -567,8 +684,11 @@ check-lef-boundary-bad: $(HANDOFF)/ancona_lsq.lef
 COMPACT := build/compact
 COMPACT_LEVEL := ancona_lsq_compact
 COMPACT_VARS := LSQ_LEVEL=$(COMPACT_LEVEL) SYNTH_DIR=$(COMPACT)/synth FLOW_BUILD=$(COMPACT) \
-    LAYOUT_NETLIST=$(COMPACT)/synth/ancona_lsq.v VIEW_FINAL=$(COMPACT)/final OWN_LAYOUT=$(COMPACT)/final \
-    OWN_DIR=$(COMPACT)/own VIEWS=$(COMPACT)/views HANDOFF=$(COMPACT)/handoff SPARES_USED=
+    START_SYNTH_DIR=$(COMPACT)/start_synth LAYOUT_NETLIST=$(COMPACT)/start_synth/ancona_lsq.v \
+    RELEASE_DIR=$(COMPACT)/release RELEASE_START=$(COMPACT)/final/ancona_lsq RELEASE_LEF= \
+    VIEW_FINAL=$(COMPACT)/release/final \
+    OWN_LAYOUT=$(COMPACT)/release/final OWN_DIR=$(COMPACT)/own VIEWS=$(COMPACT)/views HANDOFF=$(COMPACT)/handoff \
+    SPARES_USED=
 COMPACT_MAKE = $(MAKE) --no-print-directory $(COMPACT_VARS)
 COMPACT_SIGNOFF_CONFIG := signoff/ancona_lsq_compact.toml
 COMPACT_VIEWS := views/compact
@@ -583,7 +703,7 @@ COMPACT_OWN_CHECKS := check-withdrawn-layout scan-shift scan-shift-bad check-vt 
 .PHONY: compact compact-synth compact-place compact-route compact-handoff compact-handoff-update \
     compact-own-checks signoff-compact
 compact:
-	$(COMPACT_MAKE) final handoff
+	$(COMPACT_MAKE) final release-layout handoff
 
 compact-synth:
 	$(COMPACT_MAKE) synth
@@ -670,7 +790,7 @@ RELEASE12_PINS := views/compact/release12_pins.def
 RELEASE12_PINS_MASTERS := fakeram_256x64 fakeregfile_32x46
 
 .PHONY: check-release12-pins release12-pins-update
-check-release12-pins: $(RELEASE_FINAL)/ancona_lsq.def scripts/pins_def.py
+check-release12-pins: $(RELEASE12_FINAL)/ancona_lsq.def scripts/pins_def.py
 	mkdir -p $(OWN_DIR)
 	python3 scripts/pins_def.py $< --source-name "the release 1.2 final DEF" --masters $(RELEASE12_PINS_MASTERS) > $(OWN_DIR)/release12_pins.def
 	cmp $(OWN_DIR)/release12_pins.def $(RELEASE12_PINS)
@@ -678,7 +798,7 @@ check-release12-pins: $(RELEASE_FINAL)/ancona_lsq.def scripts/pins_def.py
 # The bad input is the release's final DEF with ld0_valid moved 1.44 um
 # along its edge, which the written start must show.
 .PHONY: check-release12-pins-bad
-check-release12-pins-bad: $(RELEASE_FINAL)/ancona_lsq.def scripts/pins_def.py
+check-release12-pins-bad: $(RELEASE12_FINAL)/ancona_lsq.def scripts/pins_def.py
 	mkdir -p $(OWN_DIR)
 	sed -e '/^    - ld0_valid /,/;$$/s/+ FIXED ( 42 60156 ) N ;/+ FIXED ( 42 61596 ) N ;/' $< > $(OWN_DIR)/release12_pins_bad_source.def
 	! cmp -s $< $(OWN_DIR)/release12_pins_bad_source.def
@@ -686,7 +806,7 @@ check-release12-pins-bad: $(RELEASE_FINAL)/ancona_lsq.def scripts/pins_def.py
 	    --masters $(RELEASE12_PINS_MASTERS) > $(OWN_DIR)/release12_pins_bad.def
 	! cmp $(OWN_DIR)/release12_pins_bad.def $(RELEASE12_PINS)
 
-release12-pins-update: $(RELEASE_FINAL)/ancona_lsq.def scripts/pins_def.py
+release12-pins-update: $(RELEASE12_FINAL)/ancona_lsq.def scripts/pins_def.py
 	python3 scripts/pins_def.py $< --source-name "the release 1.2 final DEF" --masters $(RELEASE12_PINS_MASTERS) > $(RELEASE12_PINS)
 
 # CI runs every target that the includes and the sections above added.

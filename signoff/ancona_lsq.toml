@@ -4,7 +4,7 @@ design = "design.json"
 patience = 3
 
 [vars]
-layout = "build/eco/final"
+layout = "build/release/final"
 
 [files]
 synth = "build/synth/ancona_lsq.v"
@@ -34,14 +34,24 @@ files = ["tests/train_disable/train_disable_tb.sv"]
 plusargs = ["+test=apply", "+test=training", "+test=reset"]
 timescale = "1ns/1ps"
 
-# METAL-ONLY ECO
-# Release 1.2 is the base layers of release 1.1 with CONTROL bit 2 wired
-# onto their spare cells. Only M1 to M5 and V0 to V4 may differ from the
-# base, and the synthesis netlist of the new RTL is the reference of the
+# RESET RELEASE
+# The reset release bench: a one-cycle core reset and a configuration reset
+# that land on waiting results. It counts for coverage and mutants.
+
+[[extra_bench]]
+top = "reset_release_tb"
+files = ["tests/reset_release/reset_release_tb.sv"]
+plusargs = ["+test=core_reset", "+test=core_reset_long", "+test=cfg_reset"]
+timescale = "1ns/1ps"
+
+# RESET RELEASE PATCH
+# The release layout is the release 1.2 layout with ten gates added beside
+# the cells that they serve and only their nets routed again. Every cell of
+# release 1.2 stays where it was, with its ports, pins, outline and clock
+# tree, and the synthesis netlist of the new RTL is the reference of the
 # equivalence check.
 
 [frozen]
-start = "build/base/final/ancona_lsq.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
-reason = "the CONTROL bit 2 patch of release 1.2 is metal only: it reconnects spare cells of the base layers and routes on M5 and below"
+start = "build/eco/final/ancona_lsq.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the reset release patch adds gates beside the release 1.2 cells and routes only the nets that it touches"

@@ -27,7 +27,7 @@ figure = "setup_slack_ns"
 min = 0.0
 
 [vars]
-layout = "build/g900/final"
+layout = "build/g900/release/final"
 
 [files]
 synth = "build/g900/synth/ancona_lsq.v"
@@ -56,4 +56,14 @@ built = "build/g900/handoff/ancona_lsq_*.sdc"
 top = "train_disable_tb"
 files = ["tests/train_disable/train_disable_tb.sv"]
 plusargs = ["+test=apply", "+test=training", "+test=reset"]
+timescale = "1ns/1ps"
+
+# RESET RELEASE
+# The reset release bench: a one-cycle core reset and a configuration reset
+# that land on waiting results. It counts for coverage and mutants.
+
+[[extra_bench]]
+top = "reset_release_tb"
+files = ["tests/reset_release/reset_release_tb.sv"]
+plusargs = ["+test=core_reset", "+test=core_reset_long", "+test=cfg_reset"]
 timescale = "1ns/1ps"
