@@ -586,7 +586,7 @@ G900_OWN_CHECKS := check-withdrawn-layout scan-shift scan-shift-bad check-vt che
 
 .PHONY: g900 g900-synth g900-place g900-route g900-handoff g900-handoff-update g900-own-checks signoff-g900
 g900: $(G900)/design.json
-	$(G900_MAKE) final release-layout handoff
+	$(G900_MAKE) synth final release-layout handoff
 
 g900-synth:
 	$(G900_MAKE) synth
@@ -703,7 +703,7 @@ COMPACT_OWN_CHECKS := check-withdrawn-layout scan-shift scan-shift-bad check-vt 
 .PHONY: compact compact-synth compact-place compact-route compact-handoff compact-handoff-update \
     compact-own-checks signoff-compact
 compact:
-	$(COMPACT_MAKE) final release-layout handoff
+	$(COMPACT_MAKE) synth final release-layout handoff
 
 compact-synth:
 	$(COMPACT_MAKE) synth
@@ -741,7 +741,7 @@ check-floorplan-46: $(COMPACT)/3_gplace.def
 	sed -i -e '/^  $(COMPACT_LEVEL) {/,/^  }/{s/core_utilization 0.58/core_utilization 0.46/;s/frozen_core {3096 381}/frozen_core {}/}' \
 	    $(FLOORPLAN46)/flow/settings.tcl
 	test $$(diff flow/settings.tcl $(FLOORPLAN46)/flow/settings.tcl | grep -c '^>') -eq 2
-	$(call run_stage,LSQ_LEVEL=$(COMPACT_LEVEL) FLOW_BUILD=$(FLOORPLAN46) FLOW_NETLIST=$(COMPACT)/synth/ancona_lsq.v,$(FLOORPLAN46)/flow/floorplan.tcl)
+	$(call run_stage,LSQ_LEVEL=$(COMPACT_LEVEL) FLOW_BUILD=$(FLOORPLAN46) FLOW_NETLIST=$(LAYOUT_NETLIST),$(FLOORPLAN46)/flow/floorplan.tcl)
 	python3 scripts/check_floorplan.py --settings $(FLOORPLAN46)/flow/settings.tcl --platform $(RELEASE_PLATFORM) \
 	    --level $(COMPACT_LEVEL) --floorplan $(FLOORPLAN46)/1_floorplan.def --placed $(COMPACT)/3_gplace.def \
 	    > $(FLOORPLAN46)/check.log; status=$$?; cat $(FLOORPLAN46)/check.log; test $$status -eq 1
