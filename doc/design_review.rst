@@ -38,6 +38,11 @@ pin, macro, grid and spare scripts, before the derivative was laid out.
 The derivative is the subject of the specification's section Compact
 derivative.
 
+E1 and E2 are faults of the ports at the start and end of a reset, found in
+the RTL of all three levels after release 1.4. E3 to E5 come from the
+layouts of their mend (run 27). The specification's section Reset release
+patch covers them.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 12 30 20
@@ -545,6 +550,61 @@ derivative.
      - release 1.2 layout checksums and the grade's DEF, netlist, SPEF and
        LEF as run 22 at commit c2a0457 (run 25) and in the release run
        (run 26)
+   * - E1
+     - ``rst_n`` low at one edge only (X = R+1). The registered copy clears
+       the state at X, but the output valid and ready flops took only the
+       pin, so at X they loaded from the state that the reset discards:
+       ``fwd0_valid``, ``fwd1_valid``, ``disp_resp_valid``, ``flush_valid``
+       and ``drain_valid`` came back with their old content and transferred,
+       and ``disp_ready`` stayed low after X while a training had been
+       running.
+     - serious, function
+     - The ``clk`` output valid flops take ``rst_n & ~rst``, and the ready
+       flops that hold the room of their queue ``rst_n & (rst | room)``.
+       Resets of two cycles or more behave as before.
+     - ``make reset-release`` (runs ``core_reset`` and ``core_reset_long``)
+       and its bad input, the RTL before the change
+   * - E2
+     - A configuration reset that finds a B and an R waiting. ``axi_bvalid``
+       and ``axi_rvalid`` took only the registered ``cfg_rst``, so they
+       stayed high in the cycle after K and a handshake at K+1 was taken,
+       against the AMBA AXI and ACE Protocol Specification, Clock and reset,
+       Reset.
+     - serious, protocol
+     - Both valids take ``cfg_rst_n`` as the AXI readies do.
+     - ``make reset-release`` (run ``cfg_reset``) and its bad input
+   * - E3
+     - The mend of E1 and E2 on the spare cells of the release 1.2 layout:
+       the nearest free AO22 lay 8 to 42 um from each register, and the
+       ``ld0_ready`` path from the ``fwd0_ready`` input fell from +114.0 to
+       -18.3 ps at SS, ``disp_ready`` from +141.3 to +8.8 ps.
+     - serious, timing
+     - The release takes the mend as new gates placed beside their
+       registers (E5) in place of spare cells.
+     - run 27
+   * - E4
+     - The new RTL laid out afresh at the 800 MHz level, with the base's or
+       the derivative's settings: the latest registers were clocked 48 ps
+       later than in the base, the tree stage found 2,022 hold ends against
+       635, and hold buffers on the ``ld`` and ``fwd`` input paths left
+       +8.1 ps of setup at SS one corner at a time, where the flow with both
+       corners loaded read +41.9 ps. The grade laid out afresh missed setup
+       by 7.5 ps.
+     - serious, timing
+     - No fresh layout is used. The figures of a layout are judged one
+       corner at a time before it is taken further.
+     - run 27
+   * - E5
+     - The placement patch on the release 1.2 layout, which was read back
+       from DEF, wrote an abstract with the supply straps as pins, unlike
+       the release 1.2 and grade abstracts that the LEF boundary check
+       compares.
+     - minor, hand-off
+     - The 800 MHz level keeps release 1.2's abstract, which the patch
+       cannot change (no pin, outline or layer use changes). The grade and
+       the derivative write theirs from the flow's own databases.
+     - ``make check-lef-boundary`` of the grade; the 800 MHz level's
+       ``rebuilt`` views
 
 The review also worked these cases through the plan and found them consistent:
 a store-data write against a forward read of the same entry, a drained entry

@@ -289,7 +289,8 @@ above. Beyond those, the parent must keep the following.
   chain delivers its data inverted at ``scan_out`` depends on the flops and
   inverters along it. The table below gives it chain by chain.
 
-The chains of the release 1.2 netlist (run 16, commit 1b82252), as the scan
+The chains of the release 1.2 netlist (run 16, commit 1b82252), which the
+release 1.5 patch leaves as they are (run 27), as the scan
 shift check traces them, are below. Each chain 0 to 14 holds two spare flops
 of an island or more, which shift like the others, and chain 15 holds the
 six ``cfg_clk`` spare flops, one of which carries CONTROL bit 2 since the
@@ -310,8 +311,9 @@ chains                   clock         flops   ``scan_out`` inverted
 ~~~~~~~~~~~~~
 
 The block comes in two speed grades, for a core binned at 800 MHz or
-900 MHz. The 900 MHz grade (level ``ancona_lsq_g900``) is the release 1.2
-RTL laid out afresh and closed at a 1.111 ns core clock. To the parent it is
+900 MHz. The 900 MHz grade (level ``ancona_lsq_g900``) is the block laid
+out afresh and closed at a 1.111 ns core clock, with the reset release
+patch of release 1.5 on that layout. To the parent it is
 the same block: outline, pins, pin order, pin layers and shapes, supply
 straps and the obstructions on M8 and M9 are those of release 1.2, so it
 goes in the same place, and ``make check-lef-boundary`` holds its LEF to
@@ -365,8 +367,9 @@ Compact derivative
 ~~~~~~~~~~~~~~~~~~
 
 The compact derivative (level ``ancona_lsq_compact``) is the 800 MHz block
-in a smaller outline for a later die: the release 1.2 RTL laid out afresh
-at the same clocks and budgets in 80% of the die area. Port behaviour,
+in a smaller outline for a later die: the block laid out afresh at the same
+clocks and budgets in 80% of the die area, with the reset release patch of
+release 1.5 on that layout. Port behaviour,
 latencies in cycles, throughput, the register map, the clocks, the external
 delays, drivers and loads, and the rules above are the 800 MHz level's.
 

@@ -659,8 +659,8 @@ from pin to pin. The pitch is 0.388 um on the west edge, 0.687 um on the north,
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.2 on, functional changes go in on metal only, so the base
-layers carry islands of spare cells. Every point of the standard-cell rows
+The base layers carry islands of spare cells, so that a functional change
+can go in on metal only, as release 1.2's did. Every point of the standard-cell rows
 must lie within 20 um of an island, and the spares take about 1% of the cells.
 
 The islands stand on a grid of 7 columns by 5 rows over the core. Each grid
@@ -949,6 +949,54 @@ the same logic, at the cost of more spare gates: the bit's patch taps the
 output of the base's training gate rather than the flush transfer, whose
 nets run on M6 and M7.
 
+Reset release patch
+-------------------
+
+Release 1.5 mends the end of a one-cycle core reset and the AXI B and R
+valids in a configuration reset (interface document, Resets). The RTL change
+puts a gate in front of the D pin of ten registers: the three result
+buffers' output valids, ``drain_valid`` and ``flush_valid`` take ``~rst``,
+the two load pipes' ready and ``disp_ready`` take ``rst & rst_n`` beside
+their own term, and ``axi_bvalid`` and ``axi_rvalid`` take ``cfg_rst_n``.
+Each of these registers already takes ``rst_n`` or the room of its queue,
+so every gate sits on a path that ends at a port register.
+
+We tried the change three ways on the 800 MHz level (run 27):
+
+* On the spare cells, by the metal-only ECO above. The nearest spare AO22
+  of each register lay 8 to 42 um away, and the load pipes' ready paths,
+  which start at the ``fwd`` and ``ld`` inputs, lost up to 132 ps at SS
+  (``search0.ld_ready`` at -18.3 ps).
+* Laid out afresh from the new RTL, with the base's settings and then with
+  the derivative's. Timed one corner at a time, as the sign-off times it,
+  setup came out at +8.1 ps at SS on the same ready paths, behind hold
+  buffers (the flow read +41.9 ps). The tree stage found 2,022 hold ends
+  against the base's 635 and placed 1,332 hold buffers, with the latest
+  registers clocked 48 ps later than in the base. The grade, laid out
+  afresh the same way, missed setup by 7.5 ps.
+* As a placement patch on the release layout, which is what the release
+  uses.
+
+The patch (``flow/patch.tcl``, the gates listed in ``eco/reset_release.tcl``)
+starts from a level's signed-off layout of release 1.4: for the 800 MHz
+level the release 1.2 layout, for the grade and the derivative their own
+layouts, which are built from the release 1.2 RTL (``rtl/`` with
+``eco/reset_release.patch`` taken back out) as in release 1.4. Each gate is
+put at its register, and the legalizer moves it to the nearest free site
+with every other cell locked. Each reset input comes from the net of the
+right polarity, in the tree of the registered core reset or of the reset
+pin, whose driver lies nearest to the gate. Only the nets whose pins
+changed are routed again. The level's own ECO stage then repairs where its
+setup goal or hold margin fails, and changes nothing otherwise.
+
+On the 800 MHz level the gates land within 0.6 um of their registers and
+31 nets are routed again, so every other cell, the clock tree, the pins and
+the macros stay as release 1.2 has them, and the sign-off's ``[frozen]``
+table holds the layout to that: its start is the release 1.2 final DEF, and
+it keeps ports, pins, pin order, outline, placement and clock tree. The
+abstract is release 1.2's, since the patch changes no pin, outline or layer
+use. The grade and the derivative are held to their boundaries as before.
+
 900 MHz grade
 -------------
 
@@ -956,9 +1004,10 @@ The block is also closed at a faster speed grade, so that the core can be
 binned at 900 MHz as well as 800 MHz. The grade is level
 ``ancona_lsq_g900``: the release 1.2 RTL (with CONTROL bit 2 in the RTL, not
 by ECO), its bench, cases and latency and throughput goals, laid out afresh
-from RTL in its own build folder (``make g900``, build/g900). The 800 MHz
-level ``ancona_lsq`` and its base stay as they are, and ``make all`` still
-rebuilds them.
+from RTL in its own build folder (``make g900``, build/g900). In release
+1.5 the reset release patch goes onto that layout (build/g900/release). The
+800 MHz level ``ancona_lsq`` and its base stay as they are, and ``make all``
+still rebuilds them.
 
 To the parent the grade is the same block: the same outline (191.916 x
 119.880 um), pins, pin order, pin layers and shapes, 13 macros, power grid
@@ -1068,8 +1117,9 @@ macros and boundary signals in 80% of the release's die area. The
 derivative is level ``ancona_lsq_compact``. It is the release 1.2 RTL,
 bench and cases, laid out afresh from RTL in its own build folder
 (``make compact``, build/compact). Its synthesis reads the same RTL and
-constraint values as the 800 MHz level's and gives the same netlist. The
-800 MHz level and the grade stay as they are.
+constraint values as the 800 MHz level's and gives the same netlist. In
+release 1.5 the reset release patch goes onto that layout
+(build/compact/release). The 800 MHz level and the grade stay as they are.
 
 Outline
 ~~~~~~~

@@ -35,12 +35,18 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 24   compact derivative, first layout 44        GDS        +52.5    0        +10.1      0         0 r   not kept
 25   compact derivative, signed off   44        GDS        +69.8 s  0        +8.1 s     0         0     8,717 (54,247)
 26   release 1.4, derivative shown    44        GDS        +69.8 s  0        +8.1 s     0         0     8,717 (54,247)
+27   reset release on spare cells     44        timing     -18.3    0        +8.2       n/a       n/a   not kept
+27   reset release, layout afresh     44        GDS        +8.1 c   0        +10.1      0         0 r   not kept
+27   reset release patch, 800 MHz     44        GDS        +75.7 s  0        +4.0 s     0         0     8,658 (53,518)
+27   reset release patch, 900 MHz     44        GDS        +12.1 s  0        +6.7 s     0         0     8,769 (54,031)
+27   reset release patch, compact     44        GDS        +69.7 s  0        +8.0 s     0         0     8,719 (54,260)
 ==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
 ``s`` from the sign-off command (extracted parasitics, propagated clocks,
 5% OCV, 10% on the macros). ``t`` from a trial global route after placement.
-DRC is the router's count and the sign-off deck's, which agreed, and ``r`` the
+``c`` timed one corner at a time by the flow's scripts on the flow's
+extraction. DRC is the router's count and the sign-off deck's, which agreed, and ``r`` the
 router's count alone. Run 24's cells were not counted before its database was
 replaced by run 25's.
 
@@ -116,11 +122,13 @@ Records
   the grade rebuilt as run 22's and the derivative as run 25's; SIGNOFF
   PASS for all three.
 
-The picture ``ancona_lsq.png`` is the routed block of run 16, the release 1.2
-layout, which runs 17 to 19 rebuilt byte for byte. ``ancona_lsq_g900.png``
-is the 900 MHz grade's routed block of run 22. ``ancona_lsq_compact.png``
-is the compact derivative's routed block of run 25, and
-``ancona_lsq_compact_congestion.png`` the congestion map of its placement's
-global route (runs 24 and 25 share the placement), and
+* `27_reset_release.rst`: the reset release on each level: the spare-cell
+  mapping and the layout afresh, which missed setup, and the placement
+  patch on each level's release 1.4 layout, signed off at all three levels.
+
+The pictures ``ancona_lsq.png``, ``ancona_lsq_g900.png`` and
+``ancona_lsq_compact.png`` are the routed blocks of run 27 at the three
+levels. ``ancona_lsq_compact_congestion.png`` is the congestion map of the
+derivative's placement's global route (runs 24 and 25 share the placement), and
 ``ancona_lsq_compact_route_congestion.png`` that of run 25's route stage, the
 last global route before detailed routing.

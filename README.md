@@ -22,314 +22,170 @@ The compact derivative is 171.5 x 107.2 um with the same placement of
 macros and pins by edge
 ([runs/ancona_lsq_compact.png](runs/ancona_lsq_compact.png)).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 holds all three levels of the block:
+Release 1.5 mends two faults at the ports, in all three levels:
 
-- `ancona_lsq`, the 800 MHz level: release 1.2 unchanged, its release
-  layout held to run 19's by `make check-release12`;
-- `ancona_lsq_g900`, the 900 MHz grade of release 1.3, rebuilt from RTL as
-  run 22 built it;
-- `ancona_lsq_compact`, the compact derivative: the release 1.2 RTL (CONTROL
-  bit 2 in the RTL), bench, cases, clocks, port budgets, uncertainties,
-  OCV, corners and macro powers of the 800 MHz level, laid out afresh from
-  RTL in build/compact (`make compact`) in a die of 171.504 x 107.190 um
-  (18,383.5 um2, 79.9% of the release's 23,006.9 um2, 1.6:1), with the
-  limits of `signoff/ancona_lsq_compact.limits.toml` (specification,
-  section Compact derivative). Across 96 queues it saves 0.444 mm2 of the
-  die.
+- after a core reset of one cycle (`rst_n` low at one edge), the output
+  valid and ready flops loaded from the state that the reset discards, so
+  old results, a flush and a retired store came back at the ports and
+  `disp_ready` stayed low; they now also take the registered reset, so at
+  the edge that ends any reset they load as from the emptied state;
+- `axi_bvalid` and `axi_rvalid` stayed high in the cycle after a
+  configuration reset started; they now take `cfg_rst_n` as the AXI readies
+  do, as the AMBA AXI and ACE Protocol Specification (Clock and reset,
+  Reset) asks.
 
-The derivative keeps the 13 macros in the release's places by edge (load
-pipe copies at the west edge, predictor at the north edge, drain copy at
-the south-east), every pin on its release edge in the release order, on
-its release layer and size, and the release's scan chains, clock gates,
-trees, grid pitches and spare islands. Its core is 3,096 sites by 381 rows,
-58.1% utilized at the floorplan, and its placement density (0.66) is its
-rows' fill plus 8 points. The first floorplan routed with no overflow
-(tightest spot 121%, run 24), so no second attempt was needed. The first
-layout missed the +60 ps setup goal on two `fwd1_ready` ends behind hold
-buffers (+52.5 ps); with setup repair aimed at the goal plus 10 ps and the
-ECO stage repairing below the goal, the second layout passed every check of
-the sign-off: SIGNOFF PASS, 30 checks, setup +69.8 ps, hold +8.1 ps at FF
-and +19.8 ps at SS (run 25, [runs/25_compact_signoff.rst](runs/25_compact_signoff.rst)).
-The sign-off's `[frozen]` table holds its ports and each edge's pin order
-to release 1.2's pins (with the release's macros, since a start without
-cells is refused), and `make check-pin-layers` holds each pin's layer and
-size. Its views stand in `views/compact`.
+The interface document states both (Resets). A directed bench
+(`make reset-release`, three runs, also an extra bench of every level's
+sign-off) fails on the release 1.4 RTL and passes on release 1.5's
+(`make reset-release-bad`).
 
-The derivative's rows in the constraints' table carry the 800 MHz values,
-and its row in the layout settings' level table its outline, utilization,
-density headroom, 70 ps setup target and the constraints read again on
-parasitics. The change that added them kept the other levels: `make
-check-release12` passed and the grade's DEF, netlist, SPEF and LEF came out
-as run 22's (run 25).
+The RTL change puts a gate in front of ten registers. Each level takes it as
+a placement patch on its release 1.4 layout: ten gates beside their
+registers, every other cell locked, only the touched nets routed again, then
+the level's ECO stage (`make release-layout`; specification, section Reset
+release patch). The 800 MHz level starts from the release 1.2 layout, which
+still comes out as run 19 built it (`make check-release12`), and its
+sign-off holds the release to it: 10 cells added, none moved, removed or
+resized, and ports, pins, pin order, outline and clock tree unchanged. The
+grade and the derivative start from their release 1.4 layouts, built again
+from the release 1.2 RTL byte for byte. The same change on the spare cells
+cost the load pipes' ready paths up to 132 ps, and a layout afresh from the
+RTL kept 8 ps of setup at SS (run 27).
 
-Release 1.4 is commit 7d0b1d4, signed off by its release run (run 26,
-[runs/26_release14.rst](runs/26_release14.rst)): in one clean clone with an
-empty build folder beside the lock, `make signoff SIGNOFF_FLAGS=--release`
-(800 MHz level, SIGNOFF PASS, 31 checks, `make check-release12` passing),
-`make signoff-compact SIGNOFF_FLAGS=--release` (derivative, SIGNOFF PASS,
-31 checks) and `make signoff-g900 SIGNOFF_FLAGS=--release` (grade, SIGNOFF
-PASS, 30 checks, its layout byte for byte as run 22), nothing pending. CI
-passed on the same commit. The commits after it hold the run record, the
-documents and the bad input of `make check-release12-pins`.
+Signed off with every check of the sign-off (run 27):
 
-## Release 1.3
+| level | verdict | setup at SS | hold at FF, SS | hold buffers | power | IR drop |
+|---|---|---|---|---|---|---|
+| `ancona_lsq`, 800 MHz | SIGNOFF PASS, 30 checks | +75.7 ps (goal +60) | +4.0, +3.5 ps | 731 | 53.46 mW | 1.25% |
+| `ancona_lsq_g900`, 900 MHz | SIGNOFF PASS, 29 checks | +12.1 ps (goal 0) | +6.7, +14.6 ps | 1,164 | 60.27 mW | 1.41% |
+| `ancona_lsq_compact`, 800 MHz | SIGNOFF PASS, 30 checks | +69.7 ps (goal +60) | +8.0, +19.8 ps | 1,217 | 53.53 mW | 1.29% |
 
-Release 1.3 held the first two levels of the block:
+## Earlier releases
 
-- `ancona_lsq`, the 800 MHz level, which is release 1.2 unchanged: its
-  release layout (the base layers and the metal-only ECO) comes out of
-  `make all` as run 19 built it, and `make check-release12` holds its DEF
-  and netlist to run 19's checksums and its GDS to run 19's apart from the
-  streamer's timestamps;
-- `ancona_lsq_g900`, the 900 MHz grade: the release 1.2 RTL (CONTROL bit 2
-  in the RTL), bench, cases, outline, pins, pin order, layers and 13 macros,
-  laid out afresh from RTL in build/g900 (`make g900`) and closed at a
-  1.111 ns core clock and a 2.222 ns `cfg_clk`, with the limits of
-  `signoff/ancona_lsq_g900.limits.toml` (specification, section 900 MHz
-  grade).
+Each release is built from its commit: clone the repository, check out the
+commit and run its README's release command with an empty build folder
+beside the lock.
 
-Both levels read one set of constraints: `constraints/ancona_lsq_func.sdc`
-takes each level's periods and port budgets from one table by `LSQ_LEVEL`,
-every budget the same share of the period (65%, 44.8%, 54.4%, 50%, and 50%
-of `cfg_clk`). The grade's budgets are 723 ps (`ld`, `fwd`), 498 ps (`st`,
-`drain`), 605 ps (`ret`, `flush`), 556 ps (`disp` and the rest) and
-1.111 ns (`axi`); its macros count 1.35 and 2.82 mW, the 800 MHz figures
-times 9/8. Each level carries its own goals: setup of at least +60 ps at
-800 MHz, at least 0 in the grade, and each level's hold repair keeps its
-own floor.
-
-Release 1.3 is commit 594e2bf, signed off by its release run (run 23,
-[runs/23_release13.rst](runs/23_release13.rst)): in one clean clone with an
-empty build folder beside the lock, `make signoff SIGNOFF_FLAGS=--release`
-(800 MHz level, SIGNOFF PASS, 31 checks) and `make signoff-g900
-SIGNOFF_FLAGS=--release` (grade, SIGNOFF PASS, 30 checks), nothing
-pending. CI passed on the same commit.
-
-The grade closed on its second layout (runs 20 to 22). Timed at 1.111 ns,
-the release 1.2 layout missed setup by 22.8 ps on 12 ends inside five units
-([runs/20_g900_release_paths.rst](runs/20_g900_release_paths.rst));
-synthesis at the grade's clock closed those, and repair put SLVT cells on
-the paths that needed them, the `fwd` ready paths among them (0.48% of the
-cells in all). The first layout missed hold at FF by
-3.9 ps on the store-address inputs, because the flow picked the port
-budgets' reference registers before any parasitics existed and the
-sign-off on its extraction (review row G6,
-[runs/21_g900_first_layout.rst](runs/21_g900_first_layout.rst)). With the
-constraints read again on the parasitics, the second layout passed every
-check of the sign-off: SIGNOFF PASS, 29 checks
-([runs/22_g900_signoff.rst](runs/22_g900_signoff.rst)). Its LEF matches
-release 1.2's at the boundary (`make check-lef-boundary`), and its views
-stand in `views/g900`, apart from the 800 MHz level's.
-
-## Release 1.2 (the 800 MHz level)
-
-Release 1.2 is the release 1.1 block with one functional change made on the
-metals alone. CONTROL bit 2 (`train_disable`) is read-write and 0 after a
-configuration reset; while it is 1, a flush that transfers starts no
-predictor training, so the ID table and its set counter keep their state,
-TRAININGS does not count, and neither `disp_ready` nor `flush_valid` waits
-for a training ([doc/interface.rst](doc/interface.rst), register map and
-store-set prediction). The limits, outline, macros, ports, pin order,
-latencies and throughput are those of release 1.1.
-
-The layout is built in two parts:
-
-- the base layers, from the release 1.1 RTL (`rtl/` with
-  `eco/train_disable.patch` taken back out), with 35 islands of spare cells
-  on a 7 by 5 grid: 531 cells, 0.99% of the block, every row point within
-  18.8 um of an island ([runs/14_spare_base.rst](runs/14_spare_base.rst));
-- the metal-only ECO (`make metal-eco`), which maps the patch onto nine
-  spares of three islands by reconnecting pins, routes the 21 touched nets
-  on M2 to M5 with every other net held, and writes the release layout to
-  build/eco/final ([runs/15_metal_eco.rst](runs/15_metal_eco.rst)).
-
-The sign-off configuration holds the release layout to the base with a
-`[frozen]` table (M6 to M9 and V5 to V9 listed) and proves it against the
-synthesis of the release 1.2 RTL. Run 16 passed every check of the layout
-([runs/16_release12_signoff.rst](runs/16_release12_signoff.rst)):
-
-| frozen figure | release 1.2 |
-|---|---|
-| cells added, removed, moved, resized | 0, 0, 0, 0 |
-| nets rerouted | 21 |
-| base layers, ports, pins, pin order, outline, clock tree | 0 changes |
-| M6, M7, M8, M9, V5, V6, V7, V8, V9 | 0 changes |
-
-Release 1.2 is commit 1fa0281, signed off by its release run (run 19,
-`make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release` in a clean clone
-with an empty build folder, beside the lock): SIGNOFF PASS, 31 checks,
-nothing pending, every own check passing and failing on its bad input
-([runs/19_release.rst](runs/19_release.rst)). CI passed on the same commit.
-The commits after it hold the run record and documents only.
-
-The bench's scoreboard carries bit 2 (`eco/scoreboard.patch`). It reads
-CONTROL back with three bits, and a flush that takes the bit set trains
-nothing in its predictor model, counts no TRAININGS and brings no
-`disp_ready` or wait window of its own. A flush at `clk` edge E takes the
-bit as CONTROL held it after edge E-2, which the interface document now
-states (configuration registers). The reference model carries the bit and
-regenerated the `axi` case, whose CONTROL read-backs after writes that set
-bit 2 now expect 0x6. The main bench plays a case of the bit
-(`+test=predictor +case=tests/cases/train_disable.hex`), which also writes
-the bit two and one `clk` edges ahead of a flush. The sign-off takes at most
-twelve bench runs, so its list holds that case in place of the second
-random seed (`make bench` runs both seeds). The case fails in the scoreboard
-on the base RTL, where the bit does nothing, and on three RTL copies that
-get the bit wrong (`make bench-case-bad`, `make bench-control-bad`). On the
-release 1.2 RTL the sign-off scored 750 of 750 lines, 261 of 261 branches,
-30 of 30 mutants and 19 of 20 control mutants, and no mutant survived in
-the bit's logic. The bit's own bench (`make train-disable`, three runs, an
-`[[extra_bench]]` of the sign-off) also passes.
-
-The base layers carry the release 1.1 RTL, and their bench plays the
-release 1.1 `axi` case, which the model writes with two CONTROL bits,
-against the release 1.1 scoreboard (the scoreboard patch taken back out).
-They were signed off on
-their own in a clean clone with the release bars: SIGNOFF PASS, 29 checks
-(run 14, commit 714890d), and again under the base's own name at commit
-d2acfc4 with 28 checks (run 16). In the clone of run 18 at commit 825d2d3,
-`make signoff-base` passed again with the release 1.1 `axi` case: SIGNOFF
-PASS, 29 checks, lines 743 of 743, branches 258 of 258, mutants 29 of 30 and
-19 of 20, and the layout figures of run 16. In the clone of run 19 at commit
-1fa0281, after the release run, `make signoff-base SIGNOFF_CORES=6` passed
-with the release 1.1 scoreboard: SIGNOFF PASS, 29 checks, lines 743 of 743,
-branches 258 of 258, mutants 30 of 30 (one proved equivalent, one set aside)
-and 19 of 20, setup +92.2 ps at SS, hold +4.4 ps at FF and +1.2 ps at SS
-([runs/19_release.rst](runs/19_release.rst)).
-
-Release 1.1 is commit 4db75de and release 1.0 is commit ad1aaff. No tag
-names either. Each is built from its commit: clone the repository, check
-out the commit, and run `make signoff SIGNOFF_FLAGS=--release` with an empty
-build folder beside the lock, as runs 09 and 13 did; the README of each
-commit gives its figures. Neither was rebuilt in the release 1.2 work. Release 1.0 was built that way
-again after release 1.1 and passed with 30 checks.
+- Release 1.4 (commit 7d0b1d4, run 26) added the compact derivative
+  `ancona_lsq_compact`, the 800 MHz block in 80% of the die (171.504 x
+  107.190 um), laid out afresh from the release 1.2 RTL with the release's
+  macros and pins by edge (runs 24 and 25).
+- Release 1.3 (commit 594e2bf, run 23) added the 900 MHz grade
+  `ancona_lsq_g900`, the release 1.2 RTL laid out afresh at a 1.111 ns core
+  clock in the release's outline and pins (runs 20 to 22).
+- Release 1.2 (commit 1fa0281, run 19) added CONTROL bit 2
+  (`train_disable`) on the metals alone: the base layers, built from the
+  release 1.1 RTL with 35 spare islands, and a metal-only ECO of nine spare
+  cells (runs 14 to 16).
+- Release 1.1 is commit 4db75de (run 13) and release 1.0 commit ad1aaff
+  (run 09).
 
 ## Targets and results
 
-The 900 MHz grade's figures come from its sign-off run 22 (the grade's
-layout of commit b20d004, judged at commit 31c85eb, SIGNOFF PASS), which
-wrote the grade's rows of `runs/signoff.csv`; the release run of release
-1.3 (run 23, commit 594e2bf) rebuilt that layout byte for byte and repeated
-every figure. Release 1.2 figures come from its release run (run 19, commit
-1fa0281), which built the layout of run 16 byte for byte, and run 23
-repeated them at commit 594e2bf; release 1.1 figures from its release run
-(run 13). The compact derivative's figures come from its sign-off run 25
-(commit 1d9c3c5 with release 1.4's documents, SIGNOFF PASS), which wrote the
-derivative's rows of `runs/signoff.csv`; the release run of release 1.4 (run
-26, commit 7d0b1d4) rebuilt that layout byte for byte and repeated every
-figure, and repeated those of the grade and the 800 MHz level. Where the grade's or the
-derivative's specification differs from the 800 MHz level's, both are
-given.
-Sign-off figures are the command's own. Every figure that passes a memory
-rests on the memories' typical-only Liberty views with a 10% derate and is
-an estimate.
+The figures are those of run 27: each level's sign-off at commit 1d51a29,
+which wrote its rows of `runs/signoff.csv`. Sign-off figures are the
+command's own. Every figure that passes a memory rests on the memories'
+typical-only Liberty views with a 10% derate and is an estimate. Where the
+grade's or the derivative's specification differs from the 800 MHz level's,
+both are given. The README of each earlier release's commit gives its
+figures.
 
-| target | specification (800 MHz; grade and derivative where they differ) | release 1.1 (run 13) | release 1.2, 800 MHz level of release 1.3 (runs 19, 23) | 900 MHz grade, release 1.3 (runs 22, 23) | compact derivative, release 1.4 (runs 25, 26) | by |
-|---|---|---|---|---|---|---|
-| power in the workload window at TT | at most 65 mW (grade: memories at 1.35 and 2.82 mW) | 53.69 mW | 53.46 mW | 60.27 mW | 53.53 mW | sign-off, goal |
-| core clock, setup at SS (0.63 V, 100 C, 5% OCV, 40 ps) | 1.25 ns, at least +60 ps; grade 1.111 ns, at least 0 | +67.9 ps | +94.8 ps | +26.1 ps | +69.8 ps | sign-off, `func`, goal |
-| hold at FF (8 ps) | met in both modes | +6.5 ps | +4.2 ps | +6.6 ps | +8.1 ps | sign-off, both modes |
-| hold at SS | met in both modes | +20.9 ps | +3.8 ps | +14.6 ps | +19.8 ps | sign-off, both modes |
-| hold buffers | at most 1,500 | 784 | 731 | 1,164 | 1,214 | own check |
-| frozen against the base | release 1.2: no cell added, removed, moved or resized; M6 to M9, V5 to V9 unchanged; derivative: ports and pin order of release 1.2 | n/a | met | n/a (laid out from RTL) | ports and pin order against release 1.2: 0 changes | sign-off, `frozen` |
-| configuration clock | 2.5 ns; grade 2.222 ns; synchronous | met | met | met | met | sign-off |
-| port budgets | 810, 560, 680, 625, 1,250 ps; grade 723, 498, 605, 556, 1,111 ps | met | met | met | met (800 MHz budgets) | sign-off, `sdc`, `slack` |
-| scan shift, `scan_en` timed | 10 ns | +3,810 ps | +3,837 ps | +3,883 ps | +3,923 ps | sign-off, `shift` |
-| load address to forwarded data | at most 5 cycles | 5 edges | 5 edges | 5 edges | 5 edges | bench, latency run |
-| store address to flush | at most 5 cycles | 4 edges | 4 edges | 4 edges | 4 edges | bench, latency run |
-| throughput per 1,000 cycles: load lookups, store searches, store-data writes, drains | 2000, 1000, 1000, 1000 | met | met | met | met | bench, workload run |
-| cells | about 47,000 | 47,138 synthesized, 53,185 routed | 47,326 synthesized, 53,508 routed with 531 spares | 47,172 synthesized, 54,021 routed with 531 spares | 47,326 synthesized, 54,247 routed with 531 spares | synthesis, sign-off |
-| standard-cell area | none set | 8,641.1 um2 | 8,657.5 um2 | 8,768.4 um2 | 8,717.5 um2 | sign-off |
-| spare cells | islands within 20 um of every row point, about 1% | none | 35 islands, 531 cells, 18.8 um, 9 used | 35 islands, 531 cells (0.98%), 18.8 um, none used | 35 islands, 531 cells (0.98%), 16.0 um, none used | own check |
-| macros | 13, no withdrawn macro | 12 x 32x46, 1 x 256x64 | the same | the same | the same | own check |
-| SLVT share | at most 32% | 0.43% | 0.47% | 0.48% | 0.45% | own check |
-| outline | die at most 23,007 um2; the grade keeps release 1.2's; the derivative at most 18,405 um2 at 1.6:1 | die 191.916 x 119.880 um | the same | the same, LEF boundary equal to release 1.2's | die 171.504 x 107.190 um, 18,383.5 um2; pins held by edge, order, layer and size | layout, sign-off, own check |
-| static IR drop | 3% per rail | 1.18% VDD, 1.25% VSS | 1.18% VDD, 1.25% VSS | 1.33% VDD, 1.41% VSS | 1.29% VDD, 1.27% VSS | sign-off |
-| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7 | the same | the same | the same | sign-off |
-| scan | 16 chains, 0 to 14 on `clk` within 1% | 760 to 761 flops, chain 15 of 55 | 764 to 765 flops, chain 15 of 61 | 764 to 765 flops, chain 15 of 62 | 764 to 765 flops, chain 15 of 62 | own check |
-| clock trees | one per clock, balanced | means 3.0 ps apart at SS, 12.4 ps at FF, skew 53 ps | means 2.7 ps apart at SS, 8.1 ps at FF, skew 63 ps | means 15.8 ps apart at worst (SS), skew 49.1 ps; port registers within 24.5 ps of the mean (sign-off) | means 7.6 ps apart at worst (FF), skew 60.2 ps; port registers within 33.2 ps of the mean (sign-off) | own check, sign-off |
-| DRC, LVS | no error beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off |
-| testbench, coverage, mutants | bench passes; 85% of mutants, 70% of control | met | 12 of 12 runs, 750 of 750 lines, 261 of 261 branches, 30 of 30 and 19 of 20 mutants | the same | the same | sign-off |
+| target | specification (800 MHz; grade and derivative where they differ) | 800 MHz level | 900 MHz grade | compact derivative | by |
+|---|---|---|---|---|---|
+| power in the workload window at TT | at most 65 mW (grade: memories at 1.35 and 2.82 mW) | 53.46 mW | 60.27 mW | 53.53 mW | sign-off, goal |
+| core clock, setup at SS (0.63 V, 100 C, 5% OCV, 40 ps) | 1.25 ns, at least +60 ps; grade 1.111 ns, at least 0 | +75.7 ps | +12.1 ps | +69.7 ps | sign-off, `func`, goal |
+| hold at FF (8 ps) | met in both modes | +4.0 ps | +6.7 ps | +8.0 ps | sign-off, both modes |
+| hold at SS | met in both modes | +3.5 ps | +14.6 ps | +19.8 ps | sign-off, both modes |
+| hold buffers | at most 1,500 | 731 | 1,164 | 1,217 | own check |
+| frozen | 800 MHz: release 1.2's cells, ports, pins, pin order, outline and clock tree; derivative: ports and pin order of release 1.2 | 10 cells added, 0 removed, moved or resized, 0 changes to the rest | n/a (LEF boundary held instead) | 0 changes | sign-off, `frozen` |
+| configuration clock | 2.5 ns; grade 2.222 ns; synchronous | met | met | met | sign-off |
+| port budgets | 810, 560, 680, 625, 1,250 ps; grade 723, 498, 605, 556, 1,111 ps | met | met | met (800 MHz budgets) | sign-off, `sdc`, `slack` |
+| scan shift, `scan_en` timed | 10 ns | +3,837 ps | +3,883 ps | +3,923 ps | sign-off, `shift` |
+| load address to forwarded data | at most 5 cycles | 5 edges | 5 edges | 5 edges | bench, latency run |
+| store address to flush | at most 5 cycles | 4 edges | 4 edges | 4 edges | bench, latency run |
+| throughput per 1,000 cycles: load lookups, store searches, store-data writes, drains | 2000, 1000, 1000, 1000 | met | met | met | bench, workload run |
+| cells | about 47,000 | 47,257 synthesized, 53,518 routed with 531 spares | 47,354 synthesized, 54,031 routed with 531 spares | 47,257 synthesized, 54,260 routed with 531 spares | synthesis, sign-off |
+| standard-cell area | none set | 8,658.4 um2 | 8,769.2 um2 | 8,718.6 um2 | sign-off |
+| spare cells | islands within 20 um of every row point, about 1% | 35 islands, 531 cells, 9 used | 35 islands, 531 cells, none used | 35 islands, 531 cells, none used | own check |
+| macros | 13, no withdrawn macro | 12 x 32x46, 1 x 256x64 | the same | the same | own check |
+| SLVT share | at most 32% | 0.47% | 0.48% | 0.46% | own check |
+| outline | die at most 23,007 um2; the grade keeps release 1.2's; the derivative at most 18,405 um2 at 1.6:1 | die 191.916 x 119.880 um | the same, LEF boundary equal to release 1.2's | die 171.504 x 107.190 um, 18,383.5 um2; pins held by edge, order, layer and size | layout, sign-off, own check |
+| static IR drop | 3% per rail | 1.25% | 1.41% | 1.29% | sign-off |
+| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7 | the same | the same | sign-off |
+| scan | 16 chains, 0 to 14 on `clk` within 1% | 764 to 765 flops, chain 15 of 61 | 764 to 765 flops, chain 15 of 62 | 764 to 765 flops, chain 15 of 62 | own check |
+| clock trees | one per clock, balanced | means 8.1 ps apart at worst (FF), skew 63.5 ps; port registers within 32.4 ps of the mean | means 15.7 ps apart at worst (SS), skew 45.0 ps; port registers within 24.5 ps | means 7.5 ps apart at worst (FF), skew 58.6 ps; port registers within 33.3 ps | own check, sign-off |
+| DRC, LVS | no error beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | sign-off |
+| testbench, coverage, mutants | bench passes; 85% of mutants, 70% of control | 12 runs and two extra benches of 3 runs, 750 of 750 lines, 261 of 261 branches, 30 of 30 (1 equivalent, 1 set aside) and 19 of 20 mutants | the same, but 29 of 30 mutants: the reset of `retire.port_valid` counted as surviving | as the grade | sign-off |
 
 ## Status
 
-Release 1.4 is signed off at commit 7d0b1d4: its release run (run 26, all
-three levels with the release bars in one clean clone with an empty build
-folder, beside the lock) gave SIGNOFF PASS for the 800 MHz level (31
-checks), the compact derivative (31 checks) and the 900 MHz grade (30
-checks), nothing pending, every own check passing and failing on its bad
-input. The 800 MHz level's release layout came out as run 19 built it, the
-grade's as run 22 built it and the derivative's as run 25 built it. CI
-passed on the same commit. The commits after it hold the run record, the
-documents, and the bad input of the derivative's frozen-start check
-(`make check-release12-pins-bad`, the release DEF with `ld0_valid` moved,
-seen to fail), which was written after the release commit.
+Release 1.5 mends the two reset faults at all three levels. Each level
+passed its whole sign-off (run 27, SIGNOFF PASS, nothing pending). Release
+1.5's release run, all three levels with the release bars in one clean
+clone with an empty build folder, is run 28, and CI on the release commit
+goes with it; their record follows in a later commit.
 
-Closed for the compact derivative:
+Closed for release 1.5:
 
-- its limits (locked), configuration (`signoff/ancona_lsq_compact.toml`),
-  its rows in the constraints' table (the 800 MHz values) and in the
-  layout settings' level table, the floorplan check by level with the 46%
-  kept for the other two levels, the placement density derived from the
-  rows, the build in build/compact and its hand-off set, the views in
-  `views/compact`;
-- the first floorplan judged at global route with the congestion map and
-  its hot spots (run 24), the first layout's setup miss and its cause, and
-  the second layout signed off (run 25);
-- its own checks, each failing on its bad input: the layout checks of the
-  800 MHz level run on the derivative (`make compact-own-checks`), the pin
-  layers and sizes against release 1.2 (`make check-pin-layers`,
-  `make check-pin-layers-bad`), and the derivative floorplanned at 46%,
-  refused (`make check-floorplan-46`);
-- the frozen start of release 1.2's pins and macros, written from the
-  release's final DEF and held to it (`make check-release12-pins`, in
-  `make signoff`, with its bad input `make check-release12-pins-bad`);
-- the other two levels unchanged by the derivative's rows: `make
-  check-release12` and the grade's DEF, netlist, SPEF and LEF as run 22;
-- CI places the derivative and runs the sign-off's early check on it;
-- specification section Compact derivative, integration notes on the
-  derivative with its pins by edge and scan chains, review rows C1 to C5,
-  runs 24 to 26, the layout picture and both congestion maps.
+- both mends in the RTL (commit 4569289, `eco/reset_release.patch`), the
+  interface document's Resets section and the plan's reset paragraph;
+- the reset release bench (`make reset-release`: a one-cycle core reset
+  that lands on results waiting in every output buffer, a running training
+  and a full load pipe, with requests on every `clk` port at X+1; the same
+  with a two-cycle reset; a configuration reset that finds B and R waiting),
+  failing on the release 1.4 RTL (`make reset-release-bad`), and counted in
+  each level's sign-off as an extra bench;
+- the placement patch (`flow/patch.tcl`, `eco/reset_release.tcl`) on each
+  level's release 1.4 layout with the level's ECO stage after it, the grade's
+  and the derivative's starts rebuilt from the release 1.2 RTL byte for byte,
+  and the 800 MHz level frozen against release 1.2 (ports, pins, pin order,
+  outline, placement, clock tree) with release 1.2's abstract;
+- the three levels signed off with every check (run 27), their views in
+  `views/`, `views/g900` and `views/compact`, and the release 1.2 layout
+  still held to run 19 (`make check-release12`);
+- specification section Reset release patch, review rows E1 to E5, run 27;
+- the specification's corrections of this release: the default
+  `LQ_DEPTH` of 44, the training hold with a group at the flush edge, the
+  pins by edge at the release pitches, the models' replay timing, the squash
+  of an empty group, the edges of the last-fetched-store table, waits of a
+  group at R0, the edge of an event against a counter clear, the
+  last-fetched-store table at reset and a write applied by K.
 
-Open: nothing of release 1.4.
+Open: nothing of release 1.5.
 
-Release 1.3 is signed off at commit 594e2bf: its release run (run 23, both
-levels with the release bars in a clean clone with an empty build folder,
-beside the lock) gave SIGNOFF PASS for the 800 MHz level (31 checks) and
-for the 900 MHz grade (30 checks), nothing pending, every own check passing
-and failing on its bad input. The 800 MHz level's release layout came out
-as run 19 built it (DEF and netlist checksums, GDS apart from its
-timestamps), and the grade's as run 22 built it. CI passed on the same
-commit. The commits after it hold the run record and documents only.
-Release 1.2 is commit 1fa0281 (run 19).
+Known weaknesses of release 1.5, listed so that they are not lost:
 
-Closed for the 900 MHz grade:
+- the bench cannot show the part of the one-cycle reset fault where
+  `ldN_ready` stays low after X with six loads outstanding: the pin drops
+  the result buffer's output valid at R, so the buffer has room again at X,
+  and a pipe cannot hold six loads without that register full; the bench
+  checks `ld0_ready` high at X+1 but its bad input does not look for it;
+- the requests of the `core_reset` run at X+1 name entries that a group of
+  the same edge allocates, against the integration notes, so only their
+  edges and LQ indexes are checked, and a squash throws them away before
+  the legal round whose content is checked exactly; `ret_load_limit` is not
+  checked across the reset, and the configuration reset runs without core
+  traffic;
+- the sign-off proved equivalent the mutant that drops `~rst` from the
+  hold branch of `drain_valid`: at the edge that ends a reset the register
+  is already low, so its load branch is taken; the hold branches of the
+  result buffers' output valids carry the same term;
+- the 800 MHz level lost 19.1 ps of setup to the patch (+94.8 to +75.7 ps),
+  on the load pipes' ready paths, and the grade 14.0 ps (+26.1 to +12.1 ps);
+  hold at SS of the 800 MHz level fell from +3.8 to +3.5 ps;
+- the patch takes its reset inputs from the reset trees by polarity and
+  distance, so a tree net may gain a load far from its other loads (the
+  flush valid's is 53 um away);
+- the flow times with both corners loaded, which read the fresh layouts'
+  setup 34 ps better than one corner at a time (run 27); the figures above
+  are the sign-off's, one corner at a time;
+- a release run scores coverage and mutants on the main bench alone, and
+  the locked bench holds no reset of one cycle, so the reset release bench
+  counts in no release score; it runs in `make signoff` and in CI.
 
-- its limits (locked), configuration, design file (`scripts/level_design.py`
-  from design.json), one constraints table for both levels, the layout
-  settings by level, the build in build/g900 and its hand-off set, the views
-  in `views/g900`;
-- the release 1.2 layout timed at the grade's clock with its path classes
-  (`make g900-release-paths`, run 20), and the grade's own table
-  (`make g900-paths`);
-- the grade's layout: SIGNOFF PASS in run 22, setup +26.1 ps, hold +6.6 ps
-  at FF and +14.6 ps at SS, 1,164 hold buffers, SLVT 0.48%, 60.27 mW, IR
-  1.41%;
-- its own checks, each failing on its bad input: the layout checks of the
-  800 MHz level run on the grade (`make g900-own-checks`), and the LEF
-  boundary against release 1.2 (`make check-lef-boundary`,
-  `make check-lef-boundary-bad`);
-- the 800 MHz level's release layout check (`make check-release12`,
-  `make check-release12-bad`, in `make signoff`);
-- CI places the grade and runs the sign-off's early check on it;
-- specification section 900 MHz grade, integration notes on the grade with
-  its scan chains, review rows G1 to G6, runs 20 to 22.
-
-Open: nothing of release 1.3.
-
-Closed before release 1.3:
+Closed in earlier releases:
 
 - specification, interface, integration notes with the hand-off section
   and the use of CONTROL bit 2, review table (R1 to R41), rebank note, and
@@ -359,11 +215,19 @@ Closed before release 1.3:
   (held pin by pin to the base and to the patch), and the judge of the
   checker runs;
 - the Murphi models of the port protocol and of the pipeline
-  (`make model`, `make model-bad`, at commit 5be69e4).
+  (`make model`, `make model-bad`, at commit 5be69e4);
+- the 900 MHz grade (release 1.3): its limits, configuration, design file,
+  constraints and layout settings by level, its layout (runs 20 to 22), its
+  own checks with the LEF boundary against release 1.2, and specification
+  section 900 MHz grade with review rows G1 to G6;
+- the compact derivative (release 1.4): its limits, configuration,
+  floorplan by level with the density derived from the rows, its layout
+  (runs 24 and 25) with both congestion maps, its own checks with the pin
+  layers and the 46% floorplan refused, the frozen start of release 1.2's
+  pins (`make check-release12-pins`), and specification section Compact
+  derivative with review rows C1 to C5.
 
-Open: nothing of release 1.2.
-
-Known weaknesses, listed so that they are not lost:
+Known weaknesses of earlier releases, listed so that they are not lost:
 
 - the derivative closed on its first floorplan, so its channels are the
   plan's rule (18.36 um, the shortest row piece with taps plus halos), judged
@@ -371,12 +235,12 @@ Known weaknesses, listed so that they are not lost:
   its route stage's hottest windows read 98% of capacity beside the pipe 1
   and drain copies, and 0.9% of the die is above 100% by the router's
   figure against the release's 0.2%;
-- the derivative's setup is +69.8 ps against the +60 ps goal, 25 ps less
-  than the release's, on the `fwd1_ready` paths into the pipe 1 result
-  buffer; its flow reads hold 1.9 ps better than the sign-off at FF (+10.0
-  against +8.1 ps) and 1.8 ps at SS;
-- the derivative has 1,214 hold buffers against the release's 731, 696 of
-  them on input ports to `clk` registers (review row R24);
+- the derivative's setup is +69.7 ps against the +60 ps goal, on the
+  `fwd1_ready` paths into the pipe 1 result buffer; its flow reads hold
+  2.0 ps better than the sign-off at FF (+10.0 against +8.0 ps);
+- the derivative has 1,217 hold buffers against the 800 MHz level's 731,
+  696 of release 1.4's 1,214 on input ports to `clk` registers (review row
+  R24);
 - the sign-off reads the derivative's frozen start as a netlist and refuses
   one without cells, so the start holds release 1.2's 13 macros beside its
   pins; its figures then count every cell of the derivative as added and 9
@@ -385,8 +249,9 @@ Known weaknesses, listed so that they are not lost:
 
 - the 800 MHz level keeps the flow that reads the constraints before any
   parasitics, so its reference registers are not the sign-off's (review row
-  G6); its hold margins at sign-off (+4.2 ps at FF, +3.8 ps at SS) are what
-  that flow left, and only the grade reads the constraints again;
+  G6); its hold margins at sign-off (+4.0 ps at FF, +3.5 ps at SS) are what
+  that flow and the patch left, and only the grade and the derivative read
+  the constraints again;
 - the grade's flow reads hold 3.2 to 3.5 ps better than the sign-off at its
   worst ends, within its 10 ps margin; the margin was set from the 7.7 ps of
   R30 before G6 showed where most of that came from, and was not lowered;
@@ -402,8 +267,9 @@ Known weaknesses, listed so that they are not lost:
   and M9 obstructions; obstructions on M1 to M7 may differ, as the routing
   inside does;
 - CI grew with the grade's and the derivative's placements and early
-  checks: 2,107 s on release 1.4's commit with the machine idle (run 26),
-  against an aim of 20 minutes;
+  checks and the reset release bench: 2,107 s on release 1.4's commit with
+  the machine idle (run 26), and 2,440 s on commit 67e74e1 beside three
+  sign-off runs (run 27), against an aim of 20 minutes;
 - the grade's own checks are those that read its layout; the checks of the
   RTL alone (four-state reset, clock gates, the bit's benches) read the
   same files at both levels and run under `make signoff` of the 800 MHz
@@ -473,7 +339,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command on the sources (lock, design, bench, coverage,
 mutants) and on the base RTL with the base bench (`make signoff-ci-base`),
 the two clock-gate checks, the CONTROL bit 2 bench, the bit's main-bench
-case and its bad inputs, synthesis of both RTLs, the base layout
+case and its bad inputs, the reset release bench and its bad input, synthesis of both RTLs, the base layout
 through global placement with its checks, the proof that the placed netlist
 equals the base RTL, the early constraint check, and the 900 MHz grade and
 the compact derivative through global placement with the sign-off's early
@@ -481,7 +347,9 @@ check on each.
 
 | target | what it does |
 |---|---|
-| `make all` | both syntheses, the base layout to GDS in build/base, the metal-only ECO to build/eco/final, and the hand-off set in build/handoff with its manifest |
+| `make all` | the syntheses, the base layout to GDS in build/base, the metal-only ECO of release 1.2 to build/eco/final, the release layout to build/release/final, and the hand-off set in build/handoff with its manifest |
+| `make release-layout` | the reset release patch on the release 1.2 layout, the ECO stage and the final stage, to build/release/final |
+| `make reset-release`, `make reset-release-bad` | the three runs of the reset release bench, and the same runs failing on the release 1.4 RTL |
 | `make signoff` | `make all`, the own checks and the whole sign-off run; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
 | `make handoff-update` | copies the LEF, Liberty and SDC views of a new layout into views/ |
 | `make bench` | the twelve runs of the bench (both random seeds) |
@@ -494,12 +362,12 @@ check on each.
 | `make own-checks` | the project's own checks and their bad-input runs, the hold-buffer count and the spare cells of the base and release databases among them |
 | `make hold-classes`, `make hold-correlation` | hold buffers by class, and hold slack on the flow's against the sign-off's extraction |
 | `make flat-read` | the hand-off set read flat in OpenSTA at SS and at FF, as the parent reads it |
-| `make g900` | the 900 MHz grade from RTL: its synthesis, layout to GDS in build/g900 and its hand-off set in build/g900/handoff |
+| `make g900` | the 900 MHz grade: its release 1.4 layout from the release 1.2 RTL in build/g900, the reset release patch on it in build/g900/release, and its hand-off set in build/g900/handoff |
 | `make signoff-g900` | `make g900`, the grade's own checks and the grade's whole sign-off run; `SIGNOFF_FLAGS` as above |
 | `make g900-own-checks` | the layout checks on the grade, with the LEF boundary against release 1.2 and their bad inputs |
 | `make g900-handoff-update` | copies the grade's LEF, Liberty and SDC views into views/g900 |
 | `make g900-release-paths`, `make g900-paths` | setup path classes at the grade's clock, of the release 1.2 layout and of the grade's own |
-| `make compact` | the compact derivative from RTL: its synthesis, layout to GDS in build/compact and its hand-off set in build/compact/handoff |
+| `make compact` | the compact derivative: its release 1.4 layout from the release 1.2 RTL in build/compact, the reset release patch on it in build/compact/release, and its hand-off set in build/compact/handoff |
 | `make compact-place`, `make compact-route` | the derivative to placement with the congestion map of its global route, and to the route stage with that stage's map |
 | `make signoff-compact` | `make compact`, the derivative's own checks and its whole sign-off run; `SIGNOFF_FLAGS` as above |
 | `make compact-own-checks` | the layout checks on the derivative, the pin layers and sizes against release 1.2, the derivative floorplanned at 46%, and their bad inputs |
@@ -521,10 +389,10 @@ withdrawn 64x64 two-port macro, and every step reads that copy.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog of the block, one module per file |
-| eco/ | the functional patch of release 1.2, its mapping onto the spare cells, and the scoreboard patch of the same release |
+| eco/ | the functional patches of releases 1.2 and 1.5, the mapping of the first onto the spare cells and the gates of the second, and the scoreboard patch of release 1.2 |
 | tb/ | the testbench, the clock-gate checker, the four-state reset bench and the macro models; all but the scoreboard are locked |
 | model/ | the Python reference model, the case generator and the Murphi models |
-| tests/ | directed cases, bad inputs of the own checks, the scan shift bench, the memory clock-gate checker, the CONTROL bit 2 bench, the listed bench misses |
+| tests/ | directed cases, bad inputs of the own checks, the scan shift bench, the memory clock-gate checker, the CONTROL bit 2 bench, the reset release bench, the listed bench misses |
 | constraints/ | SDC of the `func` and `shift` modes, with each level's periods and budgets in one table |
 | flow/ | the layout scripts, by stage |
 | scripts/ | the release set-up script, the own checks and the hand-off scripts |
