@@ -40,6 +40,7 @@ run  what                             LQ_DEPTH  stage      WNS ps   TNS ps   hol
 27   reset release patch, 800 MHz     44        GDS        +75.7 s  0        +4.0 s     0         0     8,658 (53,518)
 27   reset release patch, 900 MHz     44        GDS        +12.1 s  0        +6.7 s     0         0     8,769 (54,031)
 27   reset release patch, compact     44        GDS        +69.7 s  0        +8.0 s     0         0     8,719 (54,260)
+28   release 1.5, all three levels    44        GDS        +75.7 s  0        +4.0 s     0         0     8,658 (53,518)
 ==== ================================ ========= ========== ======== ======== ========== ========= ===== ===================
 
 ``*`` synthesis report with ideal clocks and wires by fan-out, before repair.
@@ -125,6 +126,9 @@ Records
 * `27_reset_release.rst`: the reset release on each level: the spare-cell
   mapping and the layout afresh, which missed setup, and the placement
   patch on each level's release 1.4 layout, signed off at all three levels.
+* `28_release15.rst`: the release run of release 1.5, all three levels with
+  the release bars in one clean clone; SIGNOFF PASS for all three, each
+  layout equal to run 27's.
 
 The pictures ``ancona_lsq.png``, ``ancona_lsq_g900.png`` and
 ``ancona_lsq_compact.png`` are the routed blocks of run 27 at the three

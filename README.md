@@ -121,11 +121,15 @@ figures.
 
 ## Status
 
-Release 1.5 mends the two reset faults at all three levels. Each level
-passed its whole sign-off (run 27, SIGNOFF PASS, nothing pending). Release
-1.5's release run, all three levels with the release bars in one clean
-clone with an empty build folder, is run 28, and CI on the release commit
-goes with it; their record follows in a later commit.
+Release 1.5 is commit c678fd4, signed off by its release run (run 28,
+[runs/28_release15.rst](runs/28_release15.rst)): in one clean clone with
+an empty build folder beside the lock, `make signoff SIGNOFF_FLAGS=--release`
+(800 MHz level, SIGNOFF PASS, 31 checks, `make check-release12` passing),
+`make signoff-g900 SIGNOFF_FLAGS=--release` (grade, SIGNOFF PASS, 30
+checks) and `make signoff-compact SIGNOFF_FLAGS=--release` (derivative,
+SIGNOFF PASS, 31 checks), nothing pending, each layout equal to run 27's.
+CI (`.ci/run` in a clean clone with an empty HOME) passed on the same
+commit in 2,936 s, beside the release run. The commits after it hold the run record and documents only.
 
 Closed for release 1.5:
 
@@ -268,8 +272,9 @@ Known weaknesses of earlier releases, listed so that they are not lost:
   inside does;
 - CI grew with the grade's and the derivative's placements and early
   checks and the reset release bench: 2,107 s on release 1.4's commit with
-  the machine idle (run 26), and 2,440 s on commit 67e74e1 beside three
-  sign-off runs (run 27), against an aim of 20 minutes;
+  the machine idle (run 26), 2,440 s on commit 67e74e1 beside three
+  sign-off runs (run 27) and 2,936 s on release 1.5's commit beside its
+  release run (run 28), against an aim of 20 minutes;
 - the grade's own checks are those that read its layout; the checks of the
   RTL alone (four-state reset, clock gates, the bit's benches) read the
   same files at both levels and run under `make signoff` of the 800 MHz
